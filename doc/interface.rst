@@ -404,8 +404,8 @@ Errors
 A batch that reaches ``VRF_DEPTH`` vertices without ``vtx_last`` is treated as
 complete. ``stat_error[1]`` is set, and its further vertices are taken and
 dropped, up to and including the one with ``vtx_last``, whether the file has
-room or not. Its triangles are processed against the first ``VRF_DEPTH``
-vertices.
+room or not. Dropped vertices take no vertex number and are not stored. Its
+triangles are processed against the first ``VRF_DEPTH`` vertices.
 
 Requests that meet on one resource
 ----------------------------------

@@ -1,0 +1,682 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+from blocks import WORD_BITS
+from cull import CULL_BACK, CULL_BOTH, CULL_FRONT, CULL_NONE
+from model import (flush_packet, idx_base_packet, index_data, packet, pos_base_packet,
+                   raster_packet, run_case, scissor_packet, vertex_data)
+from quantize import float_bits
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+ANY_DEPTH = 0
+CHECK_DEPTHS = (24, 32, 40)
+NUMBER_LIMIT = 1 << 20
+
+
+def pixel(value):
+    return float_bits(value)
+
+
+def fixed(steps):
+    return float_bits(steps / 256.0)
+
+
+class CaseBuilder:
+    def __init__(self, depth=ANY_DEPTH):
+        self.depth = depth
+        self.vertex_beats = []
+        self.index_beats = []
+
+    def packet(self, data, last=0):
+        self.vertex_beats.append((1, last, data))
+
+    def vertex(self, x_bits, y_bits, z_bits, last=False):
+        self.vertex_beats.append((0, int(last), vertex_data(x_bits, y_bits, z_bits)))
+
+    def triangle(self, i0, i1, i2, last=False):
+        self.index_beats.append((int(last), index_data(i0, i1, i2)))
+
+    def batch(self, vertices, triangles):
+        for k, (x, y, z) in enumerate(vertices):
+            self.vertex(x, y, z, last=k == len(vertices) - 1)
+        for k, (i0, i1, i2) in enumerate(triangles):
+            self.triangle(i0, i1, i2, last=k == len(triangles) - 1)
+
+
+def polygon(rng, count, center_x, center_y, radius, depth):
+    # Spread the angles so that no three vertices are collinear
+    angles = sorted(rng.uniform(0.0, 2.0 * math.pi) for _ in range(count))
+    vertices = []
+    for angle in angles:
+        x = center_x + radius * math.cos(angle)
+        y = center_y + radius * math.sin(angle)
+        z = depth + rng.uniform(-0.01, 0.01)
+        vertices.append((pixel(x), pixel(y), pixel(z)))
+    return vertices
+
+
+def distinct_triangles(rng, count, vertex_count):
+    if vertex_count < 3:
+        return [(0, vertex_count - 1, 0)] * count
+    return [tuple(rng.sample(range(vertex_count), 3)) for _ in range(count)]
+
+
+def build_workload():
+    builder = CaseBuilder()
+    builder.packet(raster_packet(CULL_BACK, 1))
+    builder.packet(pos_base_packet(0x12_3400_0000))
+    builder.packet(idx_base_packet(0x12_3800_0000))
+
+    # Lay out tori of 24 bands by 6 segments, one band a batch
+    major_radius = 17.0
+    minor_radius = 2.5
+    depth_radius = 0.000012
+    bands = 24
+    segments = 6
+    for torus in range(21):
+        center_x = 300.0 + 60.0 * (torus % 7)
+        center_y = 200.0 + 60.0 * (torus // 7)
+        center_z = 0.3 + 0.02 * torus
+        rings = []
+        for band in range(bands):
+            major = 2.0 * math.pi * band / bands
+            ring = []
+            for segment in range(segments):
+                minor = math.radians(15.0 + 360.0 * segment / segments)
+                radius = major_radius + minor_radius * math.cos(minor)
+                ring.append((pixel(center_x + radius * math.cos(major)),
+                             pixel(center_y + radius * math.sin(major)),
+                             pixel(center_z + depth_radius * math.sin(minor))))
+            rings.append(ring)
+        for band in range(bands):
+            vertices = rings[band] + rings[(band + 1) % bands]
+            triangles = []
+            for segment in range(segments):
+                following = (segment + 1) % segments
+                triangles.append((segment, following, segments + following))
+                triangles.append((segment, segments + following, segments + segment))
+            builder.batch(vertices, triangles)
+
+    builder.packet(flush_packet())
+    return builder
+
+
+def random_coordinate(rng, center, spread):
+    return center + rng.uniform(-spread, spread)
+
+
+def special_value(rng):
+    return rng.choice([0x7FC00000, 0xFFC00000, 0x7F800000, 0xFF800000, 0x80000000, 0x00000001,
+                       0x807FFFFF, 0x7F7FFFFF, 0xFF7FFFFF])
+
+
+def random_vertex(rng, center_x, center_y, spread):
+    x = pixel(random_coordinate(rng, center_x, spread))
+    y = pixel(random_coordinate(rng, center_y, spread))
+    z = pixel(rng.uniform(0.0, 1.0) if rng.random() > 0.05 else rng.uniform(-0.5, 1.5))
+    if rng.random() < 0.02:
+        x = special_value(rng)
+    if rng.random() < 0.02:
+        y = special_value(rng)
+    if rng.random() < 0.02:
+        z = special_value(rng)
+    return x, y, z
+
+
+def junk(rng):
+    return rng.getrandbits(92)
+
+
+def random_traffic(builder, rng, vertex_target, region, scissors, packets=True):
+    position_base = region
+    index_base = region + 0x8000_0000
+
+    def next_position_base():
+        nonlocal position_base
+        position_base += 0x1_0000 + 16 * rng.randrange(256)
+        return position_base
+
+    def next_index_base():
+        nonlocal index_base
+        index_base += 0x1_0000 + 8 * rng.randrange(512)
+        return index_base
+
+    builder.packet(pos_base_packet(next_position_base() | rng.randrange(16)))
+    builder.packet(idx_base_packet(next_index_base() | rng.randrange(8)))
+    vertices_sent = 0
+    while vertices_sent < vertex_target:
+
+        # Send configuration between batches
+        if packets:
+            if rng.random() < 0.15:
+                builder.packet(raster_packet(rng.randrange(4), rng.randrange(2), junk(rng)), rng.randrange(2))
+            if rng.random() < 0.10:
+                builder.packet(scissor_packet(*rng.choice(scissors), junk(rng)), rng.randrange(2))
+            if rng.random() < 0.04:
+                builder.packet(pos_base_packet(next_position_base() | rng.randrange(16), junk(rng)))
+            if rng.random() < 0.04:
+                builder.packet(idx_base_packet(next_index_base() | rng.randrange(8), junk(rng)))
+            if rng.random() < 0.04:
+                builder.packet(flush_packet(junk(rng)), rng.randrange(2))
+
+        # Send a batch of random size and magnitude
+        count = rng.randint(1, 16)
+        spread = rng.choice([0.5, 4.0, 40.0, 600.0, 9000.0, 40000.0])
+        center_x = rng.uniform(-1000.0, 33000.0)
+        center_y = rng.uniform(-1000.0, 33000.0)
+        vertices = [random_vertex(rng, center_x, center_y, spread) for _ in range(count)]
+        triangles = []
+        for _ in range(rng.randint(1, 24)):
+            if count >= 3 and rng.random() < 0.9:
+                triangles.append(tuple(rng.sample(range(count), 3)))
+            else:
+                triangles.append(tuple(rng.randrange(count) for _ in range(3)))
+        for k, (x, y, z) in enumerate(vertices):
+            builder.vertex(x, y, z, last=k == count - 1)
+
+            # Change state inside the batch now and then
+            if packets and k < count - 1 and rng.random() < 0.04:
+                if rng.random() < 0.5:
+                    builder.packet(raster_packet(rng.randrange(4), rng.randrange(2), junk(rng)))
+                else:
+                    builder.packet(scissor_packet(*rng.choice(scissors), junk(rng)))
+        for k, (i0, i1, i2) in enumerate(triangles):
+            builder.triangle(i0, i1, i2, last=k == len(triangles) - 1)
+        vertices_sent += count
+
+    builder.packet(flush_packet())
+
+
+def build_mixed():
+    rng = random.Random(0x5AB1E)
+    builder = CaseBuilder()
+    scissors = [(0, 0, 32768, 32768), (0, 0, 65535, 65535), (1000, 2000, 30000, 31000),
+                (8000, 8000, 8320, 8200), (16384, 0, 32768, 16384), (123, 456, 789, 1011)]
+    random_traffic(builder, rng, 1300, 0x21_0000_0000, scissors)
+    return builder
+
+
+def build_cull():
+    builder = CaseBuilder()
+    builder.packet(pos_base_packet(0x00_0004_0000))
+    builder.packet(idx_base_packet(0x00_0008_0000))
+    rng = random.Random(0xC011)
+    depth = pixel(0.5)
+
+    # Cover every mode and winding, with a zero area and a repeated index
+    mode_vertices = [(pixel(100.0), pixel(100.0), pixel(0.25)),
+                     (pixel(120.0), pixel(100.0), pixel(0.5)),
+                     (pixel(100.0), pixel(130.0), pixel(0.75)),
+                     (pixel(110.0), pixel(115.0), pixel(0.125))]
+    mode_triangles = [(0, 1, 2), (0, 2, 1), (1, 3, 2), (0, 0, 1)]
+    for ccw in (1, 0):
+        for mode in (CULL_NONE, CULL_FRONT, CULL_BACK, CULL_BOTH):
+            builder.packet(raster_packet(mode, ccw))
+            builder.batch(mode_vertices, mode_triangles)
+
+    # Keep the old raster state inside a batch
+    builder.packet(raster_packet(CULL_NONE, 1))
+    builder.vertex(*mode_vertices[0])
+    builder.packet(raster_packet(CULL_BOTH, 1))
+    for k, vertex in enumerate(mode_vertices[1:]):
+        builder.vertex(*vertex, last=k == 2)
+    for k, indices in enumerate(mode_triangles):
+        builder.triangle(*indices, last=k == len(mode_triangles) - 1)
+    builder.batch(mode_vertices, [(0, 1, 2), (0, 2, 1)])
+    builder.packet(raster_packet(CULL_NONE, 1))
+
+    # Collapse two vertices to one step and keep a one-step sliver
+    builder.batch([(pixel(10.0), pixel(10.0), depth),
+                   (pixel(50.0001), pixel(60.0), depth),
+                   (pixel(50.0002), pixel(60.0), depth),
+                   (pixel(0.0), pixel(0.0), depth),
+                   (pixel(1000.0), pixel(0.0), depth),
+                   (fixed(512000), fixed(1), depth)],
+                  [(0, 1, 2), (3, 4, 5), (3, 5, 4)])
+
+    # Touch and miss every scissor edge by one step
+    builder.packet(scissor_packet(100, 50, 200, 120))
+    left, top, right, bottom = 100 * 256, 50 * 256, 200 * 256, 120 * 256
+    edge_shapes = [
+        [(left - 2000, 20000), (left, 21000), (left - 1000, 24000)],
+        [(left - 2001, 20000), (left - 1, 21000), (left - 1001, 24000)],
+        [(right - 1, 20000), (right + 3000, 21000), (right + 1000, 24000)],
+        [(right, 20000), (right + 3001, 21000), (right + 1001, 24000)],
+        [(30000, top - 900), (31000, top), (32000, top - 2000)],
+        [(30000, top - 901), (31000, top - 1), (32000, top - 2001)],
+        [(30000, bottom - 1), (31000, bottom + 700), (32000, bottom + 50)],
+        [(30000, bottom), (31000, bottom + 701), (32000, bottom + 51)],
+        [(left - 500, top - 500), (left, top - 100), (left - 100, top)],
+        [(left - 500, top - 500), (left - 1, top - 100), (left - 100, top)],
+        [(right - 1, bottom - 1), (right + 400, bottom + 20), (right + 30, bottom + 400)],
+        [(-100000, -100000), (400000, -50000), (-50000, 400000)],
+        [(left + 100, top + 100), (left + 3000, top + 200), (left + 200, top + 4000)],
+        [(left - 4000, top + 3000), (left + 1000, top - 4000), (left - 3900, top - 3900)],
+    ]
+    for shape in edge_shapes:
+        vertices = [(fixed(x), fixed(y), pixel(rng.uniform(0.0, 1.0))) for x, y in shape]
+        builder.batch(vertices, [(0, 1, 2)])
+
+    # Keep the old scissor inside a batch
+    builder.vertex(fixed(left + 100), fixed(top + 100), depth)
+    builder.packet(scissor_packet(0, 0, 10, 10))
+    builder.vertex(fixed(left + 3000), fixed(top + 200), depth)
+    builder.vertex(fixed(left + 200), fixed(top + 4000), depth, last=True)
+    builder.triangle(0, 1, 2, last=True)
+    builder.batch([(fixed(left + 100), fixed(top + 100), depth),
+                   (fixed(left + 3000), fixed(top + 200), depth),
+                   (fixed(left + 200), fixed(top + 4000), depth)], [(0, 1, 2)])
+
+    # Cull everything with empty scissors
+    wide = [(pixel(-100.0), pixel(-100.0), depth), (pixel(5000.0), pixel(0.0), depth),
+            (pixel(0.0), pixel(5000.0), depth)]
+    for scissor in [(10, 10, 10, 20), (10, 10, 20, 10), (30, 10, 20, 20), (0, 0, 0, 0),
+                    (65535, 65535, 0, 0)]:
+        builder.packet(scissor_packet(*scissor))
+        builder.batch(wide, [(0, 1, 2), (0, 2, 1)])
+
+    # Reach tiles 0 and 1023 with full and default scissors
+    limit = (1 << 23) - 1
+    corner_shapes = [
+        [(-(1 << 23), -(1 << 23)), (limit, -(1 << 23)), (-(1 << 23), limit)],
+        [(0, 0), (8191, 0), (0, 8191)],
+        [(8191, 8191), (8192, 8191), (8191, 8192)],
+        [(limit - 8191, limit - 8191), (limit, limit - 8191), (limit, limit)],
+        [(limit - 8192, limit - 8192), (limit, limit - 8000), (limit - 100, limit)],
+        [(-5000, -5000), (2000, -3000), (-3000, 2000)],
+    ]
+    for scissor in [(0, 0, 65535, 65535), (0, 0, 32768, 32768), (32767, 32767, 32768, 32768)]:
+        builder.packet(scissor_packet(*scissor))
+        for shape in corner_shapes:
+            vertices = [(fixed(x), fixed(y), pixel(rng.uniform(0.0, 1.0))) for x, y in shape]
+            builder.batch(vertices, [(0, 1, 2)])
+        builder.batch([(pixel(40000.0), pixel(40000.0), depth),
+                       (pixel(float("inf")), pixel(-1.0e9), depth),
+                       (pixel(-40000.0), pixel(float("inf")), depth)], [(0, 1, 2)])
+
+    # Cull by facing with a scissor, then restore
+    builder.packet(scissor_packet(100, 50, 200, 120))
+    builder.packet(raster_packet(CULL_BACK, 0))
+    shape = [(left + 100, top + 100), (left + 3000, top + 200), (left + 200, top + 4000)]
+    vertices = [(fixed(x), fixed(y), depth) for x, y in shape]
+    builder.batch(vertices, [(0, 1, 2), (0, 2, 1), (1, 2, 0), (2, 1, 0)])
+    builder.packet(raster_packet(CULL_NONE, 1))
+    builder.packet(scissor_packet(0, 0, 32768, 32768))
+    builder.packet(flush_packet())
+    return builder
+
+
+def next_bits(bits, step):
+    return (bits + step) & 0xFFFFFFFF
+
+
+def xy_edge_values():
+    values = [0x00000000, 0x80000000, 0x00000001, 0x007FFFFF, 0x80000001, 0x807FFFFF, 0x00400000,
+              0x00800000, 0x80800000, 0x7FC00000, 0x7F800001, 0xFFC00000, 0xFFFFFFFF, 0x7FFFFFFF,
+              0x7F800000, 0xFF800000, 0x7F7FFFFF, 0xFF7FFFFF]
+
+    # Add clamp limits and large exponents
+    for value in [32767.99609375, 32767.998046875, 32768.0, -32768.0, -32768.00390625,
+                  -32767.998046875, -32767.99609375, 8388608.0, 16777216.0, 1.0e10, -1.0e10,
+                  2.0 ** 31, -(2.0 ** 31), 2.0 ** 100, -(2.0 ** 100), 1.0, -1.0, 255.0 / 256.0]:
+        values.append(pixel(value))
+
+    # Add ties and their neighbours
+    for steps in [0, 1, 2, 3, 100, 101, 8191, 8192, (1 << 22) - 1, 1 << 22, (1 << 23) - 2]:
+        for sign in (1.0, -1.0):
+            tie = pixel(sign * (2 * steps + 1) / 512.0)
+            values.extend([tie, next_bits(tie, 1), next_bits(tie, -1)])
+
+    # Add the smallest steps
+    for value in [2.0 ** -9, 2.0 ** -10, 3.0 * 2.0 ** -10, 2.0 ** -8, -(2.0 ** -8), 2.0 ** -126]:
+        bits = pixel(value)
+        values.extend([bits, next_bits(bits, 1)])
+    return values
+
+
+def z_near_ties(rng, count):
+    candidates = []
+    scale = (1 << 24) - 1
+    for _ in range(20000):
+        exponent = rng.randrange(110, 127)
+        fraction = rng.getrandbits(23)
+        product = (fraction | 1 << 23) * scale
+        shift = 150 - exponent
+        remainder = product & ((1 << shift) - 1)
+        distance = abs(2 * remainder - (1 << shift)) / (1 << shift)
+        candidates.append((distance, exponent << 23 | fraction))
+    candidates.sort()
+    return [bits for _, bits in candidates[:count]]
+
+
+def z_edge_values(rng):
+    values = [0x00000000, 0x80000000, 0x00000001, 0x007FFFFF, 0x80000001, 0x7FC00000, 0xFFC00000,
+              0x7F800001, 0x7F800000, 0xFF800000, 0x7F7FFFFF, 0xFF7FFFFF]
+    for value in [1.0, 2.0, 1.0e30, -1.0, -1.0e-30, 0.5, 2.0 ** -126, 2.0 ** -24, 2.0 ** -25,
+                  1.5 * 2.0 ** -25, 1.0 / ((1 << 24) - 1), 0.25, 0.75]:
+        values.append(pixel(value))
+    for value in [1.0, 0.5, 2.0 ** -25]:
+        bits = pixel(value)
+        values.extend([next_bits(bits, 1), next_bits(bits, -1)])
+    values.extend(z_near_ties(rng, 8))
+    return values
+
+
+def build_convert():
+    rng = random.Random(0xC0417)
+    builder = CaseBuilder()
+    builder.packet(pos_base_packet(0x05_5555_0000))
+    builder.packet(idx_base_packet(0x05_AAAA_0000))
+
+    # Put each value in one lane of a triangle with two ordinary vertices
+    plain_z = pixel(0.5)
+    lanes = [(lane, bits) for lane in (0, 1) for bits in xy_edge_values()]
+    lanes += [(2, bits) for bits in z_edge_values(rng)]
+    vertices = []
+    triangles = []
+    for lane, bits in lanes:
+        base_x = rng.uniform(100.0, 30000.0)
+        base_y = rng.uniform(100.0, 30000.0)
+        special = [pixel(base_x), pixel(base_y), plain_z]
+        special[lane] = bits
+        first = len(vertices)
+        vertices.extend([tuple(special),
+                         (pixel(base_x + 37.25), pixel(base_y + 3.5), pixel(0.25)),
+                         (pixel(base_x + 5.125), pixel(base_y + 41.75), pixel(0.75))])
+        triangles.append((first, first + 1, first + 2))
+        if len(vertices) == 12:
+            builder.batch(vertices, triangles)
+            vertices = []
+            triangles = []
+    if vertices:
+        builder.batch(vertices, triangles)
+    builder.packet(flush_packet())
+    return builder
+
+
+def build_draws():
+    rng = random.Random(0xD2A5)
+    builder = CaseBuilder()
+
+    def convex_batch(count, triangle_count, center_x=2000.0, center_y=1500.0, radius=30.0):
+        vertices = polygon(rng, count, center_x, center_y, radius, 0.4)
+        builder.batch(vertices, distinct_triangles(rng, triangle_count, count))
+
+    def culled_batch(count):
+        vertices = polygon(rng, count, -3000.0, -3000.0, 30.0, 0.4)
+        builder.batch(vertices, distinct_triangles(rng, 3, count) + [(0, 0, 0)])
+
+    # Flush partial blocks and continue the stream
+    builder.packet(pos_base_packet(0x01_0000_0000))
+    builder.packet(idx_base_packet(0x01_4000_0000))
+    convex_batch(12, 5)
+    convex_batch(12, 6)
+    convex_batch(16, 4)
+    builder.packet(flush_packet())
+    convex_batch(10, 3)
+    convex_batch(14, 4)
+    builder.packet(flush_packet())
+    convex_batch(3, 1)
+    builder.packet(flush_packet())
+    builder.packet(flush_packet())
+    convex_batch(16, 2)
+
+    # Change stream bases without FLUSH between short draws
+    builder.packet(pos_base_packet(0x01_0001_0000))
+    builder.packet(idx_base_packet(0x01_4001_0000))
+    convex_batch(3, 1)
+    builder.packet(pos_base_packet(0x01_0002_0000))
+    convex_batch(16, 3)
+    convex_batch(2, 1)
+    builder.packet(pos_base_packet(0x01_0003_0000))
+    builder.packet(pos_base_packet(0x01_0004_0000))
+    builder.packet(idx_base_packet(0x01_4002_0008))
+    convex_batch(1, 1)
+    convex_batch(5, 3)
+    builder.packet(pos_base_packet(0x01_0005_0000))
+    builder.packet(idx_base_packet(0x01_4003_0000))
+    convex_batch(7, 7)
+    builder.packet(idx_base_packet(0x01_4004_0008))
+    convex_batch(9, 5)
+
+    # Put a wholly culled batch between IDX_BASE packets
+    builder.packet(idx_base_packet(0x01_4005_0000))
+    convex_batch(6, 3)
+    builder.packet(idx_base_packet(0x01_4006_0000))
+    culled_batch(6)
+    convex_batch(6, 2)
+    builder.packet(idx_base_packet(0x01_4007_0000))
+    culled_batch(4)
+    builder.packet(idx_base_packet(0x01_4008_0000))
+    convex_batch(5, 3)
+
+    # Carry odd survivor counts across FLUSH and IDX_BASE
+    builder.packet(idx_base_packet(0x01_4009_0008))
+    convex_batch(8, 5)
+    builder.packet(flush_packet())
+    convex_batch(8, 3)
+    builder.packet(idx_base_packet(0x01_400A_0000))
+    convex_batch(4, 1)
+    builder.packet(flush_packet())
+    convex_batch(4, 3)
+    builder.packet(flush_packet())
+
+    # Cross 4 KB boundaries with the index stream
+    builder.packet(idx_base_packet(0x01_400B_1000 - 24))
+    convex_batch(12, 10)
+    builder.packet(idx_base_packet(0x01_400C_2000 - 32))
+    convex_batch(12, 9)
+    builder.packet(idx_base_packet(0x02_FFFF_FFE8))
+    convex_batch(12, 7)
+
+    # Cross 4 KB boundaries with position slots, using wide blocks
+    builder.packet(idx_base_packet(0x01_400D_0000))
+    builder.packet(pos_base_packet(0x01_0006_1000 - 160 - 48))
+    for _ in range(4):
+        vertices = [(pixel(rng.uniform(0.0, 32767.0)), pixel(rng.uniform(0.0, 32767.0)),
+                     pixel(rng.uniform(0.0, 1.0))) for _ in range(12)]
+        builder.batch(vertices, distinct_triangles(rng, 6, 12))
+    builder.packet(pos_base_packet(0x01_FFFF_FFA0))
+    for _ in range(3):
+        vertices = [(pixel(rng.uniform(0.0, 32767.0)), pixel(rng.uniform(0.0, 32767.0)),
+                     pixel(rng.uniform(0.0, 1.0))) for _ in range(11)]
+        builder.batch(vertices, distinct_triangles(rng, 4, 11))
+    builder.packet(flush_packet())
+
+    # Run short draws back to back
+    for draw, size in enumerate([18, 2, 16, 1, 3, 17, 5, 16, 9, 2, 32, 7]):
+        builder.packet(pos_base_packet(0x01_0010_0000 + 0x1000 * draw))
+        builder.packet(idx_base_packet(0x01_4010_0000 + 0x1000 * draw))
+        while size:
+            count = min(size, 12)
+            convex_batch(count, rng.randint(1, 4))
+            size -= count
+    builder.packet(flush_packet())
+    return builder
+
+
+def build_instep():
+    rng = random.Random(0x1257E9)
+    builder = CaseBuilder()
+    builder.packet(pos_base_packet(0x06_0000_0000))
+    builder.packet(idx_base_packet(0x06_0001_0000))
+
+    def strip(count):
+        vertices = []
+        for k in range(count):
+            x = 500.0 + 7.0 * k + rng.uniform(-1.0, 1.0)
+            y = 400.0 + (9.0 if k % 2 else 0.0) + rng.uniform(-1.0, 1.0)
+            vertices.append((pixel(x), pixel(y), pixel(rng.uniform(0.2, 0.8))))
+        triangles = [(k, k + 1, k + 2) if k % 2 == 0 else (k + 1, k, k + 2) for k in range(count - 2)]
+        return vertices, triangles or [(0, 0, 0)]
+
+    def fan(count):
+        vertices = polygon(rng, count, 900.0, 700.0, 25.0, 0.6)
+        triangles = [(0, k, k + 1) for k in range(1, count - 1)]
+        return vertices, triangles or [(0, 0, 0)]
+
+    # Send strip and fan batches at every size, then quads
+    for mode in (CULL_NONE, CULL_BACK):
+        builder.packet(raster_packet(mode, 1))
+        for count in range(1, 17):
+            builder.batch(*strip(count))
+            builder.batch(*fan(count))
+    builder.packet(raster_packet(CULL_NONE, 1))
+    for _ in range(8):
+        builder.batch(*fan(4))
+    builder.packet(flush_packet())
+    return builder
+
+
+def build_nocull():
+    rng = random.Random(0x40C011)
+    builder = CaseBuilder()
+    builder.packet(pos_base_packet(0x30_0000_0000))
+    builder.packet(idx_base_packet(0x30_0010_0000))
+
+    # Spread vertices over the whole range so that every width is 24
+    for _ in range(100):
+        vertices = [(pixel(rng.uniform(0.0, 32767.0)), pixel(rng.uniform(0.0, 32767.0)),
+                     pixel(rng.uniform(0.0, 1.0))) for _ in range(12)]
+        builder.batch(vertices, distinct_triangles(rng, 12, 12))
+    builder.packet(flush_packet())
+    return builder
+
+
+def build_errors():
+    rng = random.Random(0xE2202)
+    builder = CaseBuilder(depth=32)
+    builder.packet(pos_base_packet(0x40_0000_0000))
+    builder.packet(idx_base_packet(0x40_0100_0000))
+
+    def vertices_of(count):
+        return polygon(rng, count, 3000.0, 2000.0, 40.0, 0.5)
+
+    builder.batch(vertices_of(6), [(0, 1, 2), (3, 4, 5), (0, 2, 4), (1, 3, 5)])
+
+    # Send an unknown opcode between batches
+    builder.packet(packet(0, junk=junk(rng)))
+
+    # Name indices past the end of a complete batch
+    builder.batch(vertices_of(5), [(0, 1, 2), (0, 1, 5), (2, 3, 4), (63, 0, 1), (4, 3, 2)])
+
+    # Send an unknown opcode inside a batch
+    vertices = vertices_of(7)
+    builder.vertex(*vertices[0])
+    builder.packet(packet(6, junk=junk(rng)))
+    for k, vertex in enumerate(vertices[1:]):
+        builder.vertex(*vertex, last=k == 5)
+    for k, indices in enumerate([(0, 1, 2), (4, 5, 6), (6, 0, 3)]):
+        builder.triangle(*indices, last=k == 2)
+
+    # Send one vertex more than the file holds
+    builder.batch(vertices_of(builder.depth + 1),
+                  [(29, 30, 31), (0, 1, 31), (30, 31, 32), (0, 2, 4), (31, 15, 7)])
+
+    # Continue normally after the errors
+    builder.batch(vertices_of(9), [(0, 1, 2), (2, 4, 8), (8, 7, 1)])
+    builder.packet(packet(15, junk=junk(rng)))
+    builder.batch(vertices_of(4), [(0, 1, 2), (0, 2, 3)])
+    builder.packet(flush_packet())
+    return builder
+
+
+def build_reset(seed, region):
+    rng = random.Random(seed)
+    builder = CaseBuilder()
+    builder.packet(raster_packet(CULL_BACK, rng.randrange(2)))
+    scissors = [(0, 0, 32768, 32768), (500, 500, 30000, 30000)]
+    random_traffic(builder, rng, 300, region, scissors, packets=False)
+    return builder
+
+
+CASES = {
+    "workload": build_workload,
+    "mixed": build_mixed,
+    "cull": build_cull,
+    "convert": build_convert,
+    "draws": build_draws,
+    "instep": build_instep,
+    "nocull": build_nocull,
+    "errors": build_errors,
+    "reset_a": lambda: build_reset(0xA, 0x0A_0000_0000),
+    "reset_b": lambda: build_reset(0xB, 0x0B_0000_0000),
+}
+
+
+def statistics(result):
+    words = sum(len(words) for _, _, words, _ in result.blocks)
+    blocks = len(result.blocks)
+    mean_words = words / blocks if blocks else 0.0
+    survivors = len(result.tiler_records)
+    share = survivors / result.triangles if result.triangles else 0.0
+    return mean_words, WORD_BITS * mean_words / 16, share
+
+
+def case_files(builder, result):
+    files = {}
+    files["vtx.hex"] = [f"{cfg << 97 | last << 96 | data:025x}" for cfg, last, data in builder.vertex_beats]
+    files["idx.hex"] = [f"{last << 18 | data:05x}" for last, data in builder.index_beats]
+    files["tri.hex"] = [f"{record:032x}" for record, _ in result.tiler_records]
+    files["trimap.hex"] = [f"{ordinal:08x}" for _, ordinal in result.tiler_records]
+    files["mem.hex"] = [f"{line << 144 | mask << 128 | data:046x}"
+                        for line, mask, data in result.memory.sorted_lines()]
+    files["qvtx.hex"] = [f"{base << 92 | number << 72 | vertex:033x}" for base, number, vertex in result.quantized]
+    sizes = [len(builder.vertex_beats), len(builder.index_beats), len(result.tiler_records),
+             len(files["mem.hex"]), len(result.quantized), result.errors, result.flushes, builder.depth]
+    files["sizes.hex"] = [f"{size:08x}" for size in sizes]
+    return files
+
+
+def check_case(name, builder, result):
+    cfg, _, data = builder.vertex_beats[-1]
+    if not cfg or (data >> 92) & 0xF != 5:
+        raise ValueError(f"{name}: the last vertex beat is not a FLUSH")
+    for _, number, _ in result.quantized:
+        if number >= NUMBER_LIMIT:
+            raise ValueError(f"{name}: vertex number {number} does not fit qvtx.hex")
+
+    # Require the same outcome at every legal depth
+    if builder.depth == ANY_DEPTH:
+        reference = case_files(builder, result)
+        for depth in CHECK_DEPTHS:
+            other = case_files(builder, run_case(builder.vertex_beats, builder.index_beats, depth))
+            if other != reference:
+                raise ValueError(f"{name}: outcome differs at depth {depth}")
+
+
+def generate(name):
+    builder = CASES[name]()
+    result = run_case(builder.vertex_beats, builder.index_beats, builder.depth or 32)
+    check_case(name, builder, result)
+    return builder, result, case_files(builder, result)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
+    parser.add_argument("--out", type=Path, default=CASES_DIR, help="folder of the case folders")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+
+    for name in arguments.names or CASES:
+        builder, result, files = generate(name)
+        folder = arguments.out / name
+        folder.mkdir(parents=True, exist_ok=True)
+        for file_name, lines in files.items():
+            (folder / file_name).write_text("".join(line + "\n" for line in lines))
+        mean_words, bits_per_vertex, share = statistics(result)
+        counts = " ".join(f"{file_name.split('.')[0]} {len(lines)}" for file_name, lines in files.items()
+                          if file_name != "sizes.hex")
+        print(f"{name:9s} {counts}  errors {result.errors:#x}  words/block {mean_words:.2f}"
+              f"  P {bits_per_vertex:.1f}  s {share:.3f}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,463 @@
+# Reference model tests
+
+import math
+import random
+import struct
+import sys
+import unittest
+from collections import defaultdict
+from fractions import Fraction
+from pathlib import Path
+
+import gen_cases
+from blocks import (BLOCK_VERTICES, MAX_WORDS, SLOT_BYTES, BlockFormatError, block_widths, compress_block,
+                    decompress_block, header_fields, word_count)
+from cull import (CULL_BACK, CULL_BOTH, CULL_FRONT, CULL_NONE, Raster, Scissor, cull_reason, signed_area,
+                  tile_range, unpack_tiler_record)
+from model import (ERROR_INDEX, ERROR_OVERLONG, ERROR_PACKET, ProtocolError, VpcModel, flush_packet,
+                   idx_base_packet, index_data, packet, pos_base_packet, raster_packet, run_case,
+                   scissor_packet, vertex_data)
+from quantize import XY_MAX, XY_MIN, Z_MAX, float_bits, pack_vertex, quantize_xy, quantize_z, unpack_vertex
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def reference_value(bits):
+    return struct.unpack("<f", struct.pack("<I", bits))[0]
+
+
+def reference_xy(bits):
+    value = reference_value(bits)
+    if math.isnan(value):
+        return 0
+    if math.isinf(value):
+        return XY_MAX if value > 0 else XY_MIN
+    return min(max(round(Fraction(value) * 256), XY_MIN), XY_MAX)
+
+
+def reference_z(bits):
+    value = reference_value(bits)
+    if math.isnan(value):
+        return 0
+    if math.isinf(value):
+        return Z_MAX if value > 0 else 0
+    return min(max(round(Fraction(value) * ((1 << 24) - 1)), 0), Z_MAX)
+
+
+def quantizer_inputs():
+    rng = random.Random(0x9A47)
+    inputs = set(gen_cases.xy_edge_values()) | set(gen_cases.z_edge_values(random.Random(1)))
+    inputs.update(rng.getrandbits(32) for _ in range(40000))
+
+    # Bias exponents to where rounding and clamping happen
+    for _ in range(60000):
+        exponent = rng.randrange(100, 160)
+        inputs.add(rng.getrandbits(1) << 31 | exponent << 23 | rng.getrandbits(23))
+
+    # Add every tie of x and y near the ends of the range
+    for steps in list(range(0, 64)) + list(range((1 << 23) - 64, 1 << 23)):
+        for sign in (0, 1):
+            tie = float_bits((2 * steps + 1) / 512.0) | sign << 31
+            inputs.update({tie, (tie + 1) & 0xFFFFFFFF, (tie - 1) & 0xFFFFFFFF})
+    return sorted(inputs)
+
+
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().split()]
+
+
+def read_case(name):
+    folder = CASES_DIR / name
+    case = {file.stem: read_hex(file) for file in folder.glob("*.hex")}
+    case["lines"] = {value >> 144: ((value >> 128) & 0xFFFF, value & ((1 << 128) - 1)) for value in case["mem"]}
+    case["quantized"] = [(value >> 92, (value >> 72) & 0xFFFFF, value & ((1 << 72) - 1)) for value in case["qvtx"]]
+    return case
+
+
+def position_faults(lines, quantized):
+    faults = []
+    used = set()
+    expected = defaultdict(dict)
+    for base, number, vertex in quantized:
+        expected[(base, number // BLOCK_VERTICES)][number % BLOCK_VERTICES] = vertex
+
+    for (base, block), vertices in sorted(expected.items()):
+        slot = base + SLOT_BYTES * block
+        words = []
+        for k in range(MAX_WORDS):
+            mask, data = lines.get(slot + 16 * k, (0, 0))
+            if mask != 0xFFFF:
+                break
+            words.append(data)
+
+        # Decode the block and compare every vertex
+        try:
+            decoded, total = decompress_block(words)
+        except BlockFormatError as error:
+            faults.append(f"block {block} at {slot:#x}: {error}")
+            continue
+        if sorted(vertices) != list(range(len(vertices))) or len(decoded) != len(vertices):
+            faults.append(f"block {block} at {slot:#x}: {len(decoded)} vertices decoded, {len(vertices)} sent")
+            continue
+        for k, vertex in enumerate(decoded):
+            if vertex != vertices[k]:
+                faults.append(f"block {block} at {slot:#x}: vertex {k} is {vertex:018x}, not {vertices[k]:018x}")
+
+        # Require the rest of the slot to stay unwritten
+        for k in range(MAX_WORDS):
+            if k < total:
+                used.add(slot + 16 * k)
+            elif slot + 16 * k in lines:
+                faults.append(f"block {block} at {slot:#x}: word {k} written past the block")
+    return faults, used
+
+
+def index_faults(lines, used, records, quantized):
+    faults = []
+    addresses = set()
+    for line, (mask, data) in lines.items():
+        if line in used:
+            continue
+        if mask not in (0x00FF, 0xFF00, 0xFFFF):
+            faults.append(f"line {line:#x}: mask {mask:#06x} is no set of index records")
+        for half in (0, 1):
+            if mask >> (8 * half) & 0xFF:
+                addresses.add(line + 8 * half)
+                if (data >> (64 * half + 61)) & 0x7:
+                    faults.append(f"record {line + 8 * half:#x}: bits 63:61 set")
+
+    # Match the records with the tiler records and their depth bounds
+    depths = defaultdict(dict)
+    for base, number, vertex in quantized:
+        depths[base][number] = unpack_vertex(vertex)[2]
+    tiler_addresses = set()
+    for record in records:
+        fields = unpack_tiler_record(record)
+        address = fields["record_address"]
+        tiler_addresses.add(address)
+        mask, data = lines.get(address & ~15, (0, 0))
+        word = (data >> (8 * (address & 8))) & ((1 << 64) - 1)
+        numbers = [(word >> (20 * k)) & 0xFFFFF for k in range(3)]
+        bounds = [(min(z), max(z)) for z in
+                  ([stream[n] for n in numbers] for stream in depths.values() if all(n in stream for n in numbers))]
+        if (fields["z_min"], fields["z_max"]) not in bounds:
+            faults.append(f"record {address:#x}: depth bounds match no stream")
+    if tiler_addresses != addresses:
+        faults.append(f"{len(addresses ^ tiler_addresses)} index records differ from the tiler records")
+    return faults
+
+
+def case_faults(case):
+    faults, used = position_faults(case["lines"], case["quantized"])
+    return faults + index_faults(case["lines"], used, case["tri"], case["quantized"])
+
+
+class QuantizerTest(unittest.TestCase):
+
+    def test_rounding_is_half_even(self):
+        self.assertEqual([round(Fraction(n, 2)) for n in (1, 3, 5, -1, -3)], [0, 2, 2, 0, -2])
+
+    def test_against_exact_arithmetic(self):
+        inputs = quantizer_inputs()
+        print(f"\nquantizer: {len(inputs)} inputs against exact arithmetic", file=sys.stderr)
+        for bits in inputs:
+            self.assertEqual(quantize_xy(bits), reference_xy(bits), f"x/y of {bits:#010x}")
+            self.assertEqual(quantize_z(bits), reference_z(bits), f"z of {bits:#010x}")
+
+    def test_special_inputs(self):
+        table = [(0x7FC00000, 0, 0), (0xFFC00000, 0, 0), (0x7F800001, 0, 0), (0x7F800000, XY_MAX, Z_MAX),
+                 (0xFF800000, XY_MIN, 0), (0x00000000, 0, 0), (0x80000000, 0, 0), (0x00000001, 0, 0),
+                 (0x807FFFFF, 0, 0)]
+        for bits, xy, z in table:
+            self.assertEqual((quantize_xy(bits), quantize_z(bits)), (xy, z), f"{bits:#010x}")
+
+    def test_hand_values(self):
+        self.assertEqual(quantize_xy(float_bits(1.5 / 256)), 2)
+        self.assertEqual(quantize_xy(float_bits(2.5 / 256)), 2)
+        self.assertEqual(quantize_xy(float_bits(-1.5 / 256)), -2)
+        self.assertEqual(quantize_xy(float_bits(32767.99609375)), XY_MAX)
+        self.assertEqual(quantize_xy(float_bits(32768.0)), XY_MAX)
+        self.assertEqual(quantize_xy(float_bits(-32767.998046875)), XY_MIN)
+        self.assertEqual(quantize_xy(float_bits(-32768.00390625)), XY_MIN)
+        self.assertEqual(quantize_z(float_bits(0.5)), 1 << 23)
+        self.assertEqual(quantize_z(float_bits(1.0)), Z_MAX)
+        self.assertEqual(quantize_z(float_bits(-0.25)), 0)
+        self.assertEqual(quantize_z(float_bits(2.0 ** -25)), 0)
+        self.assertEqual(quantize_z(float_bits(1.5 * 2.0 ** -25)), 1)
+
+    def test_case_vertices(self):
+        # Recompute every stored vertex from the vertex beats, except the case that drops some
+        for name in gen_cases.CASES:
+            if name == "errors":
+                continue
+            case = read_case(name)
+            expected = []
+            for beat in case["vtx"]:
+                if not beat >> 97 & 1:
+                    x = reference_xy(beat & 0xFFFFFFFF)
+                    y = reference_xy((beat >> 32) & 0xFFFFFFFF)
+                    z = reference_z((beat >> 64) & 0xFFFFFFFF)
+                    expected.append(pack_vertex(x, y, z))
+            self.assertEqual([vertex for _, _, vertex in case["quantized"]], expected, name)
+
+
+class BlockTest(unittest.TestCase):
+
+    def test_round_trip(self):
+        rng = random.Random(0xB10C)
+        for trial in range(3000):
+            count = rng.randint(1, BLOCK_VERTICES)
+            spread = [rng.choice([0, 1, 2, 100, 1 << 12, 1 << 23, 1 << 24]) for _ in range(3)]
+            first = [rng.getrandbits(24) for _ in range(3)]
+            vertices = []
+            for _ in range(count):
+                lanes = [(first[k] + rng.randint(-spread[k], spread[k])) & 0xFFFFFF for k in range(3)]
+                vertices.append(lanes[2] << 48 | lanes[1] << 24 | lanes[0])
+            words = compress_block(vertices)
+            decoded, total = decompress_block(words)
+            self.assertEqual(decoded, vertices)
+            self.assertEqual(total, len(words))
+            self.assertLessEqual(len(words), MAX_WORDS)
+            self.assertEqual(header_fields(words[0]), (count, block_widths(vertices)))
+
+    def test_widths_are_smallest(self):
+        first = pack_vertex(0, 0, 0)
+        cases = [([0], 0), ([-1], 1), ([1], 2), ([-2], 2), ([2], 3), ([127], 8), ([-128], 8), ([128], 9),
+                 ([(1 << 23) - 1], 24), ([-(1 << 23)], 24), ([3, -5, 0], 4)]
+        for deltas, width in cases:
+            vertices = [first] + [pack_vertex(d, 0, 0) for d in deltas]
+            self.assertEqual(block_widths(vertices)[0], width, deltas)
+
+    def test_word_count(self):
+        self.assertEqual(word_count(1, (24, 24, 24)), 1)
+        self.assertEqual(word_count(16, (24, 24, 24)), 10)
+        self.assertEqual(word_count(16, (12, 12, 10)), 5)
+        self.assertEqual(word_count(16, (12, 12, 11)), 6)
+
+    def test_every_case_decodes(self):
+        print(file=sys.stderr)
+        for name in gen_cases.CASES:
+            case = read_case(name)
+            self.assertEqual(case_faults(case), [], name)
+            print(f"{name}: {len(case['quantized'])} vertices decoded from {len(case['mem'])} memory lines",
+                  file=sys.stderr)
+
+    def test_corrupted_word_is_detected(self):
+        case = read_case("workload")
+        base, number, _ = case["quantized"][100]
+        slot = base + SLOT_BYTES * (number // BLOCK_VERTICES)
+
+        # Flip one delta bit
+        lines = dict(case["lines"])
+        mask, data = lines[slot + 16]
+        lines[slot + 16] = (mask, data ^ (1 << 37))
+        faults, _ = position_faults(lines, case["quantized"])
+        self.assertTrue(faults)
+
+        # Change the vertex count in a header
+        lines = dict(case["lines"])
+        mask, data = lines[slot]
+        lines[slot] = (mask, data ^ (1 << 72))
+        faults, _ = position_faults(lines, case["quantized"])
+        self.assertTrue(faults)
+
+        # Move a tiler record to another index record
+        records = list(case["tri"])
+        records[5] ^= 1 << 41
+        _, used = position_faults(case["lines"], case["quantized"])
+        self.assertEqual(index_faults(case["lines"], used, case["tri"], case["quantized"]), [])
+        self.assertTrue(index_faults(case["lines"], used, records, case["quantized"]))
+
+
+class CullTest(unittest.TestCase):
+
+    def test_area_and_facing(self):
+        points = [(25600, 25600), (30720, 25600), (25600, 33280)]
+        self.assertEqual(signed_area(points), 5120 * 7680)
+        self.assertEqual(cull_reason(points, Raster(CULL_BACK, 1), Scissor(0, 0, 32768, 32768)), (None, True))
+        self.assertEqual(cull_reason(points, Raster(CULL_BACK, 0), Scissor(0, 0, 32768, 32768)),
+                         ("facing", False))
+        self.assertEqual(cull_reason(points[::-1], Raster(CULL_FRONT, 0), Scissor(0, 0, 32768, 32768)),
+                         ("facing", True))
+        self.assertEqual(cull_reason([(0, 0), (10, 10), (20, 20)], Raster(CULL_NONE, 1),
+                                     Scissor(0, 0, 32768, 32768))[0], "zero")
+
+    def test_scissor_edges(self):
+        scissor = Scissor(100, 50, 200, 120)
+        raster = Raster(CULL_NONE, 1)
+        touching = [(25600 - 2000, 20000), (25600, 21000), (25600 - 1000, 24000)]
+        missing = [(x - 1, y) for x, y in touching]
+        self.assertIsNone(cull_reason(touching, raster, scissor)[0])
+        self.assertEqual(cull_reason(missing, raster, scissor)[0], "scissor")
+        self.assertEqual(tile_range(touching, scissor), (3, 2, 3, 2))
+        inside_right = [(51199, 20000), (54200, 21000), (52200, 24000)]
+        self.assertIsNone(cull_reason(inside_right, raster, scissor)[0])
+        self.assertEqual(cull_reason([(x + 1, y) for x, y in inside_right], raster, scissor)[0], "scissor")
+        self.assertEqual(cull_reason(touching, raster, Scissor(10, 10, 10, 20))[0], "scissor")
+
+    def test_tile_range(self):
+        points = [(25600, 12800), (76800, 12800), (25600, 102400)]
+        self.assertEqual(tile_range(points, Scissor(128, 0, 256, 1024)), (4, 1, 7, 12))
+        limit = (1 << 23) - 1
+        guard = [(-(1 << 23), -(1 << 23)), (limit, -(1 << 23)), (-(1 << 23), limit)]
+        self.assertEqual(tile_range(guard, Scissor(0, 0, 32768, 32768)), (0, 0, 1023, 1023))
+        self.assertEqual(tile_range(guard, Scissor(0, 0, 65535, 65535)), (0, 0, 1023, 1023))
+
+    def test_mode_matrix(self):
+        vertices = [(100.0, 100.0), (120.0, 100.0), (100.0, 130.0), (110.0, 115.0)]
+        triangles = [(0, 1, 2), (0, 2, 1), (1, 3, 2), (0, 0, 1)]
+        expected = {(CULL_NONE, 1): [(0, True), (1, False)], (CULL_FRONT, 1): [(1, False)],
+                    (CULL_BACK, 1): [(0, True)], (CULL_BOTH, 1): [],
+                    (CULL_NONE, 0): [(0, False), (1, True)], (CULL_FRONT, 0): [(0, False)],
+                    (CULL_BACK, 0): [(1, True)], (CULL_BOTH, 0): []}
+        for (mode, ccw), survivors in expected.items():
+            vertex_beats = [(1, 0, pos_base_packet(0x1000)), (1, 0, idx_base_packet(0x8000)),
+                            (1, 0, raster_packet(mode, ccw))]
+            for k, (x, y) in enumerate(vertices):
+                vertex_beats.append((0, int(k == 3), vertex_data(float_bits(x), float_bits(y), float_bits(0.5))))
+            vertex_beats.append((1, 0, flush_packet()))
+            index_beats = [(int(k == 3), index_data(*t)) for k, t in enumerate(triangles)]
+            result = run_case(vertex_beats, index_beats)
+            self.assertEqual([ordinal for _, ordinal in result.tiler_records], [k for k, _ in survivors])
+            for number, (_, front) in enumerate(survivors):
+                mask, data = result.memory.lines[0x8000]
+                record = (data >> (64 * number)) & ((1 << 64) - 1)
+                self.assertEqual(record >> 60, int(front))
+
+
+class ModelTest(unittest.TestCase):
+
+    def test_single_triangle(self):
+        vertex_beats = [(1, 0, pos_base_packet(0x1000)), (1, 0, idx_base_packet(0x2008)),
+                        (0, 0, vertex_data(float_bits(1.0), float_bits(2.0), float_bits(0.5))),
+                        (0, 0, vertex_data(float_bits(11.0), float_bits(2.0), float_bits(0.25))),
+                        (0, 1, vertex_data(float_bits(1.0), float_bits(12.0), float_bits(1.0))),
+                        (1, 0, flush_packet())]
+        result = run_case(vertex_beats, [(1, index_data(0, 1, 2))])
+
+        # Compare with the hand-packed block, record and tiler record
+        first = 8388608 << 48 | 512 << 24 | 256
+        header = first | 3 << 72 | 13 << 77 | 13 << 82 | 24 << 87
+        deltas = 2560 | 0xC00000 << 26 | 2560 << 63 | 0x7FFFFF << 76
+        record = 0 | 1 << 20 | 2 << 40 | 1 << 60
+        self.assertEqual(result.memory.sorted_lines(),
+                         [(0x1000, 0xFFFF, header), (0x1010, 0xFFFF, deltas), (0x2000, 0xFF00, record << 64)])
+        tiler = 0x2008 >> 3 << 40 | 4194304 << 77 | 16777215 << 101
+        self.assertEqual(result.tiler_records, [(tiler, 0)])
+        self.assertEqual((result.errors, result.flushes), (0, 1))
+
+    def test_numbering_after_flush_and_pos_base(self):
+        beats = [(1, 0, pos_base_packet(0x10000)), (1, 0, idx_base_packet(0x80000))]
+        plain = vertex_data(float_bits(1.0), float_bits(1.0), float_bits(0.5))
+        for k in range(40):
+            beats.append((0, int(k % 8 == 7), plain))
+        beats.append((1, 0, flush_packet()))
+        beats.append((0, 1, plain))
+        beats.append((1, 0, pos_base_packet(0x20003)))
+        beats.append((0, 1, plain))
+        beats.append((1, 0, flush_packet()))
+        index_beats = [(1, index_data(0, 0, 0))] * 7
+        result = run_case(beats, index_beats)
+        self.assertEqual([(base, number) for base, number, _ in result.quantized[38:]],
+                         [(0x10000, 38), (0x10000, 39), (0x10000, 48), (0x20000, 0)])
+        self.assertEqual([(base, block, len(vertices)) for base, block, _, vertices in result.blocks],
+                         [(0x10000, 0, 16), (0x10000, 1, 16), (0x10000, 2, 8), (0x10000, 3, 1), (0x20000, 0, 1)])
+
+    def test_number_limit(self):
+        model = VpcModel()
+        model.vertex_beat(1, 0, pos_base_packet(0x100000))
+        model.vertex_beat(1, 0, idx_base_packet(0x900000))
+
+        # Start near the limit directly, because reaching it by beats takes 65536 FLUSH packets
+        model.next_number = (1 << 20) - 16
+        plain = [vertex_data(float_bits(x), float_bits(y), float_bits(0.5)) for x, y in
+                 [(0.0, 0.0), (9.0, 0.0), (0.0, 9.0), (9.0, 9.0)] * 5]
+        for k in range(20):
+            model.vertex_beat(0, int(k in (11, 19)), plain[k])
+        model.vertex_beat(1, 0, flush_packet())
+        model.index_beat(1, index_data(9, 10, 11))
+        model.index_beat(0, index_data(0, 1, 2))
+        model.index_beat(1, index_data(2, 3, 4))
+        result = model.finish()
+        self.assertEqual([ordinal for _, ordinal in result.tiler_records], [0, 1])
+        self.assertEqual(result.errors, ERROR_PACKET)
+        self.assertEqual(result.quantized[-1][1], (1 << 20) + 3)
+
+    def test_overlong_batch(self):
+        beats = [(1, 0, pos_base_packet(0x10000)), (1, 0, idx_base_packet(0x80000))]
+        for k in range(33):
+            beats.append((0, int(k == 32), vertex_data(float_bits(float(k)), float_bits(float(k * k % 7)),
+                                                       float_bits(0.5))))
+        beats.append((0, 1, vertex_data(float_bits(3.0), float_bits(4.0), float_bits(0.5))))
+        beats.append((1, 0, flush_packet()))
+        index_beats = [(0, index_data(29, 30, 31)), (1, index_data(30, 31, 32)), (1, index_data(0, 0, 0))]
+        result = run_case(beats, index_beats, depth=32)
+        self.assertEqual(result.errors, ERROR_OVERLONG | ERROR_INDEX)
+        self.assertEqual([number for _, number, _ in result.quantized], list(range(33)))
+        self.assertEqual([ordinal for _, ordinal in result.tiler_records], [0])
+
+    def test_index_error_and_unknown_opcode(self):
+        beats = [(1, 0, pos_base_packet(0x10000)), (1, 0, idx_base_packet(0x80000)), (1, 0, packet(9))]
+        for k, (x, y) in enumerate([(0.0, 0.0), (9.0, 0.0), (0.0, 9.0)]):
+            beats.append((0, int(k == 2), vertex_data(float_bits(x), float_bits(y), float_bits(0.5))))
+        beats.append((1, 0, flush_packet()))
+        result = run_case(beats, [(0, index_data(0, 1, 3)), (1, index_data(0, 1, 2))])
+        self.assertEqual(result.errors, ERROR_INDEX | ERROR_PACKET)
+        self.assertEqual([ordinal for _, ordinal in result.tiler_records], [1])
+
+    def test_packet_inside_batch_is_refused(self):
+        model = VpcModel()
+        model.vertex_beat(0, 0, 0)
+        with self.assertRaises(ProtocolError):
+            model.vertex_beat(1, 0, flush_packet())
+
+    def test_scissor_inside_batch_waits(self):
+        beats = [(1, 0, pos_base_packet(0x10000)), (1, 0, idx_base_packet(0x80000))]
+        points = [(0.0, 0.0), (9.0, 0.0), (0.0, 9.0)]
+        beats.append((0, 0, vertex_data(float_bits(0.0), float_bits(0.0), float_bits(0.5))))
+        beats.append((1, 0, scissor_packet(0, 0, 0, 0)))
+        for k, (x, y) in enumerate(points[1:]):
+            beats.append((0, int(k == 1), vertex_data(float_bits(x), float_bits(y), float_bits(0.5))))
+        for k, (x, y) in enumerate(points):
+            beats.append((0, int(k == 2), vertex_data(float_bits(x), float_bits(y), float_bits(0.5))))
+        beats.append((1, 0, flush_packet()))
+        result = run_case(beats, [(1, index_data(0, 1, 2)), (1, index_data(0, 1, 2))])
+        self.assertEqual([ordinal for _, ordinal in result.tiler_records], [0])
+
+
+class CaseTest(unittest.TestCase):
+
+    def test_files_are_current(self):
+        for name in gen_cases.CASES:
+            _, _, files = gen_cases.generate(name)
+            for file_name, lines in files.items():
+                on_disk = (CASES_DIR / name / file_name).read_text().split()
+                self.assertEqual(on_disk, lines, f"{name}/{file_name} differs from the generator")
+
+    def test_sizes(self):
+        for name in gen_cases.CASES:
+            case = read_case(name)
+            sizes = case["sizes"]
+            self.assertEqual(sizes[:5], [len(case["vtx"]), len(case["idx"]), len(case["tri"]),
+                                         len(case["mem"]), len(case["qvtx"])], name)
+            self.assertEqual(sizes[6], sum(1 for beat in case["vtx"] if beat >> 97 & 1
+                                           and (beat >> 92) & 0xF == 5), name)
+            self.assertEqual(case["mem"], sorted(case["mem"]), name)
+
+    def test_workload_rates(self):
+        case = read_case("workload")
+        _, used = position_faults(case["lines"], case["quantized"])
+        blocks = len({(base, number // BLOCK_VERTICES) for base, number, _ in case["quantized"]})
+        words = len(used)
+        bits_per_vertex = 128 * words / blocks / 16
+        share = len(case["tri"]) / len(case["idx"])
+        print(f"\nworkload: {blocks} blocks, {words / blocks:.2f} words a block, P {bits_per_vertex:.1f}, "
+              f"s {share:.3f}, drain {bits_per_vertex / 128 + share:.2f}, "
+              f"W channel {(bits_per_vertex + 64 * share) / 96:.2f}", file=sys.stderr)
+        self.assertGreaterEqual(len(case["quantized"]), 6000)
+        self.assertGreaterEqual(len(case["idx"]), 6000)
+        self.assertLess(bits_per_vertex / 128 + share, 1.0)
+
+
+if __name__ == "__main__":
+    unittest.main()
