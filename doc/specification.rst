@@ -1,0 +1,274 @@
+Sablefish-VPC specification
+===========================
+
+Sablefish-VPC is the position prepass of one geometry pipe of a mobile binning
+GPU. It quantizes post-viewport vertex positions, culls triangles against
+them, sends the survivors to the tiler with their tile range, and writes two
+streams to memory for the render pass: the positions, delta-compressed in
+blocks of 16 vertices, and the index records of the surviving triangles. It
+also carries the shader cluster's attribute return bus across the block. The
+GPU top carries two copies, one per geometry pipe.
+
+The block is one flat ASAP7 hard macro, ``vpc_top``. The ports, formats and
+every rule that you can observe are specified in the interface page
+(``doc/interface.rst``). This page describes how the block is built, and
+derives its main sizes and margins.
+
+Targets
+-------
+
+============================== ===============================================
+Item                           Target
+============================== ===============================================
+Compute clock ``clk``          1.066 GHz (0.938 ns)
+Fabric clock ``aclk``          800 MHz (1.25 ns), asynchronous to ``clk``
+Scan shift                     100 MHz on both clocks
+Corners                        SS 0.63 V 100 C with 5% OCV; hold also at FF
+Uncertainty                    3% of the period for setup, 8 ps for hold
+Vertex and index inputs        420 ps input delay
+Triangle outputs               375 ps output delay
+Pass-through                   470 ps input and output delay
+AXI port                       500 ps each way on ``aclk``
+Outline                        rectangle of 1.6:1, long east to west
+Starting utilization           48%, SRAMs included
+Signal layers                  M1 to M7; M8 and M9 carry power only
+SLVT share                     at most 25% of the cells
+Static IR drop                 3% of the supply on each rail
+Throughput                     one vertex and one triangle per ``clk`` cycle
+============================== ===============================================
+
+The ready and status outputs of the stream ports carry the 375 ps output
+budget of the triangle port, and ``tri_ready`` the 420 ps input budget, so
+that every stream port is timed in both directions.
+
+Units
+-----
+
+================== ============================================== =============
+Instance           Function                                       Clock
+================== ============================================== =============
+``u_vtx_in``       skid buffer, packet decode, vertex numbering,  ``clk``
+                   FLUSH ordering, descriptor reservation
+``u_quant``        three FP32 lanes to fixed point, V1 and V2     ``clk``
+``u_vrf``          vertex register file, one write and four read  ``clk``
+                   ports
+``u_batch``        ring pointers, batch descriptors, entry        ``clk``
+                   reclaim, free-entry count
+``u_idx_in``       skid buffer, presence and range check,         ``clk``
+                   physical address
+``u_cull``         operand registers, differences, multipliers,   ``clk``
+                   area, bounding box, scissor, tiles, depth
+``u_tri_out``      tiler port stage, index record address         ``clk``
+``u_pt``           two 257-bit register stages of the             ``clk``
+                   pass-through
+``u_stream``       compressor, position and index buffers,        both
+                   drain, crossing and AXI write manager
+================== ============================================== =============
+
+Vertex path
+-----------
+
+A vertex is taken into the port register (V0), quantized in V1 and V2, and
+written into the file at the end of V2. Its file entry and its vertex number
+are assigned at V0, and ``vtx_last`` travels with it, so a batch's vertex
+count and complete flag change only at the write. The free-entry count that
+gates ``vtx_ready`` subtracts every entry already allocated to a beat in V0 to
+V2.
+
+The quantizer splits each lane into an unpack and scale stage (V1) and a
+round and clamp stage (V2). For z the exact product ``m * (2^24 - 1)`` is
+formed as ``(m << 24) - m``, so rounding to nearest even sees every bit.
+
+Configuration packets decode at V0. SCISSOR and RASTER update the state that
+the next batch copies into its descriptor. POS_BASE and FLUSH travel to V2 and
+reach the compressor in order with the vertex writes. IDX_BASE sets the index
+stream state that the next batch copies. A FLUSH is held at V0 until every
+earlier triangle has left the cull pipeline, and ``vtx_ready`` stays low until
+the FLUSH has completed.
+
+Register file and batches
+-------------------------
+
+The file is a ring of ``VRF_DEPTH`` entries of 72 bits. Each entry's write is
+clock-gated by its own gate. Four read ports each select a whole entry: three
+feed the cull operand registers and one feeds the packer.
+
+Each open batch has a descriptor that holds its ring base, its vertex count,
+its complete flag, its SCISSOR and RASTER state, the vertex number of its
+first vertex, and its index stream state. The physical entry of an index is
+``(base + index) mod VRF_DEPTH``, computed at T1 ahead of the address
+registers. A batch retires when the operands of its last triangle are
+registered at T2. An entry is reclaimed when its batch has retired and the
+packer has read it.
+
+A batch that reaches ``VRF_DEPTH`` vertices without ``vtx_last`` is closed at
+that count. Its further vertices are taken and dropped whether the ring has
+room or not, so that an upstream that sends every vertex before the batch's
+triangles cannot hang the two ports.
+
+Sizing. One entry costs about 360 cells (72 flops and their share of four
+read selects). ``VRF_DEPTH`` may be set from 24 to 40. Full rate needs at
+most ``VRF_DEPTH``/2 vertices a batch, so that one batch fills while the
+previous one is culled and packed.
+
+Cull pipeline
+-------------
+
+============ ================================================================
+Stage        Work
+============ ================================================================
+T0           indices registered at the port
+T1           presence and range check, physical address registered
+T2           file read, operands registered
+T3           25-bit edge differences, bounding box, z minimum and maximum
+T4           first half of the two 25 x 25 signed products, scissor compare
+T5           second half of the products
+T6           51-bit signed area, its sign and zero
+T7           cull decision, tile range clamped to the scissor, record address
+T8           tiler record registered at the port, index record to the stream
+============ ================================================================
+
+A record reaches the tiler eight cycles after its indices are registered. A
+triangle whose last vertex is in V2 in the cycle that its indices are
+registered waits one cycle at T0 and arrives in nine. ``tri_ready`` is
+registered at the port stage, and back-pressure holds every stage through its
+clock-gated stall enable.
+
+File read budget. At SS the period less 28.1 ps of setup uncertainty leaves
+910 ps. The 5% derate takes about 45 ps, and the scan flop's clock-to-output
+and setup about 140 ps, so the address fanout, the decode, the 32-way select
+and the wire have about 720 ps, or 12 to 14 complex gates at SS. The address
+registers are replicated so that no copy drives more than a quarter of the
+file, and the file region is kept to about 50 x 50 um so that the longest
+select wire stays under 100 um.
+
+Compressor and position stream
+------------------------------
+
+The width scan watches the write port. For each component it keeps the widest
+signed delta against the first vertex of the open block. When a block closes
+(its 16th vertex is written, or a POS_BASE or FLUSH arrives with the block
+not empty), its descriptor of first entry, count, three widths and slot
+address enters a queue of four. The packer reads the block back through the
+fourth read port, one vertex a cycle, while the next block is written, and
+writes the packed words into the position bank, one word a cycle.
+
+The queue cannot overflow. ``vtx_ready`` is held low unless the queue's free
+entries exceed the number of beats already taken (in the skid buffer and in V0
+to V2) that will close a block. A block closes only at a vertex numbered 15
+modulo 16 or at a POS_BASE or FLUSH with a non-empty block, so the
+reservation is known when a beat is taken.
+
+Memories
+--------
+
+============== ================================ ===========================
+Bank pair      SRAMs                            Size of a bank
+============== ================================ ===========================
+position A, B  two ``fakeram_256x128`` each     512 words of 128 bits
+index A, B     one ``fakeram_256x64`` each      256 records of 64 bits
+============== ================================ ===========================
+
+One bank of each pair fills while the other drains. A bank is closed when it
+is full, when the next block's slot or the next record's address does not
+follow the previous one (a POS_BASE or IDX_BASE), and at FLUSH. One bank
+therefore holds one stream, and the drain takes the base address and the
+first block or record of each bank from the bank's own descriptor. A bank is
+released to the fill side only when every burst from it has been
+acknowledged. The SRAM views are typical only, so the SRAM timing is an
+estimate and carries a 10% derate.
+
+Drain, crossing and AXI
+-----------------------
+
+The drain walks a closed bank. For a position bank it reads each block's
+header to learn its length and sends one burst per block. For an index bank
+it sends bursts of at most 8 beats. Every burst is split at a 4 KB boundary.
+The drain pushes a burst's data words into the data FIFO and then its command
+into the command FIFO, so the fabric side never starts a burst whose data are
+missing.
+
+The crossing holds three register-based FIFOs with Gray-coded pointers and
+two-stage synchronizers: data (16 entries), commands (4 entries) and, back to
+``clk``, the Gray-coded count of completed bursts with the sticky error flag.
+The AXI manager issues at most 16 outstanding bursts.
+
+Throughput. Let P be the compressed position bits per vertex and s the share
+of triangles that survive. The drain reads one word or one record a cycle, so
+it keeps up while ``P/128 + s < 1``. The AXI port moves 128 bits at 800 MHz,
+96 bits a compute cycle, so the W channel keeps up while
+``(P + 64 s)/96`` stays below its efficiency, about 0.9 with bursts of 8 to 10
+beats behind a 16-entry FIFO. The sustained workload (P = 40, s = 0.5) needs
+0.81 of the drain and 0.75 of the W channel. Ten-word blocks without culling
+need 1.6 and 1.5, and the ports then back-pressure.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``aclk`` are asynchronous. Each reset input is synchronized in its
+own domain (``u_rst_clk``, ``u_rst_aclk``). Every register has a synchronous
+reset or none, because no ASAP7 scan flop has an asynchronous reset.
+
+Every clock-gate enable is forced on while its domain's reset is asserted, so
+that a stalled stage takes its synchronous reset. The clock gates are the
+kit's integrated gate behind ``vpc_clock_gate``, with ``scan_en`` as test
+enable: one per file entry's write, one per pipeline stage's stall and one per
+pass-through stage.
+
+A compute reset alone returns every ``clk`` register to its reset state and
+empties both streams. A fabric reset alone leaves the compute side running.
+The crossing is cleared on both sides under a two-way handshake, never from
+one side alone. The interface page gives the behaviour at the ports.
+
+Clock tree. The ``clk`` tree is planned for about 300 ps of insertion at SS.
+Port budgets count from the mean clock arrival at the port registers, so
+insertion does not consume them, and the port registers are held within 5% of
+the period (47 ps) of that mean. The hand-off Liberty carries the insertion.
+
+Scan
+----
+
+Scan uses 16 chains, about 14 on ``clk`` and 2 on ``aclk``, that never mix
+clocks. Flops are swapped for scan flops after the floorplan and the chains
+are stitched by location after global placement. No chain ends on a
+synchronizer's first stage. In the RTL the scan ports exist and ``scan_out``
+is tied low.
+
+Floorplan
+---------
+
+Data flow west to east and north to south, and the floorplan follows it.
+
+- North-west: vertex input, quantizer and width scan, under the vertex pins.
+- Centre: the file region, with the cull operand registers abutting its south
+  side and the packer on its east side.
+- Centre-south: the cull datapath, down to the triangle pins.
+- East: the four position SRAMs in columns, top-aligned, and the two index
+  SRAMs below them. Pins face the logic they serve (R0 or MY), with channels
+  of about 8 um on the pin side.
+- East strip: drain, crossing, AXI manager and the second pass-through stage,
+  by the AXI pins.
+
+Outline. The SRAMs take 7,022 um2 (four of 16.72 x 84 um and two of
+16.72 x 42 um). With about 6,800 um2 of cells at a starting utilization of
+48% the core is about 28,800 um2, which at 1.6:1 is about 216 x 135 um. The
+flow computes the outline from the synthesized area.
+
+The pass-through enters on the west edge and leaves on the east edge on M6,
+with its first stage in a column near the west edge and its second near the
+east edge, so that its 257 wires stay off the M4 and M5 tracks that the file
+and the multipliers need.
+
+Power and layers
+----------------
+
+Signal routing uses M1 to M7. The grid uses M1 and M2 rails, M5 and M6
+straps, and M8 and M9 straps that carry power only, with the block's supply
+pins on M9. Each SRAM's M4 supply stripes are joined by M5 straps of a macro
+grid. The SRAMs add 3.5 mW each for the 256x128 and 2 mW each for the 256x64.
+Static IR drop is at most 3% of the supply on each rail. The block is one
+level, so the limit is not shared with a level below it, but the GPU top's own
+drop adds to it.
+
+Flops and clock buffers are RVT. Logic is RVT and LVT. SLVT comes only from
+slack-driven swaps and stays under 25% of the cells.
