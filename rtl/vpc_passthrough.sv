@@ -1,0 +1,38 @@
+// Attribute bus pass-through
+
+module vpc_passthrough (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         pt_in_valid,
+  input  logic [255:0] pt_in_data,
+  output logic         pt_out_valid,
+  output logic [255:0] pt_out_data
+);
+
+  logic         middle_valid;
+  logic [255:0] middle_data;
+
+  // West stage
+  vpc_pt_stage u_stage0 (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (pt_in_valid),
+    .in_data   (pt_in_data),
+    .out_valid (middle_valid),
+    .out_data  (middle_data)
+  );
+
+  // East stage
+  vpc_pt_stage u_stage1 (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (middle_valid),
+    .in_data   (middle_data),
+    .out_valid (pt_out_valid),
+    .out_data  (pt_out_data)
+  );
+
+endmodule
