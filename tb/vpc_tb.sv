@@ -1,0 +1,1143 @@
+// Sablefish-VPC top-level testbench
+
+module vpc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MAX_LINES = 16384;
+  localparam int MAX_BATCHES = 8192;
+  localparam int NEVER = 32'h3fff_ffff;
+  localparam int LATENCY_BOUND = 9;
+  localparam int OPCODE_FLUSH = 5;
+
+  localparam int INDEX_FREE = 0;
+  localparam int INDEX_IN_STEP = 1;
+  localparam int INDEX_AFTER_BATCH = 2;
+
+  localparam int RESET_COMPUTE = 1;
+  localparam int RESET_FABRIC = 2;
+  localparam int RESET_BOTH = 3;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic aresetn = 1'b0;
+
+  // Design ports
+  logic         vtx_valid = 1'b0;
+  logic         vtx_ready;
+  logic         vtx_cfg = 1'b0;
+  logic         vtx_last = 1'b0;
+  logic [95:0]  vtx_data = '0;
+  logic         idx_valid = 1'b0;
+  logic         idx_ready;
+  logic         idx_last = 1'b0;
+  logic [17:0]  idx_data = '0;
+  logic         tri_valid;
+  logic         tri_ready = 1'b0;
+  logic [124:0] tri_data;
+  logic         pt_in_valid = 1'b0;
+  logic [255:0] pt_in_data = '0;
+  logic         pt_out_valid;
+  logic [255:0] pt_out_data;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [127:0] axi_wdata;
+  logic [15:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         stat_idle;
+  logic         stat_flush_done;
+  logic [3:0]   stat_error;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  vpc_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .aclk            (aclk),
+    .aresetn         (aresetn),
+    .vtx_valid       (vtx_valid),
+    .vtx_ready       (vtx_ready),
+    .vtx_cfg         (vtx_cfg),
+    .vtx_last        (vtx_last),
+    .vtx_data        (vtx_data),
+    .idx_valid       (idx_valid),
+    .idx_ready       (idx_ready),
+    .idx_last        (idx_last),
+    .idx_data        (idx_data),
+    .tri_valid       (tri_valid),
+    .tri_ready       (tri_ready),
+    .tri_data        (tri_data),
+    .pt_in_valid     (pt_in_valid),
+    .pt_in_data      (pt_in_data),
+    .pt_out_valid    (pt_out_valid),
+    .pt_out_data     (pt_out_data),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awlen       (axi_awlen),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wlast       (axi_wlast),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .stat_idle       (stat_idle),
+    .stat_flush_done (stat_flush_done),
+    .stat_error      (stat_error),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  vpc_tb_axi_memory memory (
+    .aclk        (aclk),
+    .aresetn     (aresetn),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp)
+  );
+
+  // Run settings
+  string test_name = "";
+  string case_override = "";
+  string case_root = "tests/cases";
+  int    seed = 1;
+  int    vrf_depth = 32;
+  int    watchdog_cycles = 400000;
+  int    vtx_gap_percent = 0;
+  int    idx_gap_percent = 0;
+  int    tri_ready_percent = 100;
+  int    index_mode = INDEX_FREE;
+  bit    check_latency = 1'b0;
+  bit    measure_rates = 1'b0;
+  real   clk_period_ns = 0.938;
+  real   aclk_period_ns = 1.25;
+
+  // Case contents
+  string        case_name = "";
+  logic [31:0]  case_sizes [8];
+  logic [99:0]  vtx_beats [MAX_LINES];
+  logic [19:0]  idx_beats [MAX_LINES];
+  logic [127:0] tri_records [MAX_LINES];
+  logic [31:0]  tri_map [MAX_LINES];
+  logic [183:0] mem_lines [MAX_LINES];
+  logic [131:0] qvtx_lines [MAX_LINES];
+  int vtx_count = 0;
+  int idx_count = 0;
+  int tri_count = 0;
+  int mem_count = 0;
+  int qvtx_count = 0;
+  int flush_expected = 0;
+  logic [3:0] error_expected = '0;
+  logic [3:0] error_allowed = '0;
+  string image_at_last_flush = "";
+  bit position_slot [logic [39:0]];
+
+  // Batch tables of the case
+  int vertex_line [MAX_LINES];
+  int batch_first_vertex [MAX_BATCHES];
+  int batch_vertex_total [MAX_BATCHES];
+  int batch_end_line [MAX_BATCHES];
+  int idx_named_line [MAX_LINES];
+  int idx_end_line [MAX_LINES];
+  int batch_count = 0;
+
+  // Progress of the case
+  bit case_running = 1'b0;
+  bit monitors_on = 1'b0;
+  int vtx_next = 0;
+  int idx_next = 0;
+  int tri_next = 0;
+  int vtx_offered_line = -1;
+  int idx_offered_line = -1;
+  int vtx_take_edge [MAX_LINES];
+  int idx_take_edge [MAX_LINES];
+  int tri_first_edge = -1;
+  int flush_done_count = 0;
+  bit flush_waiting = 1'b0;
+  int latency_max = 0;
+  int latency_checked = 0;
+  bit tri_hold_low = 1'b0;
+  int tri_pause_every = 0;
+  int tri_pause_length = 0;
+  int flush_taken = 0;
+  int idle_forbidden_from = NEVER;
+  bit tri_stalled = 1'b0;
+  logic [124:0] tri_held = '0;
+  int resets_applied = 0;
+  int last_transfer_edge = 0;
+  int vtx_held_cycles = 0;
+  int idx_held_cycles = 0;
+  int tri_held_cycles = 0;
+  int memory_transfers_seen = 0;
+
+  // Clock and reset tracking
+  int edge_number = 0;
+  int reset_low_edges = 0;
+  int reset_high_edges = 0;
+  int pt_check_from = NEVER;
+  logic         pt_history_valid [4];
+  logic [255:0] pt_history_data [4];
+
+  // Throughput window
+  bit window_open = 1'b0;
+  bit window_done = 1'b0;
+  int window_start = 0;
+  int window_end = 0;
+  int window_vertices = 0;
+  int window_triangles = 0;
+
+  // Random streams
+  logic [31:0] vtx_random = 32'h1;
+  logic [31:0] idx_random = 32'h2;
+  logic [31:0] tri_random = 32'h3;
+  logic [31:0] pt_random = 32'h4;
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] x;
+    x = state;
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    return x;
+  endfunction
+
+  function automatic int draw_vtx();
+    vtx_random = next_random(vtx_random);
+    return int'(vtx_random % 100);
+  endfunction
+
+  function automatic int draw_idx();
+    idx_random = next_random(idx_random);
+    return int'(idx_random % 100);
+  endfunction
+
+  function automatic int draw_tri();
+    tri_random = next_random(tri_random);
+    return int'(tri_random % 100);
+  endfunction
+
+  function automatic logic [31:0] draw_pt();
+    pt_random = next_random(pt_random);
+    return pt_random;
+  endfunction
+
+  function automatic void fail(input string reason);
+    $display("BENCH FAIL %s", reason);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    if (clk_period_ns < 0.1)
+      clk_period_ns = 0.938;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Start aclk at an unrelated phase, so that its edges sweep across those of clk
+  initial begin
+    void'($value$plusargs("aclk_ns=%f", aclk_period_ns));
+    #(0.3183);
+    forever begin
+      #(aclk_period_ns / 2.0);
+      aclk = ~aclk;
+    end
+  end
+
+  // Case loading
+  task automatic load_case(input string name);
+    string folder;
+    int vertices;
+    int flush_packets;
+    int batch;
+    if (case_override != "")
+      name = case_override;
+    folder = {case_root, "/", name};
+    case_name = name;
+    foreach (case_sizes[i])
+      case_sizes[i] = '1;
+    $readmemh({folder, "/sizes.hex"}, case_sizes);
+    if (case_sizes[7] === '1 || $isunknown(case_sizes[7]))
+      fail($sformatf("case %s: no readable sizes.hex in %s", name, folder));
+    vtx_count = int'(case_sizes[0]);
+    idx_count = int'(case_sizes[1]);
+    tri_count = int'(case_sizes[2]);
+    mem_count = int'(case_sizes[3]);
+    qvtx_count = int'(case_sizes[4]);
+    error_expected = case_sizes[5][3:0];
+    error_allowed = error_expected;
+    flush_expected = int'(case_sizes[6]);
+    if (vtx_count >= MAX_LINES || idx_count >= MAX_LINES || tri_count >= MAX_LINES || mem_count >= MAX_LINES
+        || qvtx_count >= MAX_LINES)
+      fail($sformatf("case %s is larger than the bench's %0d lines a file", name, MAX_LINES));
+    if (case_sizes[7] != 0 && int'(case_sizes[7]) != vrf_depth)
+      fail($sformatf("case %s assumes VRF_DEPTH %0d, the bench runs %0d (+vrf_depth)", name, case_sizes[7], vrf_depth));
+
+    // Read every file over a fill that no line can hold
+    foreach (vtx_beats[i]) vtx_beats[i] = '1;
+    foreach (idx_beats[i]) idx_beats[i] = '1;
+    foreach (tri_records[i]) tri_records[i] = '1;
+    foreach (tri_map[i]) tri_map[i] = '1;
+    foreach (mem_lines[i]) mem_lines[i] = '1;
+    foreach (qvtx_lines[i]) qvtx_lines[i] = '1;
+    $readmemh({folder, "/vtx.hex"}, vtx_beats);
+    $readmemh({folder, "/idx.hex"}, idx_beats);
+    $readmemh({folder, "/tri.hex"}, tri_records);
+    $readmemh({folder, "/trimap.hex"}, tri_map);
+    $readmemh({folder, "/mem.hex"}, mem_lines);
+    $readmemh({folder, "/qvtx.hex"}, qvtx_lines);
+    if ((vtx_count > 0 && vtx_beats[vtx_count - 1][99:98] != 2'b00) || vtx_beats[vtx_count][99:98] != 2'b11)
+      fail($sformatf("case %s: vtx.hex does not hold %0d lines", name, vtx_count));
+    if ((idx_count > 0 && idx_beats[idx_count - 1][19] != 1'b0) || idx_beats[idx_count][19] != 1'b1)
+      fail($sformatf("case %s: idx.hex does not hold %0d lines", name, idx_count));
+    if ((tri_count > 0 && tri_records[tri_count - 1][127:125] != 3'b000) || tri_records[tri_count][127:125] != 3'b111)
+      fail($sformatf("case %s: tri.hex does not hold %0d lines", name, tri_count));
+    if ((tri_count > 0 && tri_map[tri_count - 1] === '1) || tri_map[tri_count] !== '1)
+      fail($sformatf("case %s: trimap.hex does not hold %0d lines", name, tri_count));
+    if ((mem_count > 0 && mem_lines[mem_count - 1] === '1) || mem_lines[mem_count] !== '1)
+      fail($sformatf("case %s: mem.hex does not hold %0d lines", name, mem_count));
+    if ((qvtx_count > 0 && qvtx_lines[qvtx_count - 1] === '1) || qvtx_lines[qvtx_count] !== '1)
+      fail($sformatf("case %s: qvtx.hex does not hold %0d lines", name, qvtx_count));
+
+    // Find the batches on the vertex port
+    vertices = 0;
+    flush_packets = 0;
+    batch_count = 0;
+    batch_first_vertex[0] = 0;
+    for (int line = 0; line < vtx_count; line++) begin
+      if (vtx_beats[line][97]) begin
+        if (vtx_beats[line][95:92] == 4'(OPCODE_FLUSH))
+          flush_packets++;
+        continue;
+      end
+      vertex_line[vertices] = line;
+      vertices++;
+      if (vtx_beats[line][96]) begin
+        if (batch_count + 1 >= MAX_BATCHES)
+          fail($sformatf("case %s has more than %0d batches", name, MAX_BATCHES));
+        batch_vertex_total[batch_count] = vertices - batch_first_vertex[batch_count];
+        batch_end_line[batch_count] = line;
+        batch_count++;
+        batch_first_vertex[batch_count] = vertices;
+      end
+    end
+    if (flush_packets != flush_expected)
+      fail($sformatf("case %s: vtx.hex holds %0d FLUSH packets, sizes.hex says %0d", name, flush_packets, flush_expected));
+
+    // Find the vertex that each triangle waits for
+    batch = 0;
+    for (int beat = 0; beat < idx_count; beat++) begin
+      int highest;
+      if (batch >= batch_count)
+        fail($sformatf("case %s: index beat %0d has no vertex batch", name, beat));
+      highest = int'(idx_beats[beat][5:0]);
+      if (int'(idx_beats[beat][11:6]) > highest)
+        highest = int'(idx_beats[beat][11:6]);
+      if (int'(idx_beats[beat][17:12]) > highest)
+        highest = int'(idx_beats[beat][17:12]);
+      idx_end_line[beat] = batch_end_line[batch];
+      if (highest < batch_vertex_total[batch])
+        idx_named_line[beat] = vertex_line[batch_first_vertex[batch] + highest];
+      else
+        idx_named_line[beat] = batch_end_line[batch];
+      if (idx_beats[beat][18])
+        batch++;
+    end
+    for (int record = 0; record < tri_count; record++) begin
+      if (int'(tri_map[record]) >= idx_count)
+        fail($sformatf("case %s: trimap.hex line %0d names index beat %0d", name, record, tri_map[record]));
+    end
+
+    // Register the expected memory image and the block slots
+    for (int line = 0; line < mem_count; line++)
+      memory.expect_line(mem_lines[line][183:144], mem_lines[line][143:128], mem_lines[line][127:0]);
+    position_slot.delete();
+    for (int line = 0; line < qvtx_count; line++)
+      position_slot[qvtx_lines[line][131:92] + 40'(160 * (int'(qvtx_lines[line][91:72]) / 16))] = 1'b1;
+    memory.burst_log.delete();
+    image_at_last_flush = "";
+
+    // Clear the progress of the previous case
+    foreach (vtx_take_edge[i]) vtx_take_edge[i] = NEVER;
+    foreach (idx_take_edge[i]) idx_take_edge[i] = NEVER;
+    vtx_next = 0;
+    idx_next = 0;
+    tri_next = 0;
+    vtx_offered_line = -1;
+    idx_offered_line = -1;
+    tri_first_edge = -1;
+    tri_stalled = 1'b0;
+    flush_done_count = 0;
+    flush_taken = 0;
+    flush_waiting = 1'b0;
+    idle_forbidden_from = NEVER;
+    $display("vpc_tb: case %s: %0d vertex beats in %0d batches, %0d index beats, %0d records, %0d memory lines, %0d vertices",
+             name, vtx_count, batch_count, idx_count, tri_count, mem_count, qvtx_count);
+  endtask
+
+  // Drive the ports at the falling edge
+  always @(negedge clk) begin
+
+    // Present the next vertex beat
+    if (!case_running) begin
+      vtx_valid = 1'b0;
+    end else if (!(vtx_valid && vtx_offered_line == vtx_next)) begin
+      if (vtx_next < vtx_count && draw_vtx() >= vtx_gap_percent) begin
+        vtx_valid = 1'b1;
+        vtx_cfg = vtx_beats[vtx_next][97];
+        vtx_last = vtx_beats[vtx_next][96];
+        vtx_data = vtx_beats[vtx_next][95:0];
+        vtx_offered_line = vtx_next;
+      end else begin
+        vtx_valid = 1'b0;
+        vtx_data = {draw_pt(), draw_pt(), draw_pt()};
+      end
+    end
+
+    // Present the next index beat
+    if (!case_running) begin
+      idx_valid = 1'b0;
+    end else if (!(idx_valid && idx_offered_line == idx_next)) begin
+      bit allowed;
+      allowed = idx_next < idx_count;
+      if (allowed && index_mode == INDEX_IN_STEP)
+        allowed = idx_named_line[idx_next] < vtx_next || (vtx_valid && idx_named_line[idx_next] == vtx_next);
+      if (allowed && index_mode == INDEX_AFTER_BATCH)
+        allowed = idx_end_line[idx_next] < vtx_next;
+      if (allowed && draw_idx() >= idx_gap_percent) begin
+        idx_valid = 1'b1;
+        idx_last = idx_beats[idx_next][18];
+        idx_data = idx_beats[idx_next][17:0];
+        idx_offered_line = idx_next;
+      end else begin
+        idx_valid = 1'b0;
+        idx_data = 18'(draw_pt());
+      end
+    end
+
+    // Back-pressure the tiler port, with long pauses where the run asks for them
+    tri_ready = !tri_hold_low && draw_tri() < tri_ready_percent;
+    if (tri_pause_every > 0 && edge_number % tri_pause_every < tri_pause_length)
+      tri_ready = 1'b0;
+
+    // Random pass-through traffic
+    pt_in_valid = draw_pt() < 32'h8000_0000;
+    for (int word = 0; word < 8; word++)
+      pt_in_data[32*word +: 32] = draw_pt();
+  end
+
+  // Sample the ports at the rising edge
+  always @(posedge clk) begin
+    edge_number++;
+    if (rst_n) begin
+      reset_high_edges++;
+      reset_low_edges = 0;
+    end else begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end
+    if (monitors_on) begin
+      check_controls();
+      check_reset_outputs();
+      monitor_vertex_port();
+      monitor_index_port();
+      monitor_tiler_port();
+      monitor_status();
+      monitor_pass_through();
+      monitor_progress();
+    end
+  end
+
+  task automatic check_controls();
+    if ($isunknown({vtx_ready, idx_ready, tri_valid, pt_out_valid, stat_idle, stat_flush_done, stat_error}))
+      fail($sformatf("unknown control output at clk edge %0d: vtx_ready %b idx_ready %b tri_valid %b pt_out_valid %b stat %b %b %b",
+                     edge_number, vtx_ready, idx_ready, tri_valid, pt_out_valid, stat_idle, stat_flush_done, stat_error));
+  endtask
+
+  // The ports stay shut while the compute side is in reset
+  task automatic check_reset_outputs();
+    if (reset_low_edges < 4)
+      return;
+    if (vtx_ready || idx_ready || tri_valid || pt_out_valid || stat_flush_done)
+      fail($sformatf("output active in compute reset: vtx_ready %b idx_ready %b tri_valid %b pt_out_valid %b stat_flush_done %b",
+                     vtx_ready, idx_ready, tri_valid, pt_out_valid, stat_flush_done));
+  endtask
+
+  task automatic monitor_vertex_port();
+
+    // Check the FLUSH hold on vtx_ready
+    if (flush_waiting) begin
+      if (stat_flush_done)
+        flush_waiting = 1'b0;
+      else if (vtx_ready)
+        fail($sformatf("vtx_ready rose before stat_flush_done after FLUSH (vertex line %0d)", vtx_next - 1));
+    end
+
+    // Take a beat
+    if (vtx_valid && vtx_ready) begin
+      if (vtx_offered_line != vtx_next)
+        fail($sformatf("vertex beat taken while none was offered (edge %0d)", edge_number));
+      vtx_take_edge[vtx_next] = edge_number;
+      if (vtx_cfg && vtx_data[95:92] == 4'(OPCODE_FLUSH)) begin
+        flush_waiting = 1'b1;
+        flush_taken++;
+      end
+
+      // A vertex keeps the block busy until the next FLUSH has completed
+      if (!vtx_cfg && idle_forbidden_from == NEVER)
+        idle_forbidden_from = edge_number + 2;
+      if (window_open && !vtx_cfg)
+        window_vertices++;
+      vtx_next++;
+      last_transfer_edge = edge_number;
+    end
+  endtask
+
+  task automatic monitor_index_port();
+    if (idx_valid && idx_ready) begin
+      if (idx_offered_line != idx_next)
+        fail($sformatf("index beat taken while none was offered (edge %0d)", edge_number));
+      idx_take_edge[idx_next] = edge_number;
+      if (window_open)
+        window_triangles++;
+      idx_next++;
+      last_transfer_edge = edge_number;
+    end
+  endtask
+
+  task automatic monitor_tiler_port();
+
+    // Check a held record
+    if (tri_stalled && reset_low_edges == 0 && (!tri_valid || tri_data != tri_held))
+      fail($sformatf("tri_valid dropped or tri_data changed before tri_ready (record %0d)", tri_next));
+    tri_stalled = tri_valid && !tri_ready;
+    tri_held = tri_data;
+    if (!tri_valid)
+      return;
+    if ($isunknown(tri_data))
+      fail($sformatf("unknown tri_data under tri_valid (record %0d)", tri_next));
+    if (tri_first_edge < 0)
+      tri_first_edge = edge_number - 1;
+    if (!tri_ready)
+      return;
+
+    // Compare the record taken
+    if (tri_next >= tri_count)
+      fail($sformatf("case %s: record %0d offered, %0d expected: %032h", case_name, tri_next, tri_count, tri_data));
+    if (tri_data != tri_records[tri_next][124:0])
+      fail($sformatf("case %s: record %0d (index beat %0d) is %032h, expected %032h", case_name, tri_next,
+                     tri_map[tri_next], tri_data, tri_records[tri_next][124:0]));
+
+    // Check the latency from the later of the index and vertex takes
+    if (check_latency) begin
+      int beat;
+      int start;
+      int latency;
+      beat = int'(tri_map[tri_next]);
+      start = idx_take_edge[beat];
+      if (vtx_take_edge[idx_named_line[beat]] > start)
+        start = vtx_take_edge[idx_named_line[beat]];
+      latency = tri_first_edge - start;
+      if (latency < 0)
+        fail($sformatf("case %s: record %0d offered before index beat %0d and its vertex line %0d were taken",
+                       case_name, tri_next, beat, idx_named_line[beat]));
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("case %s: record %0d (index beat %0d) offered %0d cycles after its last input, bound %0d",
+                       case_name, tri_next, beat, latency, LATENCY_BOUND));
+      if (latency > latency_max)
+        latency_max = latency;
+      latency_checked++;
+    end
+    tri_next++;
+    tri_first_edge = -1;
+    last_transfer_edge = edge_number;
+  endtask
+
+  task automatic monitor_status();
+    if (stat_idle && edge_number >= idle_forbidden_from)
+      fail($sformatf("case %s: stat_idle with vertices taken since the last FLUSH completed", case_name));
+    if (stat_flush_done && reset_high_edges > 0) begin
+      flush_done_count++;
+      idle_forbidden_from = NEVER;
+      if (flush_done_count > flush_taken)
+        fail($sformatf("case %s: stat_flush_done pulse %0d with %0d FLUSH packets taken", case_name, flush_done_count,
+                       flush_taken));
+      $display("vpc_tb: case %s: FLUSH %0d done at clk edge %0d", case_name, flush_done_count, edge_number);
+      if (flush_done_count > flush_expected)
+        fail($sformatf("case %s: stat_flush_done pulse %0d, only %0d FLUSH packets", case_name, flush_done_count,
+                       flush_expected));
+
+      // The image is complete at the last pulse
+      if (flush_done_count == flush_expected)
+        image_at_last_flush = memory.check_image();
+    end
+
+    // Flags are sticky, so none may rise that the case does not end with
+    if (reset_high_edges > 4 && (stat_error & ~error_allowed) != 0)
+      fail($sformatf("case %s: stat_error %b, the case ends with %b", case_name, stat_error, error_allowed));
+
+    // Nothing is idle while a burst or a record is in flight
+    if (reset_high_edges > 64 && stat_idle && (tri_valid || axi_awvalid || axi_wvalid || memory.outstanding != 0))
+      fail($sformatf("stat_idle with work in flight: tri_valid %b awvalid %b wvalid %b outstanding bursts %0d",
+                     tri_valid, axi_awvalid, axi_wvalid, memory.outstanding));
+  endtask
+
+  // Check pt_out against pt_in two edges earlier
+  task automatic monitor_pass_through();
+    int earlier;
+    earlier = (edge_number - 2) & 3;
+    if (edge_number - 2 >= pt_check_from) begin
+      if (pt_out_valid !== pt_history_valid[earlier])
+        fail($sformatf("pt_out_valid %b at clk edge %0d, pt_in_valid two cycles earlier %b", pt_out_valid, edge_number,
+                       pt_history_valid[earlier]));
+      if (pt_out_valid && pt_out_data !== pt_history_data[earlier])
+        fail($sformatf("pt_out_data at clk edge %0d differs from pt_in_data two cycles earlier", edge_number));
+    end
+    pt_history_valid[edge_number & 3] = pt_in_valid;
+    pt_history_data[edge_number & 3] = pt_in_data;
+  endtask
+
+  task automatic monitor_progress();
+    if (vtx_valid && !vtx_ready)
+      vtx_held_cycles++;
+    if (idx_valid && !idx_ready)
+      idx_held_cycles++;
+    if (tri_valid && !tri_ready)
+      tri_held_cycles++;
+    if (memory.transfers != memory_transfers_seen) begin
+      memory_transfers_seen = memory.transfers;
+      last_transfer_edge = edge_number;
+    end
+
+    // Measure the sustained rates
+    if (measure_rates && case_running && !window_done) begin
+      if (!window_open && vtx_next >= 256 && idx_next >= 256) begin
+        window_open = 1'b1;
+        window_start = edge_number;
+        window_vertices = 0;
+        window_triangles = 0;
+      end
+      if (window_open && (vtx_count - vtx_next < 64 || idx_count - idx_next < 64)) begin
+        window_open = 1'b0;
+        window_done = 1'b1;
+        window_end = edge_number;
+      end
+    end
+  endtask
+
+  // Wait for a number of clk edges, watching for a hang
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) begin
+      @(posedge clk);
+      if (edge_number > watchdog_cycles)
+        fail($sformatf("watchdog: %0d clk cycles", edge_number));
+    end
+  endtask
+
+  function automatic string case_state();
+    return $sformatf("case %s: vertex beats %0d/%0d, index beats %0d/%0d, records %0d/%0d, FLUSH done %0d/%0d, bursts %0d, outstanding %0d",
+                     case_name, vtx_next, vtx_count, idx_next, idx_count, tri_next, tri_count, flush_done_count,
+                     flush_expected, memory.bursts_completed, memory.outstanding);
+  endfunction
+
+  function automatic bit case_complete();
+    return vtx_next == vtx_count && idx_next == idx_count && tri_next == tri_count && flush_done_count == flush_expected;
+  endfunction
+
+  task automatic wait_progress();
+    wait_cycles(1);
+    if (edge_number - last_transfer_edge > 20000)
+      fail($sformatf("no transfer for 20000 cycles; %s", case_state()));
+  endtask
+
+  // Decode one vertex from the memory image
+  function automatic logic [23:0] stream_bits(input logic [39:0] slot, input int offset, input int width, output bit missing);
+    logic [23:0] value;
+    value = '0;
+    missing = 1'b0;
+    for (int bit_number = 0; bit_number < width; bit_number++) begin
+      int position;
+      logic [39:0] address;
+      logic [127:0] data;
+      logic [15:0] mask;
+      position = offset + bit_number;
+      address = slot + 40'(16 * (1 + position / 128));
+      void'(memory.read_line(address, data, mask));
+      if (!mask[(position % 128) / 8])
+        missing = 1'b1;
+      value[bit_number] = data[position % 128];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [23:0] widen(input logic [23:0] delta, input int width);
+    logic [23:0] value;
+    value = delta;
+    for (int i = width; i < 24; i++)
+      value[i] = width > 0 ? delta[width - 1] : 1'b0;
+    return value;
+  endfunction
+
+  function automatic string decode_vertex(input logic [39:0] base, input int number, input logic [71:0] expected);
+    logic [39:0] slot;
+    logic [127:0] header;
+    logic [15:0] mask;
+    logic [71:0] value;
+    int count;
+    int wx;
+    int wy;
+    int wz;
+    int place;
+    slot = base + 40'(160 * (number / 16));
+    place = number % 16;
+    void'(memory.read_line(slot, header, mask));
+    if (mask != 16'hffff)
+      return $sformatf("vertex %0d of stream 0x%010h: block header at 0x%010h not written (bytes %04h)", number, base, slot, mask);
+    count = int'(header[76:72]);
+    wx = int'(header[81:77]);
+    wy = int'(header[86:82]);
+    wz = int'(header[91:87]);
+    if (header[127:92] != '0 || count < 1 || count > 16 || wx > 24 || wy > 24 || wz > 24)
+      return $sformatf("block at 0x%010h has a bad header %032h", slot, header);
+    if (place >= count)
+      return $sformatf("vertex %0d of stream 0x%010h: block at 0x%010h holds %0d vertices", number, base, slot, count);
+    value = header[71:0];
+    if (place > 0) begin
+      int offset;
+      bit missing_x;
+      bit missing_y;
+      bit missing_z;
+      logic [23:0] dx;
+      logic [23:0] dy;
+      logic [23:0] dz;
+      offset = (place - 1) * (wx + wy + wz);
+      dx = widen(stream_bits(slot, offset, wx, missing_x), wx);
+      dy = widen(stream_bits(slot, offset + wx, wy, missing_y), wy);
+      dz = widen(stream_bits(slot, offset + wx + wy, wz, missing_z), wz);
+      if (missing_x || missing_y || missing_z)
+        return $sformatf("vertex %0d of stream 0x%010h: deltas in bytes not written", number, base);
+      value = {header[71:48] + dz, header[47:24] + dy, header[23:0] + dx};
+    end
+    if (value != expected)
+      return $sformatf("vertex %0d of stream 0x%010h decodes to %018h, expected %018h (block at 0x%010h, %0d vertices, widths %0d %0d %0d)",
+                       number, base, value, expected, slot, count, wx, wy, wz);
+    return "";
+  endfunction
+
+  // Check the shape of every burst into the running case's image
+  function automatic string check_bursts();
+    foreach (memory.burst_log[i]) begin
+      logic [39:0] first;
+      logic [39:0] last;
+      logic [39:0] slot;
+      bit found;
+      first = memory.burst_log[i].address;
+      last = first + 40'(16 * memory.burst_log[i].length);
+      if (!memory.final_mask.exists(first))
+        continue;
+      found = 1'b0;
+      for (int k = 0; k < 10 && !found; k++) begin
+        if (position_slot.exists(first - 40'(16 * k))) begin
+          slot = first - 40'(16 * k);
+          found = 1'b1;
+        end
+      end
+      if (found) begin
+        logic [127:0] header;
+        logic [15:0] mask;
+        int words;
+        void'(memory.read_line(slot, header, mask));
+        words = 1 + ((int'(header[76:72]) - 1) * (int'(header[81:77]) + int'(header[86:82]) + int'(header[91:87])) + 127) / 128;
+        if (last >= slot + 40'(16 * words))
+          return $sformatf("position burst at 0x%010h with awlen %0d runs past its %0d-word block at 0x%010h", first,
+                           memory.burst_log[i].length, words, slot);
+        if (first != slot && first[11:0] != 12'h000)
+          return $sformatf("position burst at 0x%010h starts inside its block at 0x%010h", first, slot);
+        if (last != slot + 40'(16 * (words - 1)) && last[11:0] != 12'hff0)
+          return $sformatf("position burst at 0x%010h with awlen %0d ends inside its block at 0x%010h", first,
+                           memory.burst_log[i].length, slot);
+      end else if (memory.burst_log[i].length > 7) begin
+        return $sformatf("index burst at 0x%010h has %0d beats", first, memory.burst_log[i].length + 1);
+      end
+    end
+    return "";
+  endfunction
+
+  // Final checks of a case run in full
+  task automatic finish_case();
+    string fault;
+    int waited;
+
+    // Wait for stat_idle
+    waited = 0;
+    while (!stat_idle) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 2000)
+        fail($sformatf("case %s: stat_idle still low 2000 cycles after the last FLUSH; %s", case_name, case_state()));
+    end
+    case_running = 1'b0;
+
+    // Hold idle with no traffic
+    repeat (64) begin
+      wait_cycles(1);
+      if (!stat_idle || tri_valid || axi_awvalid || axi_wvalid)
+        fail($sformatf("case %s: activity after stat_idle rose", case_name));
+    end
+    if (stat_error != error_expected)
+      fail($sformatf("case %s: stat_error %b, expected %b", case_name, stat_error, error_expected));
+    if (image_at_last_flush != "")
+      fail($sformatf("case %s: memory image at the last stat_flush_done: %s", case_name, image_at_last_flush));
+    fault = memory.check_drained();
+    if (fault != "")
+      fail($sformatf("case %s: %s", case_name, fault));
+    fault = memory.check_image();
+    if (fault != "")
+      fail($sformatf("case %s: memory image: %s", case_name, fault));
+    fault = check_bursts();
+    if (fault != "")
+      fail($sformatf("case %s: %s", case_name, fault));
+    for (int line = 0; line < qvtx_count; line++) begin
+      fault = decode_vertex(qvtx_lines[line][131:92], int'(qvtx_lines[line][91:72]), qvtx_lines[line][71:0]);
+      if (fault != "")
+        fail($sformatf("case %s: decode: %s", case_name, fault));
+    end
+    $display("vpc_tb: case %s passed at clk edge %0d: %0d records, %0d memory lines, %0d vertices decoded, %0d bursts, stat_error %b",
+             case_name, edge_number, tri_count, mem_count, qvtx_count, memory.bursts_completed, stat_error);
+    if (check_latency)
+      $display("vpc_tb: case %s: %0d records within the latency bound, longest %0d cycles", case_name, latency_checked, latency_max);
+  endtask
+
+  task automatic start_case();
+    @(negedge clk);
+    case_running = 1'b1;
+    last_transfer_edge = edge_number;
+  endtask
+
+  task automatic complete_case();
+    while (!case_complete())
+      wait_progress();
+    finish_case();
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    start_case();
+    complete_case();
+  endtask
+
+  // Wait for a write burst under way once a quarter of the vertex beats are in
+  task automatic wait_mid_burst();
+    while (!(memory.burst_in_progress && vtx_next >= vtx_count / 4)) begin
+      wait_progress();
+      if (case_complete())
+        fail($sformatf("case %s ended before a write burst was under way", case_name));
+    end
+  endtask
+
+  // Apply a reset for twelve clk cycles
+  task automatic assert_reset(input int kind);
+    if (kind != RESET_FABRIC) begin
+      case_running = 1'b0;
+      @(negedge clk);
+      rst_n = 1'b0;
+      pt_check_from = NEVER;
+      idle_forbidden_from = NEVER;
+      flush_waiting = 1'b0;
+    end
+    if (kind != RESET_COMPUTE) begin
+      @(negedge aclk);
+      aresetn = 1'b0;
+    end
+    resets_applied++;
+    memory.rewrite_allowed = 1'b1;
+    $display("vpc_tb: %s reset at clk edge %0d; %s",
+             kind == RESET_COMPUTE ? "compute" : kind == RESET_FABRIC ? "fabric" : "compute and fabric", edge_number, case_state());
+    wait_cycles(12);
+  endtask
+
+  // Release a reset, with the next case presented from the first cycle after it
+  task automatic release_reset(input int kind);
+    if (kind != RESET_COMPUTE) begin
+      @(negedge aclk);
+      aresetn = 1'b1;
+    end
+    if (kind != RESET_FABRIC) begin
+      case_running = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      pt_check_from = edge_number + 4;
+      last_transfer_edge = edge_number;
+    end
+    $display("vpc_tb: reset released at clk edge %0d", edge_number);
+  endtask
+
+  // Reset in mid-traffic or in the middle of a burst, and abandon the case, whose image may stand in part
+  task automatic interrupt_case(input int kind, input bit mid_burst, input bit hold_tiler);
+    if (mid_burst) begin
+      wait_mid_burst();
+    end else begin
+      while (vtx_next < vtx_count / 2 || tri_next == 0) begin
+        wait_progress();
+        if (case_complete())
+          fail($sformatf("case %s ended before the reset", case_name));
+      end
+    end
+
+    // Stall the tiler so that the cull pipeline is full at the reset
+    if (hold_tiler) begin
+      tri_hold_low = 1'b1;
+      wait_cycles(24);
+    end
+    assert_reset(kind);
+    memory.retire_expected();
+  endtask
+
+  // Wait until the vertex port has been held for 200 cycles in a row
+  task automatic hold_until_vertex_stall();
+    int held;
+    held = 0;
+    while (held < 200) begin
+      wait_cycles(1);
+      held = vtx_valid && !vtx_ready ? held + 1 : 0;
+      if (edge_number - last_transfer_edge > 10000)
+        fail($sformatf("no transfer for 10000 cycles while AXI is held; %s", case_state()));
+      if (vtx_next == vtx_count)
+        fail($sformatf("case %s: every vertex beat was taken while AXI was held", case_name));
+    end
+    $display("vpc_tb: case %s: vertex port stalled behind the held AXI port at clk edge %0d, vertex beat %0d",
+             case_name, edge_number, vtx_next);
+  endtask
+
+  // Power-on reset of both domains
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    repeat (10) @(posedge aclk);
+    @(negedge aclk);
+    aresetn = 1'b1;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    pt_check_from = edge_number + 4;
+    monitors_on = 1'b1;
+    memory.checks_on = 1'b1;
+  endtask
+
+  // Test selection
+  task automatic configure();
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("case=%s", case_override));
+    void'($value$plusargs("vrf_depth=%d", vrf_depth));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    vtx_random = next_random(32'h9e37_79b9 ^ 32'(seed));
+    idx_random = next_random(32'h85eb_ca6b ^ 32'(seed));
+    tri_random = next_random(32'hc2b2_ae35 ^ 32'(seed));
+    pt_random = next_random(32'h27d4_eb2f ^ 32'(seed));
+    memory.random_state = next_random(32'h1656_67b1 ^ 32'(seed));
+    $display("vpc_tb: test %s, seed %0d, clk %.3f ns, aclk %.3f ns, VRF_DEPTH %0d assumed", test_name, seed, clk_period_ns,
+             aclk_period_ns, vrf_depth);
+  endtask
+
+  task automatic set_stalls(input int vtx_gap, input int idx_gap, input int tri_ready_share, input int aw_ready_share,
+                            input int w_ready_share, input int response_delay);
+    vtx_gap_percent = vtx_gap;
+    idx_gap_percent = idx_gap;
+    void'($value$plusargs("vtx_gap=%d", vtx_gap_percent));
+    void'($value$plusargs("idx_gap=%d", idx_gap_percent));
+    tri_ready_percent = tri_ready_share;
+    memory.aw_ready_percent = aw_ready_share;
+    memory.w_ready_percent = w_ready_share;
+    memory.response_delay_max = response_delay;
+    check_latency = tri_ready_share == 100 && aw_ready_share == 100 && w_ready_share == 100 && response_delay == 0;
+  endtask
+
+  // Fabric resets in mid-traffic, the first in the middle of a burst, after an error response
+  task automatic fabric_resets();
+    memory.error_burst = memory.bursts_completed + 1;
+    error_allowed |= 4'b0100;
+    while (!stat_error[2]) begin
+      wait_cycles(1);
+      if (case_complete())
+        fail($sformatf("case %s: stat_error[2] did not rise after an error response (%0d sent)", case_name,
+                       memory.errors_sent));
+    end
+    wait_mid_burst();
+    assert_reset(RESET_FABRIC);
+    release_reset(RESET_FABRIC);
+    for (int waited = 0; stat_error[2]; waited++) begin
+      wait_cycles(1);
+      if (waited > 200)
+        fail("stat_error[2] still set 200 cycles after the fabric reset");
+    end
+    error_allowed = error_expected;
+    while (vtx_next < (vtx_count * 2) / 3) begin
+      wait_cycles(1);
+      if (case_complete())
+        fail($sformatf("case %s ended before the second fabric reset", case_name));
+    end
+    assert_reset(RESET_FABRIC);
+    release_reset(RESET_FABRIC);
+  endtask
+
+  initial begin
+    configure();
+    power_on_reset();
+    case (test_name)
+      "workload": begin
+        set_stalls(0, 0, 100, 100, 100, 0);
+        measure_rates = 1'b1;
+        run_case("workload");
+      end
+      "stalls": begin
+        set_stalls(20, 20, 70, 70, 70, 12);
+        memory.pause_every = 1500;
+        memory.pause_length = 400;
+        memory.response_pause_from = 700;
+        memory.response_pause_length = 300;
+        tri_pause_every = 1100;
+        tri_pause_length = 120;
+        load_case("mixed");
+        if (seed % 2 == 0) begin
+          memory.error_burst = 3;
+          memory.error_response = 2'b11;
+          error_expected |= 4'b0100;
+          error_allowed |= 4'b0100;
+        end
+        start_case();
+        complete_case();
+      end
+      "cull", "convert", "draws": begin
+        set_stalls(test_name == "draws" ? 10 : 0, test_name == "draws" ? 10 : 0, 100, 100, 100, 0);
+        run_case(test_name);
+      end
+      "instep": begin
+        set_stalls(0, 0, 100, 100, 100, 0);
+        index_mode = INDEX_IN_STEP;
+        run_case("instep");
+      end
+      "nocull": begin
+        set_stalls(0, 0, 100, 100, 100, 0);
+        check_latency = 1'b0;
+        run_case("nocull");
+
+        // Short draws behind long AXI pauses, so that both position banks and the block queue fill
+        assert_reset(RESET_BOTH);
+        memory.pause_every = 400;
+        memory.pause_length = 200;
+        memory.response_pause_from = 250;
+        memory.response_pause_length = 100;
+        index_mode = INDEX_AFTER_BATCH;
+        load_case("draws");
+        release_reset(RESET_BOTH);
+        complete_case();
+
+        // Hold the AXI port until both position banks and the block queue are full and the vertex port stalls
+        assert_reset(RESET_BOTH);
+        memory.pause_every = 0;
+        index_mode = INDEX_FREE;
+        load_case("workload");
+        release_reset(RESET_BOTH);
+        while (vtx_next < 256)
+          wait_progress();
+        memory.hold_ready = 1'b1;
+        hold_until_vertex_stall();
+        memory.hold_ready = 1'b0;
+        complete_case();
+      end
+      "errors": begin
+        set_stalls(0, 0, 100, 100, 100, 0);
+        index_mode = INDEX_AFTER_BATCH;
+        load_case("errors");
+        memory.error_burst = 0;
+        error_expected |= 4'b0100;
+        error_allowed |= 4'b0100;
+        start_case();
+        complete_case();
+      end
+      "reset_compute": begin
+        set_stalls(5, 5, 90, 90, 60, 4);
+        load_case("reset_a");
+        start_case();
+        interrupt_case(RESET_COMPUTE, 1'b0, 1'b1);
+        load_case("reset_a");
+        release_reset(RESET_COMPUTE);
+        wait_cycles(8);
+        tri_hold_low = 1'b0;
+        interrupt_case(RESET_COMPUTE, 1'b1, 1'b0);
+        load_case("reset_b");
+        release_reset(RESET_COMPUTE);
+        complete_case();
+      end
+      "reset_fabric": begin
+        set_stalls(5, 5, 90, 90, 60, 4);
+        load_case("mixed");
+        start_case();
+        fork
+          fabric_resets();
+          while (!case_complete())
+            wait_progress();
+        join
+        finish_case();
+      end
+      "reset_both": begin
+        set_stalls(5, 5, 90, 90, 60, 4);
+        load_case("reset_a");
+        start_case();
+        interrupt_case(RESET_BOTH, 1'b1, 1'b0);
+        load_case("reset_b");
+        release_reset(RESET_BOTH);
+        complete_case();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Report the sustained rates
+    if (measure_rates) begin
+      if (!window_done || window_end - window_start < 4096)
+        fail($sformatf("steady window of %0d cycles, at least 4096 needed", window_end - window_start));
+      $display("vpc_tb: steady window from clk edge %0d to %0d: %0d vertices, %0d triangles", window_start, window_end,
+               window_vertices, window_triangles);
+      $display("FIGURE triangle_rate_permille %0d", (1000 * window_triangles) / (window_end - window_start));
+      $display("FIGURE vertex_rate_permille %0d", (1000 * window_vertices) / (window_end - window_start));
+    end
+    $display("vpc_tb: %0d clk cycles, %0d resets, %0d bursts, at most %0d outstanding, %0d beats ahead of their address, %0d bytes written again",
+             edge_number, resets_applied, memory.bursts_completed, memory.max_outstanding, memory.beats_ahead_of_address,
+             memory.rewritten_bytes);
+    $display("vpc_tb: cycles with an offer held: vertex port %0d, index port %0d, tiler port %0d", vtx_held_cycles,
+             idx_held_cycles, tri_held_cycles);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
