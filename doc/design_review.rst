@@ -1,0 +1,61 @@
+Sablefish-VPC design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was later worked through
+the plan and the requirements. Each finding below has a failing case, the fix
+taken into the specification, and the bench run, assertion or flow run that
+covers it. Bench runs are named by their plusargs (``tb/README.rst``).
+
+==== ================================================= ======== ================================================ ==========================================
+ID   Failing case                                      Severity Fix                                              Covered by
+==== ================================================= ======== ================================================ ==========================================
+R1   A quad batch sent in step with its triangles saw  serious  Count and complete flag change only at the      ``+test=instep``: strip order and a quad
+     a closed batch with count 0 and culled both                write. ``vtx_last`` travels with the vertex.     batch at every batch size, compared with
+     triangles, or read an entry before its vertex              Ready subtracts every entry allocated in V0 to   the model
+     was written.                                               V2.
+R2   FLUSH inside a position stream moved vertex 40    serious  After FLUSH the vertex number rounds up to a     ``+test=draws``: FLUSH after partial
+     into the slot of vertices 32 to 39.                        multiple of 16.                                  blocks; every vertex decoded from memory
+R3   Index records written two a beat with full        serious  One-record beats strobe their own half. Every    ``+test=draws``: odd survivor counts
+     strobes wrote past the stream's end and over the           burst is split at 4 KB.                          across FLUSH and IDX_BASE, a 4 KB
+     next stream's first record.                                                                                 crossing; the bench's AXI memory checks
+                                                                                                                 strobes and boundaries on every run
+R4   One set of widths in the width scan was           serious  Block descriptors wait in a queue of four, and   ``+test=draws`` (short draws back to
+     overwritten by the next block while the packer             the vertex port stalls before it can overflow.   back), ``+test=nocull`` (banks busy)
+     was stalled.
+R5   A triangle registered with its last vertex        moderate Quantizer in two stages and write at the end of  Latency assertion in the bench on every
+     reached the tiler 11 to 14 cycles later.                   V2; the bound of nine counts from the later of   triangle of the runs without
+                                                                the two arrivals.                                back-pressure
+R6   A fabric reset alone cleared compute-side state   serious  A fabric reset leaves the compute side running;  Bench reset run with ``aresetn`` in
+     and renumbered survivors.                                  unacknowledged banks are sent again.             mid-traffic: tiler stream unchanged,
+                                                                                                                 memory image exact
+R7   A compute reset alone cleared the FIFO's write    serious  The crossing is cleared on both sides under a    Bench reset run with ``rst_n`` in
+     pointer in mid-burst and hung both domains.                two-way handshake; the fabric finishes issued    mid-burst; the AXI checker holds every
+                                                                bursts.                                          AW to its beats; an access in the first
+                                                                                                                 cycle after the reset
+R8   A clock-gated stage missed its synchronous reset  serious  Every gate enable is forced on in its domain's  Bench reset run with ``tri_ready`` held
+     while stalled, and stale triangles drained after           reset.                                           low through the reset; four-state run
+     the reset.                                                                                                  with no unknown control output
+R9   A batch of ``VRF_DEPTH`` + 1 vertices hung both   moderate A count of ``VRF_DEPTH`` without ``vtx_last``    ``+test=errors``
+     ports.                                                     completes the batch and flags it.
+R10  A 16-entry data FIFO held one 16-beat index       serious  Index bursts of at most 8 beats.                 ``+test=workload``: both rate figures
+     burst, so bursts could not overlap.                                                                         at 1000 per mille
+R11  The full-rate rule counted only AXI bits.         moderate Two conditions: the drain and the W channel.     ``+test=workload`` and ``+test=nocull``
+R12  The pass-through's output budget was read as      moderate Budgets count from the mean clock arrival; the   Clock-tree run record with insertion
+     capping insertion at 300 ps.                               plan states about 300 ps of insertion.           and port-register spread
+R13  Three short draws filled three queue entries; a   serious  ``vtx_ready`` reserves a queue entry for every   ``+test=draws`` (short draws and POS_BASE
+     17-vertex batch and POS_BASE then pushed a fifth           beat already taken that will close a block.      with both position banks busy under AXI
+     descriptor while the port stalled too late.                                                                 back-pressure)
+R14  A bank held blocks of two position streams, and   serious  A bank closes when the next slot or record       ``+test=draws``: POS_BASE and IDX_BASE
+     the drain wrote the first stream's blocks at the           address does not follow the last one, and keeps  changes without FLUSH inside one bank
+     second stream's base.                                      its own base.
+R15  The tiler could not tell which index stream a     serious  The tiler record carries the index record's      ``+test=draws``: IDX_BASE with a wholly
+     survivor number belonged to when a stream had no           address (bits 39:3) in place of a survivor       culled batch between two others
+     survivors.                                                 number; ``tri_data`` is 125 bits.
+R16  A batch of 33 vertices sent before its triangles  moderate Vertices past ``VRF_DEPTH`` are taken and        ``+test=errors``: the overlong batch is
+     found no free entry for vertex 33, so neither              dropped whether the ring has room or not.        sent wholly before its triangles
+     port could move.
+R17  Vertex numbers wrapped after 2^20 vertices while  moderate A stream holds 2^20 numbers; a triangle that      Not reached by a bench run: 2^20
+     slots went on, so the render pass fetched the              names a vertex beyond is culled and sets         vertices take longer than the runs'
+     wrong vertex.                                              ``stat_error[3]``.                               budget. Listed as a weakness
+==== ================================================= ======== ================================================ ==========================================
