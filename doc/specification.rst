@@ -47,15 +47,16 @@ Units
 ================== ============================================== =============
 Instance           Function                                       Clock
 ================== ============================================== =============
-``u_vtx_in``       skid buffer, packet decode, vertex numbering,  ``clk``
-                   FLUSH ordering, descriptor reservation
+``u_vtx_in``       port register, packet decode, vertex           ``clk``
+                   numbering, FLUSH ordering, descriptor
+                   reservation
 ``u_quant``        three FP32 lanes to fixed point, V1 and V2     ``clk``
 ``u_vrf``          vertex register file, one write and four read  ``clk``
                    ports
 ``u_batch``        ring pointers, batch descriptors, entry        ``clk``
                    reclaim, free-entry count
-``u_idx_in``       skid buffer, presence and range check,         ``clk``
-                   physical address
+``u_idx_in``       skid buffer, look-ahead ready, presence and    ``clk``
+                   range check, physical address
 ``u_cull``         operand registers, differences, multipliers,   ``clk``
                    area, bounding box, scissor, tiles, depth
 ``u_tri_out``      tiler port stage, index record address         ``clk``
@@ -69,7 +70,11 @@ Vertex path
 -----------
 
 A vertex is taken into the port register (V0), quantized in V1 and V2, and
-written into the file at the end of V2. Its file entry and its vertex number
+written into the file at the end of V2. The vertex port has no skid register:
+every resource that a beat needs (a file entry, a batch descriptor, a
+descriptor queue entry) is reserved when the beat is taken, so a vertex never
+waits at V0 and is written exactly two cycles after it is taken. Only a FLUSH
+waits at V0. Its file entry and its vertex number
 are assigned at V0, and ``vtx_last`` travels with it, so a batch's vertex
 count and complete flag change only at the write. The free-entry count that
 gates ``vtx_ready`` subtracts every entry already allocated to a beat in V0 to
