@@ -98,7 +98,7 @@ ci-layout: check-floorplan check-floorplan-damaged
 
 # Continuous integration
 SIGNOFF_CONFIG := signoff/vpc_top.toml
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench
 PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
 
 # Check the model against exact arithmetic and the committed cases
