@@ -284,7 +284,11 @@ scissor. Records leave in the order of the triangles.
 Latency. Without back-pressure, a triangle's record is offered at most 9 cycles
 after the later of two edges: the one that takes its indices, and the one that
 takes the last of its batch's vertices that it names. With all its vertices
-written at least one cycle earlier it is offered after 8.
+written at least one cycle earlier it is offered after 8. Back-pressure is
+``tri_ready`` = 0, and also both index banks busy: a bank closed by IDX_BASE,
+FLUSH or filling waits for every write response of its bursts, so two bank
+closes in quick succession stall the cull pipeline until the older bank is
+free.
 
 Back-pressure. ``tri_ready`` = 0 stalls the cull pipeline, which then stops
 taking indices after a few cycles. A full index bank stalls it too.
@@ -442,10 +446,12 @@ Every register on ``clk`` returns to its reset state: the file, the batches,
 the cull pipeline, both fill sides and every bank are empty, configuration is
 back to its reset values, and the error flags are cleared. Data not yet in
 memory are lost. The fabric side finishes every burst whose address it has
-issued, and drops the rest. ``vtx_ready`` and ``idx_ready`` are 0 from the
-edge on which the synchronized reset takes effect until the crossing has been
-cleared on both sides, and ``tri_valid`` is 0. The pass-through is cleared
-(``pt_out_valid`` = 0).
+issued, and drops the rest. ``vtx_ready``, ``idx_ready`` and ``tri_valid`` are
+0 while the synchronized reset is asserted, and both ready outputs are 1 in
+the first cycle after it ends, so an access offered then is taken at once.
+The stream side holds its writes into the crossing until the crossing has
+been cleared on both sides. The pass-through is cleared (``pt_out_valid`` =
+0).
 
 Fabric reset alone (``aresetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -17,6 +17,10 @@ CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 ANY_DEPTH = 0
 CHECK_DEPTHS = (24, 32, 40)
 NUMBER_LIMIT = 1 << 20
+GUARD_LIMIT = 1 << 23
+DIFFERENCE_LIMIT = (1 << 24) - 1
+BOOTH_DIGITS = 13
+RESERVE_BLOCKS = (100, 101, 102, 103)
 
 
 def pixel(value):
@@ -133,7 +137,7 @@ def junk(rng):
     return rng.getrandbits(92)
 
 
-def random_traffic(builder, rng, vertex_target, region, scissors, packets=True):
+def random_traffic(builder, rng, vertex_target, region, scissors, packets=True, flush_share=0.0, base_share=0.0):
     position_base = region
     index_base = region + 0x8000_0000
 
@@ -164,6 +168,14 @@ def random_traffic(builder, rng, vertex_target, region, scissors, packets=True):
                 builder.packet(idx_base_packet(next_index_base() | rng.randrange(8), junk(rng)))
             if rng.random() < 0.04:
                 builder.packet(flush_packet(junk(rng)), rng.randrange(2))
+        else:
+            if flush_share and rng.random() < flush_share:
+                builder.packet(flush_packet())
+            if base_share and rng.random() < base_share:
+                if rng.random() < 0.5:
+                    builder.packet(pos_base_packet(next_position_base()))
+                else:
+                    builder.packet(idx_base_packet(next_index_base()))
 
         # Send a batch of random size and magnitude
         count = rng.randint(1, 16)
@@ -204,8 +216,8 @@ def build_mixed():
 
 def build_cull():
     builder = CaseBuilder()
+    # Leave the index stream at its reset base of 0
     builder.packet(pos_base_packet(0x00_0004_0000))
-    builder.packet(idx_base_packet(0x00_0008_0000))
     rng = random.Random(0xC011)
     depth = pixel(0.5)
 
@@ -579,22 +591,235 @@ def build_errors():
     builder.batch(vertices_of(builder.depth + 1),
                   [(29, 30, 31), (0, 1, 31), (30, 31, 32), (0, 2, 4), (31, 15, 7)])
 
+    # Drop many vertices past the file's depth, whether the file has room or not
+    builder.batch(vertices_of(builder.depth + 24),
+                  [(0, 1, 31), (30, 31, 32), (5, 17, 29), (40, 2, 3), (31, 30, 29)])
+
     # Continue normally after the errors
     builder.batch(vertices_of(9), [(0, 1, 2), (2, 4, 8), (8, 7, 1)])
     builder.packet(packet(15, junk=junk(rng)))
     builder.batch(vertices_of(4), [(0, 1, 2), (0, 2, 3)])
+
+    # Send the other unknown opcodes, between and inside batches
+    for opcode in range(7, 15):
+        builder.packet(packet(opcode, junk=junk(rng)))
+        vertices = vertices_of(5)
+        builder.vertex(*vertices[0])
+        builder.packet(packet(opcode, junk=junk(rng)))
+        for k, vertex in enumerate(vertices[1:]):
+            builder.vertex(*vertex, last=k == 3)
+        builder.triangle(0, 1, 2)
+        builder.triangle(4, 3, 1, last=True)
     builder.packet(flush_packet())
     return builder
 
 
-def build_reset(seed, region):
-    rng = random.Random(seed)
+def booth_digit(value, digit):
+    return ((value << 1) >> (2 * digit)) & 7
+
+
+def extended_gcd(first, second):
+    if second == 0:
+        return (abs(first), 1 if first >= 0 else -1, 0)
+    gcd, s, t = extended_gcd(second, first % second)
+    return gcd, t, s - (first // second) * t
+
+
+def digit_operand(rng, digit, pattern, limit=DIFFERENCE_LIMIT):
+    # Set bits 2i+1, 2i and 2i-1 of a random difference, or give None where no 25-bit value has the pattern
+    for _ in range(64):
+        size = rng.choice([24, 24, 16, 2 * digit + 2])
+        value = rng.randint(-(1 << size), 1 << size)
+        extended = value << 1
+        extended = (extended & ~(7 << (2 * digit))) | pattern << (2 * digit)
+        value = extended >> 1
+        if abs(value) <= limit and booth_digit(value, digit) == pattern and extended & 1 == 0:
+            return value
+    return None
+
+
+def random_difference(rng, limit=DIFFERENCE_LIMIT):
+    size = rng.choice([3, 8, 16, 22, 24, 24])
+    return max(-limit, min(limit, rng.randint(-(1 << size), 1 << size)))
+
+
+def place_axis(rng, first, second):
+    # Pick vertex 0 so that all three lie in the guard band and one is at 0 or above
+    low = max(-GUARD_LIMIT - min(0, first, second), -max(0, first, second))
+    high = GUARD_LIMIT - 1 - max(0, first, second)
+    if low > high:
+        return None
+    origin = rng.randint(low, high)
+    return origin, origin + first, origin + second
+
+
+def difference_triangle(rng, dx1, dy1, dx2, dy2):
+    xs = place_axis(rng, dx1, dx2)
+    ys = place_axis(rng, dy1, dy2)
+    if xs is None or ys is None:
+        return None
+    return [(fixed(x), fixed(y), pixel(rng.uniform(0.0, 1.0))) for x, y in zip(xs, ys)]
+
+
+def area_triangle(rng, area, dx1=None, dy1=None):
+    # Solve dx1 * dy2 - dx2 * dy1 = area for the second edge
+    for _ in range(2000):
+        first_x = random_difference(rng) if dx1 is None else dx1
+        first_y = random_difference(rng) if dy1 is None else dy1
+        gcd, s, t = extended_gcd(first_x, first_y)
+        if gcd == 0 or area % gcd:
+            continue
+        dy2, dx2 = s * (area // gcd), -t * (area // gcd)
+        step_y, step_x = first_y // gcd, first_x // gcd
+        if step_y:
+            shift = round((random_difference(rng) - dy2) / step_y)
+        elif step_x:
+            shift = round((random_difference(rng) - dx2) / step_x)
+        else:
+            shift = 0
+        dy2 += shift * step_y
+        dx2 += shift * step_x
+        if max(abs(dx2), abs(dy2)) > DIFFERENCE_LIMIT:
+            continue
+        vertices = difference_triangle(rng, first_x, first_y, dx2, dy2)
+        if vertices is not None:
+            return vertices
+    raise ValueError(f"no triangle of area {area}")
+
+
+def build_area():
+    rng = random.Random(0xA4EA)
     builder = CaseBuilder()
-    builder.packet(raster_packet(CULL_BACK, rng.randrange(2)))
-    scissors = [(0, 0, 32768, 32768), (500, 500, 30000, 30000)]
-    random_traffic(builder, rng, 300, region, scissors, packets=False)
+    builder.packet(raster_packet(CULL_NONE, 1))
+    builder.packet(scissor_packet(0, 0, 65535, 65535))
+    builder.packet(pos_base_packet(0x07_0000_0000))
+    builder.packet(idx_base_packet(0x07_8000_0000))
+    triangles = []
+
+    # Set each bit of the area alone, in both signs, and reach the largest areas at the guard band corners
+    for bit in range(48):
+        triangles.append(area_triangle(rng, 1 << bit))
+        triangles.append(area_triangle(rng, -(1 << bit)))
+        triangles.append(area_triangle(rng, (1 << bit) - 1 if bit else 1))
+        triangles.append(area_triangle(rng, 1 - (1 << bit) if bit else -1))
+    low, high = -GUARD_LIMIT, GUARD_LIMIT - 1
+    for corner in [[(low, low), (high, low), (low, high)], [(low, low), (low, high), (high, low)],
+                   [(high, high), (low, high), (high, low)], [(low, high), (high, high), (high, low)],
+                   [(low, low), (high, low + 1), (low + 1, high)], [(low, low), (low + 1, high), (high, low + 1)]]:
+        triangles.append([(fixed(x), fixed(y), pixel(rng.uniform(0.0, 1.0))) for x, y in corner])
+    for pattern in (0x5555_5555_5555, 0xAAAA_AAAA_AAAA, 0x7FFF_0000_FFFF):
+        triangles.append(area_triangle(rng, pattern))
+        triangles.append(area_triangle(rng, -pattern))
+
+    # Put every radix-4 digit pattern at every digit of each edge difference, with areas of 0, 1 and -1
+    for digit in range(BOOTH_DIGITS):
+        for pattern in range(8):
+            value = digit_operand(rng, digit, pattern)
+            if value is None:
+                continue
+            small = digit_operand(rng, digit, pattern, GUARD_LIMIT - 1)
+            families = [lambda a, b: (a, b, a, b), lambda a, b: (b, a, b, a),
+                        lambda a, b: (a, b, b, a), lambda a, b: (b, a, a, b)]
+            if small is not None:
+                families.append(lambda a, b: (small, b, -small, -b))
+            for family in families:
+                vertices = None
+                while vertices is None:
+                    vertices = difference_triangle(rng, *family(value, random_difference(rng)))
+                triangles.append(vertices)
+            triangles.append(area_triangle(rng, 1, dx1=value))
+            triangles.append(area_triangle(rng, -1, dy1=value))
+
+    # Send five triangles a batch, alternating the winding that counts as front
+    for start in range(0, len(triangles), 5):
+        group = triangles[start:start + 5]
+        builder.packet(raster_packet(CULL_NONE, (start // 5) % 2))
+        builder.batch([vertex for triangle in group for vertex in triangle],
+                      [(3 * k, 3 * k + 1, 3 * k + 2) for k in range(len(group))])
+    builder.packet(raster_packet(CULL_NONE, 1))
+    builder.packet(scissor_packet(0, 0, 32768, 32768))
+    builder.packet(flush_packet())
     return builder
 
+
+def build_reserve():
+    rng = random.Random(0x2E5E)
+    builder = CaseBuilder()
+    builder.packet(raster_packet(CULL_NONE, 1))
+    builder.packet(scissor_packet(0, 0, 32768, 32768))
+    for segment, blocks in enumerate(RESERVE_BLOCKS):
+        position_base = 0x09_0000_0000 + 0x10_0000 * segment
+        builder.packet(pos_base_packet(position_base))
+        builder.packet(idx_base_packet(0x09_8000_0000 + 0x10_0000 * segment))
+
+        # Fill both position banks with one stream of 10-word blocks, keeping one triangle in twenty
+        for batch in range(blocks):
+            vertices = [(pixel(rng.uniform(0.0, 32767.0)), pixel(rng.uniform(0.0, 32767.0)),
+                         pixel(rng.uniform(0.0, 1.0))) for _ in range(16)]
+            builder.batch(vertices, [(0, 1, 2)] if batch % 20 == 19 else [(0, 0, 0)])
+
+        # End three short draws and a 17-vertex batch with POS_BASE while the packer waits for a bank
+        draw_base = position_base + 0x8_0000
+        for draw in range(3):
+            builder.batch(polygon(rng, 3, 800.0, 600.0, 20.0, 0.5), [(0, 1, 2)])
+            builder.packet(pos_base_packet(draw_base + 0x1000 * draw))
+        builder.batch(polygon(rng, 17, 900.0, 700.0, 30.0, 0.4), distinct_triangles(rng, 5, 17))
+        builder.packet(pos_base_packet(draw_base + 0x3000))
+
+        # Continue with ordinary traffic
+        for _ in range(6):
+            count = rng.randint(3, 16)
+            builder.batch(polygon(rng, count, 1200.0, 900.0, 40.0, 0.6), distinct_triangles(rng, 4, count))
+        builder.packet(flush_packet())
+    return builder
+
+
+def build_narrow():
+    rng = random.Random(0x1B10C)
+    builder = CaseBuilder()
+    builder.packet(raster_packet(CULL_NONE, 1))
+    builder.packet(scissor_packet(0, 0, 32768, 32768))
+
+    # Repeat each vertex 16 times, so that every block is one word and the drain sends bursts of one beat
+    for group in range(6):
+        builder.packet(pos_base_packet(0x0C_0000_0000 + 0x1_0000 * group))
+        builder.packet(idx_base_packet(0x0C_8000_0000 + 0x1_0000 * group))
+        for block in range(24):
+            vertex = (pixel(rng.uniform(0.0, 32000.0)), pixel(rng.uniform(0.0, 32000.0)), pixel(rng.uniform(0.0, 1.0)))
+            builder.batch([vertex] * 16, [(0, 0, 0)])
+
+        # Keep a few survivors, so that the index stream has short bursts too
+        builder.batch(polygon(rng, 6, 700.0, 500.0, 20.0, 0.5), distinct_triangles(rng, 3, 6))
+    builder.packet(flush_packet())
+    return builder
+
+
+def build_reset(seed, region, default_start=False, flush_share=0.0, base_share=0.0):
+    rng = random.Random(seed)
+    builder = CaseBuilder()
+
+    # Rely on the reset state of the position base, raster and scissor
+    if default_start:
+        builder.packet(idx_base_packet(region + 0x4000_0000))
+        shapes = [[(100.0, 100.0), (300.0, 120.0), (150.0, 400.0)],
+                  [(100.0, 100.0), (150.0, 400.0), (300.0, 120.0)],
+                  [(20000.0, 31000.0), (20300.0, 31200.0), (20100.0, 32700.0)],
+                  [(-400.0, 900.0), (-100.0, 950.0), (-300.0, 1200.0)],
+                  [(-400.0, -900.0), (-100.0, -950.0), (-300.0, -1200.0)],
+                  [(32000.0, 32000.0), (32767.0, 32000.0), (32000.0, 32767.0)]]
+        for start in range(0, len(shapes), 2):
+            vertices = [(pixel(x), pixel(y), pixel(rng.uniform(0.0, 1.0)))
+                        for shape in shapes[start:start + 2] for x, y in shape]
+            builder.batch(vertices, [(0, 1, 2), (3, 4, 5)])
+
+    # Leave a raster and scissor state that differs from the reset state
+    builder.packet(raster_packet(CULL_BACK, rng.randrange(2)))
+    if not default_start:
+        builder.packet(scissor_packet(500, 500, 30000, 30000))
+    scissors = [(0, 0, 32768, 32768), (500, 500, 30000, 30000)]
+    random_traffic(builder, rng, 300, region, scissors, packets=False, flush_share=flush_share,
+                   base_share=base_share)
+    return builder
 
 CASES = {
     "workload": build_workload,
@@ -605,8 +830,11 @@ CASES = {
     "instep": build_instep,
     "nocull": build_nocull,
     "errors": build_errors,
-    "reset_a": lambda: build_reset(0xA, 0x0A_0000_0000),
-    "reset_b": lambda: build_reset(0xB, 0x0B_0000_0000),
+    "area": build_area,
+    "reserve": build_reserve,
+    "narrow": build_narrow,
+    "reset_a": lambda: build_reset(0xA, 0x0A_0000_0000, flush_share=0.2, base_share=0.15),
+    "reset_b": lambda: build_reset(0xB, 0x0B_0000_0000, default_start=True),
 }
 
 

@@ -459,5 +459,91 @@ class CaseTest(unittest.TestCase):
         self.assertLess(bits_per_vertex / 128 + share, 1.0)
 
 
+class CoverageTest(unittest.TestCase):
+
+    def test_area_bits_and_booth_digits(self):
+        case = read_case("area")
+        points = [unpack_vertex(vertex)[:2] for _, _, vertex in case["quantized"]]
+        areas = set()
+        digits = [set() for _ in range(4)]
+        for start in range(0, len(points), 3):
+            triangle = points[start:start + 3]
+            area = signed_area(triangle)
+            areas.add(area)
+            if area in (-1, 0, 1):
+                (x0, y0), (x1, y1), (x2, y2) = triangle
+                for role, difference in enumerate((x1 - x0, y1 - y0, x2 - x0, y2 - y0)):
+                    digits[role].update((digit, gen_cases.booth_digit(difference, digit))
+                                        for digit in range(gen_cases.BOOTH_DIGITS))
+
+        # Every bit alone in both signs, and the largest areas of the guard band
+        for bit in range(48):
+            self.assertIn(1 << bit, areas)
+            self.assertIn(-(1 << bit), areas)
+        self.assertIn(((1 << 24) - 1) ** 2, areas)
+        self.assertIn(-((1 << 24) - 1) ** 2, areas)
+
+        # Every digit pattern that a 25-bit difference can have, in each of the four differences
+        possible = {(digit, gen_cases.booth_digit(value, digit)) for value in
+                    [random.Random(seed).randint(-(1 << 24) + 1, (1 << 24) - 1) for seed in range(3000)]
+                    + [0, 1, -1, (1 << 24) - 1, -(1 << 24) + 1] for digit in range(gen_cases.BOOTH_DIGITS)}
+        for role in range(4):
+            self.assertEqual(possible - digits[role], set(), f"difference {role}")
+
+    def test_reserve_fills_both_banks_before_short_draws(self):
+        builder = gen_cases.build_reserve()
+        result = run_case(builder.vertex_beats, builder.index_beats)
+        words = defaultdict(int)
+        for base, _, block_words, _ in result.blocks:
+            words[base] += len(block_words)
+        long_streams = [total for total in words.values() if total >= 2 * 512 - 3 * MAX_WORDS]
+        self.assertEqual(len(long_streams), len(gen_cases.RESERVE_BLOCKS))
+
+        # Three draws of three vertices and one of 17, each ended by POS_BASE
+        sizes = []
+        count = batch = 0
+        for cfg, last, data in builder.vertex_beats:
+            if cfg and (data >> 92) & 0xF == 3:
+                sizes.append(batch)
+            elif not cfg:
+                count += 1
+                if last:
+                    batch = count
+                    count = 0
+        self.assertEqual(sizes.count(3), 3 * len(gen_cases.RESERVE_BLOCKS))
+        self.assertEqual(sizes.count(17), len(gen_cases.RESERVE_BLOCKS))
+
+    def test_reset_cases(self):
+        first = gen_cases.build_reset(0xA, 0x0A_0000_0000, flush_share=0.2, base_share=0.15)
+        flushes = sum(1 for cfg, _, data in first.vertex_beats if cfg and (data >> 92) & 0xF == 5)
+        self.assertGreaterEqual(flushes, 4)
+
+        # The second case starts on the reset state, with its positions at address 0
+        second = read_case("reset_b")
+        opcodes = []
+        for beat in second["vtx"]:
+            if not beat >> 97 & 1:
+                break
+            opcodes.append((beat >> 92) & 0xF)
+        self.assertEqual(opcodes, [4])
+        self.assertTrue(any(base == 0 for base, _, _ in second["quantized"]))
+
+    def test_error_opcodes_and_long_batch(self):
+        builder = gen_cases.build_errors()
+        opcodes = {(data >> 92) & 0xF for cfg, _, data in builder.vertex_beats if cfg}
+        self.assertTrue({0} | set(range(6, 16)) <= opcodes)
+        batch = longest = 0
+        for cfg, last, _ in builder.vertex_beats:
+            if not cfg:
+                batch += 1
+                longest = max(longest, batch)
+                batch = 0 if last else batch
+        self.assertGreaterEqual(longest, builder.depth + 24)
+
+    def test_cull_uses_reset_index_base(self):
+        case = read_case("cull")
+        self.assertEqual(unpack_tiler_record(case["tri"][0])["record_address"], 0)
+
+
 if __name__ == "__main__":
     unittest.main()

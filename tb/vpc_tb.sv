@@ -8,12 +8,22 @@ module vpc_tb;
   localparam int MAX_LINES = 16384;
   localparam int MAX_BATCHES = 8192;
   localparam int NEVER = 32'h3fff_ffff;
+  localparam int MAX_FLUSHES = 1024;
   localparam int LATENCY_BOUND = 9;
+  localparam int LATENCY_WRITTEN = 8;
+  localparam int OPCODE_POS_BASE = 3;
+  localparam int OPCODE_IDX_BASE = 4;
   localparam int OPCODE_FLUSH = 5;
+  localparam int BANK_WORDS = 512;
+  localparam int BLOCK_WORDS_MAX = 10;
+  localparam int BANK_RECORDS = 256;
+  localparam int IDLE_RISE_CYCLES = 2;
+  localparam int BANK_RELEASE_CYCLES = 8;
 
   localparam int INDEX_FREE = 0;
   localparam int INDEX_IN_STEP = 1;
   localparam int INDEX_AFTER_BATCH = 2;
+  localparam int INDEX_BEHIND = 3;
 
   localparam int RESET_COMPUTE = 1;
   localparam int RESET_FABRIC = 2;
@@ -132,6 +142,9 @@ module vpc_tb;
   int    index_mode = INDEX_FREE;
   bit    check_latency = 1'b0;
   bit    measure_rates = 1'b0;
+  bit    quiet_after_flush = 1'b0;
+  int    base_pause_cycles = 0;
+  bit    hold_axi_per_flush = 1'b0;
   real   clk_period_ns = 0.938;
   real   aclk_period_ns = 1.25;
 
@@ -162,7 +175,30 @@ module vpc_tb;
   int batch_end_line [MAX_BATCHES];
   int idx_named_line [MAX_LINES];
   int idx_end_line [MAX_LINES];
+  int idx_next_end_line [MAX_LINES];
+  int idx_batch_number [MAX_LINES];
   int batch_count = 0;
+
+  // FLUSH that completes each line, and the banks that each line fills
+  int flush_ordinal [MAX_LINES];
+  int flush_line [MAX_FLUSHES];
+  int line_position_segment [MAX_LINES];
+  int line_index_segment [MAX_LINES];
+  int position_segment_close [MAX_LINES];
+  int position_segment_words [MAX_LINES];
+  int index_segment_close [MAX_LINES];
+  int index_segment_records [MAX_LINES];
+  int stored_vertex_line [MAX_LINES];
+  int slot_segment [logic [39:0]];
+  int record_segment [logic [39:0]];
+
+  // Index banks as the records fill them, closed by a packet or by the last record that fits
+  int record_bank [MAX_LINES];
+  int record_of_address [logic [39:0]];
+  int bank_size [MAX_LINES];
+  int bank_last_record [MAX_LINES];
+  int bank_close_line [MAX_LINES];
+  int bank_count = 0;
 
   // Progress of the case
   bit case_running = 1'b0;
@@ -183,7 +219,27 @@ module vpc_tb;
   int tri_pause_every = 0;
   int tri_pause_length = 0;
   int flush_taken = 0;
-  int idle_forbidden_from = NEVER;
+  int flush_first_take [MAX_FLUSHES];
+  int last_take_edge = -1;
+  int flush_pulse_edge = NEVER;
+  bit flush_pulse_before = 1'b0;
+  bit quiet_hold = 1'b0;
+  int base_pause_until = 0;
+  bit tri_after_pulse = 1'b0;
+  int quiet_flush_line = 0;
+  int bursts_checked = 0;
+  int answers_checked = 0;
+  bit record_answered [MAX_LINES];
+  int bank_answered [MAX_LINES];
+  int bank_drained_edge [MAX_LINES];
+  int oldest_busy_bank = 0;
+  int banks_busy_edge = -NEVER;
+  int latency_exempt = 0;
+  int idle_rise_checked = 0;
+  int vtx_stall_run = 0;
+  int hold_from_edge = 0;
+  bit offer_first = 1'b0;
+  string deferred_faults = "";
   bit tri_stalled = 1'b0;
   logic [124:0] tri_held = '0;
   int resets_applied = 0;
@@ -197,6 +253,10 @@ module vpc_tb;
   int edge_number = 0;
   int reset_low_edges = 0;
   int reset_high_edges = 0;
+  int reset_length = 0;
+  bit first_access_check = 1'b0;
+  int first_access_late = -1;
+  int first_access_reset_edge = 0;
   int pt_check_from = NEVER;
   logic         pt_history_valid [4];
   logic [255:0] pt_history_data [4];
@@ -245,9 +305,17 @@ module vpc_tb;
   endfunction
 
   function automatic void fail(input string reason);
+    if (deferred_faults != "")
+      $display("vpc_tb: also found earlier:%s", deferred_faults);
     $display("BENCH FAIL %s", reason);
     $error("%s", reason);
     $finish;
+  endfunction
+
+  // Record a fault and let the run go on, so that its other checks still report
+  function automatic void defer(input string reason);
+    $display("vpc_tb: fault, reported at the end: %s", reason);
+    deferred_faults = {deferred_faults, " [", reason, "]"};
   endfunction
 
   // Clocks
@@ -277,6 +345,11 @@ module vpc_tb;
     int vertices;
     int flush_packets;
     int batch;
+    int ordinal;
+    int position;
+    int index;
+    int place;
+    int last_segment;
     if (case_override != "")
       name = case_override;
     folder = {case_root, "/", name};
@@ -363,6 +436,8 @@ module vpc_tb;
       if (int'(idx_beats[beat][17:12]) > highest)
         highest = int'(idx_beats[beat][17:12]);
       idx_end_line[beat] = batch_end_line[batch];
+      idx_next_end_line[beat] = batch + 1 < batch_count ? batch_end_line[batch + 1] : vtx_count - 1;
+      idx_batch_number[beat] = batch;
       if (highest < batch_vertex_total[batch])
         idx_named_line[beat] = vertex_line[batch_first_vertex[batch] + highest];
       else
@@ -384,6 +459,103 @@ module vpc_tb;
     memory.burst_log.delete();
     image_at_last_flush = "";
 
+    // Number the FLUSH that completes each line
+    flush_packets = 0;
+    for (int line = 0; line < vtx_count; line++) begin
+      if (vtx_beats[line][97] && vtx_beats[line][95:92] == 4'(OPCODE_FLUSH)) begin
+        flush_packets++;
+        if (flush_packets >= MAX_FLUSHES)
+          fail($sformatf("case %s has more than %0d FLUSH packets", name, MAX_FLUSHES - 1));
+        flush_line[flush_packets] = line;
+      end
+    end
+    ordinal = NEVER;
+    for (int line = vtx_count - 1; line >= 0; line--) begin
+      if (vtx_beats[line][97] && vtx_beats[line][95:92] == 4'(OPCODE_FLUSH)) begin
+        ordinal = flush_packets;
+        flush_packets--;
+      end
+      flush_ordinal[line] = ordinal;
+    end
+
+    // Split both streams where a packet closes their bank
+    position = 0;
+    index = 0;
+    for (int line = 0; line < vtx_count; line++) begin
+      line_position_segment[line] = position;
+      line_index_segment[line] = index;
+      position_segment_words[position] = 0;
+      index_segment_records[index] = 0;
+      if (vtx_beats[line][97] && vtx_beats[line][95:92] inside {4'(OPCODE_POS_BASE), 4'(OPCODE_FLUSH)}) begin
+        position_segment_close[position] = line;
+        position++;
+      end
+      if (vtx_beats[line][97] && vtx_beats[line][95:92] inside {4'(OPCODE_IDX_BASE), 4'(OPCODE_FLUSH)}) begin
+        index_segment_close[index] = line;
+        index++;
+      end
+    end
+
+    // Find the line of each stored vertex, leaving out those past the depth of an overlong batch
+    vertices = 0;
+    place = 0;
+    for (int line = 0; line < vtx_count; line++) begin
+      if (vtx_beats[line][97])
+        continue;
+      if (place < vrf_depth) begin
+        stored_vertex_line[vertices] = line;
+        vertices++;
+      end
+      place = vtx_beats[line][96] ? 0 : place + 1;
+    end
+    if (vertices != qvtx_count)
+      fail($sformatf("case %s: %0d vertices are stored at VRF_DEPTH %0d, qvtx.hex holds %0d", name, vertices, vrf_depth,
+                     qvtx_count));
+
+    // Count the words and records that each bank segment receives
+    slot_segment.delete();
+    record_segment.delete();
+    for (int line = 0; line < qvtx_count; line++) begin
+      logic [39:0] slot;
+      logic [127:0] header;
+      slot = qvtx_lines[line][131:92] + 40'(160 * (int'(qvtx_lines[line][91:72]) / 16));
+      if (slot_segment.exists(slot) || !memory.final_data.exists(slot))
+        continue;
+      header = memory.final_data[slot];
+      slot_segment[slot] = line_position_segment[stored_vertex_line[line]];
+      position_segment_words[slot_segment[slot]] += 1 + ((int'(header[76:72]) - 1)
+          * (int'(header[81:77]) + int'(header[86:82]) + int'(header[91:87])) + 127) / 128;
+    end
+    record_of_address.delete();
+    bank_count = 0;
+    last_segment = -1;
+    for (int record = 0; record < tri_count; record++) begin
+      logic [39:0] address;
+      int segment;
+      address = {tri_records[record][76:41], 4'h0};
+      segment = line_index_segment[batch_end_line[idx_batch_number[tri_map[record]]]];
+      if (!record_segment.exists(address) || record_segment[address] > segment)
+        record_segment[address] = segment;
+      index_segment_records[segment]++;
+
+      // Start a bank at each new stream segment and after every full bank
+      if (segment != last_segment || bank_size[bank_count - 1] == BANK_RECORDS) begin
+        bank_size[bank_count] = 0;
+        bank_close_line[bank_count] = index_segment_close[segment];
+        if (segment == last_segment)
+          bank_close_line[bank_count - 1] = -1;
+        bank_answered[bank_count] = 0;
+        bank_drained_edge[bank_count] = NEVER;
+        bank_count++;
+      end
+      last_segment = segment;
+      record_bank[record] = bank_count - 1;
+      bank_size[bank_count - 1]++;
+      bank_last_record[bank_count - 1] = record;
+      record_of_address[{tri_records[record][76:40], 3'h0}] = record;
+      record_answered[record] = 1'b0;
+    end
+
     // Clear the progress of the previous case
     foreach (vtx_take_edge[i]) vtx_take_edge[i] = NEVER;
     foreach (idx_take_edge[i]) idx_take_edge[i] = NEVER;
@@ -397,7 +569,14 @@ module vpc_tb;
     flush_done_count = 0;
     flush_taken = 0;
     flush_waiting = 1'b0;
-    idle_forbidden_from = NEVER;
+    foreach (flush_first_take[i]) flush_first_take[i] = NEVER;
+    last_take_edge = -1;
+    flush_pulse_edge = NEVER;
+    quiet_hold = 1'b0;
+    bursts_checked = 0;
+    answers_checked = memory.answered_log.size();
+    oldest_busy_bank = 0;
+    banks_busy_edge = -NEVER;
     $display("vpc_tb: case %s: %0d vertex beats in %0d batches, %0d index beats, %0d records, %0d memory lines, %0d vertices",
              name, vtx_count, batch_count, idx_count, tri_count, mem_count, qvtx_count);
   endtask
@@ -409,7 +588,8 @@ module vpc_tb;
     if (!case_running) begin
       vtx_valid = 1'b0;
     end else if (!(vtx_valid && vtx_offered_line == vtx_next)) begin
-      if (vtx_next < vtx_count && draw_vtx() >= vtx_gap_percent) begin
+      if (vtx_next < vtx_count && !quiet_hold && edge_number >= base_pause_until
+          && (offer_first || draw_vtx() >= vtx_gap_percent)) begin
         vtx_valid = 1'b1;
         vtx_cfg = vtx_beats[vtx_next][97];
         vtx_last = vtx_beats[vtx_next][96];
@@ -431,7 +611,13 @@ module vpc_tb;
         allowed = idx_named_line[idx_next] < vtx_next || (vtx_valid && idx_named_line[idx_next] == vtx_next);
       if (allowed && index_mode == INDEX_AFTER_BATCH)
         allowed = idx_end_line[idx_next] < vtx_next;
-      if (allowed && draw_idx() >= idx_gap_percent) begin
+      if (allowed && index_mode == INDEX_BEHIND)
+        allowed = idx_next_end_line[idx_next] < vtx_next || vtx_stall_run >= 8;
+      if (allowed && quiet_hold)
+        allowed = idx_end_line[idx_next] < quiet_flush_line;
+      if (allowed && edge_number < base_pause_until)
+        allowed = 1'b0;
+      if (allowed && (offer_first || draw_idx() >= idx_gap_percent)) begin
         idx_valid = 1'b1;
         idx_last = idx_beats[idx_next][18];
         idx_data = idx_beats[idx_next][17:0];
@@ -451,12 +637,34 @@ module vpc_tb;
     pt_in_valid = draw_pt() < 32'h8000_0000;
     for (int word = 0; word < 8; word++)
       pt_in_data[32*word +: 32] = draw_pt();
+    offer_first = 1'b0;
+  end
+
+  // Toggle the valid inputs inside a cycle, where no ready output may follow them
+  always @(negedge clk) begin
+    logic [2:0] ready_held;
+    #(clk_period_ns / 4.0);
+    if (monitors_on && rst_n) begin
+      ready_held = {vtx_ready, idx_ready, tri_valid};
+      vtx_valid = ~vtx_valid;
+      idx_valid = ~idx_valid;
+      tri_ready = ~tri_ready;
+      #(0.01);
+      if ({vtx_ready, idx_ready, tri_valid} !== ready_held)
+        fail($sformatf("vtx_ready, idx_ready or tri_valid changed with vtx_valid, idx_valid or tri_ready inside cycle %0d",
+                       edge_number));
+      vtx_valid = ~vtx_valid;
+      idx_valid = ~idx_valid;
+      tri_ready = ~tri_ready;
+    end
   end
 
   // Sample the ports at the rising edge
   always @(posedge clk) begin
     edge_number++;
     if (rst_n) begin
+      if (reset_low_edges > 0)
+        reset_length = reset_low_edges;
       reset_high_edges++;
       reset_low_edges = 0;
     end else begin
@@ -472,6 +680,8 @@ module vpc_tb;
       monitor_status();
       monitor_pass_through();
       monitor_progress();
+      check_bank_closure();
+      track_index_banks();
     end
   end
 
@@ -483,11 +693,39 @@ module vpc_tb;
 
   // The ports stay shut while the compute side is in reset
   task automatic check_reset_outputs();
-    if (reset_low_edges < 4)
-      return;
-    if (vtx_ready || idx_ready || tri_valid || pt_out_valid || stat_flush_done)
-      fail($sformatf("output active in compute reset: vtx_ready %b idx_ready %b tri_valid %b pt_out_valid %b stat_flush_done %b",
-                     vtx_ready, idx_ready, tri_valid, pt_out_valid, stat_flush_done));
+    bit releasing;
+
+    // The synchronized reset takes effect on the second edge after rst_n falls and ends on the second after it rises
+    releasing = rst_n && reset_length >= 4 && reset_high_edges <= 3;
+    if ((reset_low_edges >= 3 || (releasing && reset_high_edges <= 2)) && (vtx_ready || idx_ready))
+      fail($sformatf("vtx_ready %b idx_ready %b while the compute side is in reset (clk edge %0d)", vtx_ready, idx_ready,
+                     edge_number));
+
+    // Registers take the reset on the edge after it takes effect, and on the edge that ends it
+    if ((reset_low_edges >= 4 || releasing) && (tri_valid || pt_out_valid || stat_flush_done || stat_error != 0))
+      fail($sformatf("output active in compute reset: tri_valid %b pt_out_valid %b stat_flush_done %b stat_error %b",
+                     tri_valid, pt_out_valid, stat_flush_done, stat_error));
+
+    // Open the window in which no burst of the interrupted case may start
+    if (releasing && reset_high_edges == 2 && memory.case_interrupted)
+      memory.new_bursts_forbidden = 1'b1;
+
+    // Take an access in the first cycle after the reset ends
+    if (first_access_check && releasing && reset_high_edges == 3) begin
+      first_access_check = 1'b0;
+      if (!(vtx_ready && idx_ready)) begin
+        first_access_late = 1;
+        first_access_reset_edge = edge_number - 3;
+      end
+    end else if (first_access_late > 0) begin
+      if (vtx_ready && idx_ready || first_access_late > 1000) begin
+        defer($sformatf("compute reset released after clk edge %0d: the first access was not taken at edge %0d, the first after the reset ended, but %0d cycles later",
+                        first_access_reset_edge, first_access_reset_edge + 3, first_access_late));
+        first_access_late = -1;
+      end else begin
+        first_access_late++;
+      end
+    end
   endtask
 
   task automatic monitor_vertex_port();
@@ -505,14 +743,32 @@ module vpc_tb;
       if (vtx_offered_line != vtx_next)
         fail($sformatf("vertex beat taken while none was offered (edge %0d)", edge_number));
       vtx_take_edge[vtx_next] = edge_number;
+      last_take_edge = edge_number;
       if (vtx_cfg && vtx_data[95:92] == 4'(OPCODE_FLUSH)) begin
         flush_waiting = 1'b1;
         flush_taken++;
+        if (quiet_after_flush) begin
+          quiet_hold = 1'b1;
+          quiet_flush_line = vtx_next;
+        end
       end
 
-      // A vertex keeps the block busy until the next FLUSH has completed
-      if (!vtx_cfg && idle_forbidden_from == NEVER)
-        idle_forbidden_from = edge_number + 2;
+      // A vertex or a FLUSH keeps the block busy until that FLUSH has completed
+      if ((!vtx_cfg || vtx_data[95:92] == 4'(OPCODE_FLUSH)) && flush_ordinal[vtx_next] < MAX_FLUSHES
+          && flush_first_take[flush_ordinal[vtx_next]] == NEVER)
+        flush_first_take[flush_ordinal[vtx_next]] = edge_number;
+
+      // Pause both ports after a run of stream base packets, with the triangles of the last batch still to come
+      if (base_pause_cycles > 0 && vtx_cfg && vtx_data[95:92] inside {4'(OPCODE_POS_BASE), 4'(OPCODE_IDX_BASE)}
+          && !(vtx_next + 1 < vtx_count && vtx_beats[vtx_next + 1][97]
+               && vtx_beats[vtx_next + 1][95:92] inside {4'(OPCODE_POS_BASE), 4'(OPCODE_IDX_BASE)}))
+        base_pause_until = edge_number + base_pause_cycles;
+
+      // A packet that closes a bank ends the window of the interrupted case
+      if (vtx_cfg && vtx_data[95:92] inside {4'(OPCODE_POS_BASE), 4'(OPCODE_IDX_BASE), 4'(OPCODE_FLUSH)}) begin
+        memory.case_interrupted = 1'b0;
+        memory.new_bursts_forbidden = 1'b0;
+      end
       if (window_open && !vtx_cfg)
         window_vertices++;
       vtx_next++;
@@ -525,6 +781,10 @@ module vpc_tb;
       if (idx_offered_line != idx_next)
         fail($sformatf("index beat taken while none was offered (edge %0d)", edge_number));
       idx_take_edge[idx_next] = edge_number;
+      last_take_edge = edge_number;
+      if (flush_ordinal[idx_end_line[idx_next]] < MAX_FLUSHES
+          && flush_first_take[flush_ordinal[idx_end_line[idx_next]]] == NEVER)
+        flush_first_take[flush_ordinal[idx_end_line[idx_next]]] = edge_number;
       if (window_open)
         window_triangles++;
       idx_next++;
@@ -555,7 +815,7 @@ module vpc_tb;
       fail($sformatf("case %s: record %0d (index beat %0d) is %032h, expected %032h", case_name, tri_next,
                      tri_map[tri_next], tri_data, tri_records[tri_next][124:0]));
 
-    // Check the latency from the later of the index and vertex takes
+    // Check the latency from the later of the index and vertex takes, unless both index banks may have been busy
     if (check_latency) begin
       int beat;
       int start;
@@ -565,12 +825,19 @@ module vpc_tb;
       if (vtx_take_edge[idx_named_line[beat]] > start)
         start = vtx_take_edge[idx_named_line[beat]];
       latency = tri_first_edge - start;
+      if (banks_busy_edge + BANK_RELEASE_CYCLES >= start && latency > LATENCY_WRITTEN) begin
+        latency_exempt++;
+        latency = 0;
+      end
       if (latency < 0)
         fail($sformatf("case %s: record %0d offered before index beat %0d and its vertex line %0d were taken",
                        case_name, tri_next, beat, idx_named_line[beat]));
       if (latency > LATENCY_BOUND)
         fail($sformatf("case %s: record %0d (index beat %0d) offered %0d cycles after its last input, bound %0d",
                        case_name, tri_next, beat, latency, LATENCY_BOUND));
+      if (vtx_take_edge[idx_named_line[beat]] + 3 <= idx_take_edge[beat] && latency > LATENCY_WRITTEN)
+        fail($sformatf("case %s: record %0d (index beat %0d) offered %0d cycles after its indices, its vertices written earlier, bound %0d",
+                       case_name, tri_next, beat, latency, LATENCY_WRITTEN));
       if (latency > latency_max)
         latency_max = latency;
       latency_checked++;
@@ -581,11 +848,49 @@ module vpc_tb;
   endtask
 
   task automatic monitor_status();
-    if (stat_idle && edge_number >= idle_forbidden_from)
-      fail($sformatf("case %s: stat_idle with vertices taken since the last FLUSH completed", case_name));
+
+    // A pulse lasts one cycle
+    if (stat_flush_done && flush_pulse_before && reset_high_edges > 1)
+      fail($sformatf("case %s: stat_flush_done high for two cycles at clk edge %0d", case_name, edge_number));
+    flush_pulse_before = stat_flush_done;
+
+    // Nothing is idle in the cycle after a beat is taken
+    if (stat_idle && reset_high_edges > 1 && last_take_edge == edge_number - 1)
+      fail($sformatf("case %s: stat_idle in the cycle after a beat was taken at clk edge %0d", case_name, last_take_edge));
+
+    // Nor until the FLUSH that follows a taken vertex, FLUSH or triangle has completed, its pulse included
+    if (stat_idle && reset_high_edges > 1) begin
+      for (int ordinal = flush_done_count + (stat_flush_done ? 2 : 1); ordinal <= flush_expected; ordinal++) begin
+        if (flush_first_take[ordinal] < edge_number)
+          fail($sformatf("case %s: stat_idle with a beat taken at clk edge %0d that FLUSH %0d (vertex line %0d) has not completed",
+                         case_name, flush_first_take[ordinal], ordinal, flush_line[ordinal]));
+      end
+    end
+
+    // With the ports quiet since a FLUSH completed, stat_idle rises within two cycles
+    if (tri_valid && edge_number > flush_pulse_edge)
+      tri_after_pulse = 1'b1;
+    if (edge_number == flush_pulse_edge + IDLE_RISE_CYCLES) begin
+      bit pending;
+      pending = last_take_edge >= flush_pulse_edge - 1 || tri_after_pulse || memory.outstanding != 0 || axi_awvalid
+                || axi_wvalid || memory.beat_queue.size() != 0 || reset_high_edges <= IDLE_RISE_CYCLES + 1;
+      for (int ordinal = flush_done_count + 1; ordinal <= flush_expected; ordinal++)
+        pending |= flush_first_take[ordinal] != NEVER;
+      if (!pending && !stat_idle)
+        fail($sformatf("case %s: stat_idle low %0d cycles after FLUSH %0d completed with the ports quiet", case_name,
+                       IDLE_RISE_CYCLES, flush_done_count));
+      if (!pending)
+        idle_rise_checked++;
+      quiet_hold = 1'b0;
+    end
     if (stat_flush_done && reset_high_edges > 0) begin
       flush_done_count++;
-      idle_forbidden_from = NEVER;
+      flush_pulse_edge = edge_number;
+      tri_after_pulse = 1'b0;
+      if (hold_axi_per_flush) begin
+        memory.hold_ready = 1'b1;
+        hold_from_edge = edge_number;
+      end
       if (flush_done_count > flush_taken)
         fail($sformatf("case %s: stat_flush_done pulse %0d with %0d FLUSH packets taken", case_name, flush_done_count,
                        flush_taken));
@@ -604,9 +909,10 @@ module vpc_tb;
       fail($sformatf("case %s: stat_error %b, the case ends with %b", case_name, stat_error, error_allowed));
 
     // Nothing is idle while a burst or a record is in flight
-    if (reset_high_edges > 64 && stat_idle && (tri_valid || axi_awvalid || axi_wvalid || memory.outstanding != 0))
-      fail($sformatf("stat_idle with work in flight: tri_valid %b awvalid %b wvalid %b outstanding bursts %0d",
-                     tri_valid, axi_awvalid, axi_wvalid, memory.outstanding));
+    if (reset_high_edges > 64 && stat_idle
+        && (tri_valid || axi_awvalid || axi_wvalid || memory.outstanding != 0 || memory.beat_queue.size() != 0))
+      fail($sformatf("stat_idle with work in flight: tri_valid %b awvalid %b wvalid %b outstanding bursts %0d, beats ahead %0d",
+                     tri_valid, axi_awvalid, axi_wvalid, memory.outstanding, memory.beat_queue.size()));
   endtask
 
   // Check pt_out against pt_in two edges earlier
@@ -625,6 +931,7 @@ module vpc_tb;
   endtask
 
   task automatic monitor_progress();
+    vtx_stall_run = vtx_valid && !vtx_ready ? vtx_stall_run + 1 : 0;
     if (vtx_valid && !vtx_ready)
       vtx_held_cycles++;
     if (idx_valid && !idx_ready)
@@ -634,6 +941,14 @@ module vpc_tb;
     if (memory.transfers != memory_transfers_seen) begin
       memory_transfers_seen = memory.transfers;
       last_transfer_edge = edge_number;
+    end
+
+    // Release a held AXI port once the vertex port has taken nothing for 200 cycles
+    if (hold_axi_per_flush && memory.hold_ready && case_running && edge_number - vtx_take_edge_last() >= 200
+        && edge_number - hold_from_edge >= 200) begin
+      memory.hold_ready = 1'b0;
+      $display("vpc_tb: case %s: AXI released at clk edge %0d with the vertex port stalled at beat %0d of %0d",
+               case_name, edge_number, vtx_next, vtx_count);
     end
 
     // Measure the sustained rates
@@ -650,6 +965,86 @@ module vpc_tb;
         window_end = edge_number;
       end
     end
+  endtask
+
+  function automatic int vtx_take_edge_last();
+    return vtx_next > 0 ? vtx_take_edge[vtx_next - 1] : 0;
+  endfunction
+
+  // No burst leaves a bank before a packet or its fill has closed the bank
+  task automatic check_bank_closure();
+    while (bursts_checked < memory.burst_log.size()) begin
+      logic [39:0] first;
+      bit found;
+      int segment;
+      first = memory.burst_log[bursts_checked].address;
+      found = memory.burst_log[bursts_checked].interrupted;
+      bursts_checked++;
+      for (int k = 0; k < BLOCK_WORDS_MAX && !found; k++) begin
+        if (slot_segment.exists(first - 40'(16 * k))) begin
+          found = 1'b1;
+          segment = slot_segment[first - 40'(16 * k)];
+          if (position_segment_words[segment] <= BANK_WORDS - BLOCK_WORDS_MAX && vtx_next <= position_segment_close[segment])
+            fail($sformatf("case %s: position burst at 0x%010h before vertex line %0d closed its bank (%0d words)", case_name,
+                           first, position_segment_close[segment], position_segment_words[segment]));
+        end
+      end
+      if (!found && record_segment.exists(first)) begin
+        segment = record_segment[first];
+        if (index_segment_records[segment] < BANK_RECORDS && vtx_next <= index_segment_close[segment])
+          fail($sformatf("case %s: index burst at 0x%010h before vertex line %0d closed its bank (%0d records)", case_name,
+                         first, index_segment_close[segment], index_segment_records[segment]));
+      end
+    end
+  endtask
+
+  // Count the index banks that are closed and still wait for write responses
+  task automatic track_index_banks();
+    int busy;
+    while (answers_checked < memory.answered_log.size()) begin
+      logic [39:0] first;
+      int length;
+      logic [15:0] first_strobe;
+      logic [15:0] last_strobe;
+      first = memory.answered_log[answers_checked].address;
+      length = memory.answered_log[answers_checked].length;
+      first_strobe = memory.answered_log[answers_checked].first_strobe;
+      last_strobe = memory.answered_log[answers_checked].last_strobe;
+      if (memory.answered_log[answers_checked].interrupted)
+        length = -1;
+      answers_checked++;
+      for (int beat = 0; beat <= length; beat++) begin
+        logic [15:0] strobe;
+        strobe = beat == 0 ? first_strobe : beat == length ? last_strobe : 16'hffff;
+        for (int half = 0; half < 2; half++) begin
+          logic [39:0] address;
+          int record;
+          address = first + 40'(16 * beat + 8 * half);
+          if (!strobe[8 * half] || !record_of_address.exists(address))
+            continue;
+          record = record_of_address[address];
+          if (record_answered[record])
+            continue;
+          record_answered[record] = 1'b1;
+          bank_answered[record_bank[record]]++;
+          if (bank_answered[record_bank[record]] == bank_size[record_bank[record]])
+            bank_drained_edge[record_bank[record]] = edge_number;
+        end
+      end
+    end
+
+    // Banks close in order, after their last record and, where a packet closes them, after that packet
+    busy = 0;
+    while (oldest_busy_bank < bank_count && bank_drained_edge[oldest_busy_bank] != NEVER)
+      oldest_busy_bank++;
+    for (int bank = oldest_busy_bank; bank < bank_count; bank++) begin
+      if (tri_next <= bank_last_record[bank] || (bank_close_line[bank] >= 0 && vtx_next <= bank_close_line[bank]))
+        break;
+      if (bank_drained_edge[bank] == NEVER)
+        busy++;
+    end
+    if (busy >= 2)
+      banks_busy_edge = edge_number;
   endtask
 
   // Wait for a number of clk edges, watching for a hang
@@ -831,8 +1226,11 @@ module vpc_tb;
     end
     $display("vpc_tb: case %s passed at clk edge %0d: %0d records, %0d memory lines, %0d vertices decoded, %0d bursts, stat_error %b",
              case_name, edge_number, tri_count, mem_count, qvtx_count, memory.bursts_completed, stat_error);
+    $display("vpc_tb: case %s: stat_idle rose with the ports quiet after %0d FLUSH pulses in the run so far", case_name,
+             idle_rise_checked);
     if (check_latency)
-      $display("vpc_tb: case %s: %0d records within the latency bound, longest %0d cycles", case_name, latency_checked, latency_max);
+      $display("vpc_tb: case %s: %0d records within the latency bound, longest %0d cycles, %0d later while both index banks were busy",
+               case_name, latency_checked, latency_max, latency_exempt);
   endtask
 
   task automatic start_case();
@@ -853,9 +1251,9 @@ module vpc_tb;
     complete_case();
   endtask
 
-  // Wait for a write burst under way once a quarter of the vertex beats are in
-  task automatic wait_mid_burst();
-    while (!(memory.burst_in_progress && vtx_next >= vtx_count / 4)) begin
+  // Wait for a write burst under way once a share of the vertex beats are in
+  task automatic wait_mid_burst(input int percent);
+    while (!(memory.burst_in_progress && vtx_next >= (vtx_count * percent) / 100)) begin
       wait_progress();
       if (case_complete())
         fail($sformatf("case %s ended before a write burst was under way", case_name));
@@ -869,8 +1267,10 @@ module vpc_tb;
       @(negedge clk);
       rst_n = 1'b0;
       pt_check_from = NEVER;
-      idle_forbidden_from = NEVER;
       flush_waiting = 1'b0;
+      quiet_hold = 1'b0;
+      foreach (flush_first_take[i]) flush_first_take[i] = NEVER;
+      memory.case_interrupted = 1'b1;
     end
     if (kind != RESET_COMPUTE) begin
       @(negedge aclk);
@@ -891,6 +1291,8 @@ module vpc_tb;
     end
     if (kind != RESET_FABRIC) begin
       case_running = 1'b1;
+      offer_first = 1'b1;
+      first_access_check = 1'b1;
       @(negedge clk);
       rst_n = 1'b1;
       pt_check_from = edge_number + 4;
@@ -900,11 +1302,11 @@ module vpc_tb;
   endtask
 
   // Reset in mid-traffic or in the middle of a burst, and abandon the case, whose image may stand in part
-  task automatic interrupt_case(input int kind, input bit mid_burst, input bit hold_tiler);
+  task automatic interrupt_case(input int kind, input bit mid_burst, input bit hold_tiler, input int percent);
     if (mid_burst) begin
-      wait_mid_burst();
+      wait_mid_burst(percent);
     end else begin
-      while (vtx_next < vtx_count / 2 || tri_next == 0) begin
+      while (vtx_next < (vtx_count * percent) / 100 || tri_next == 0) begin
         wait_progress();
         if (case_complete())
           fail($sformatf("case %s ended before the reset", case_name));
@@ -918,6 +1320,27 @@ module vpc_tb;
     end
     assert_reset(kind);
     memory.retire_expected();
+  endtask
+
+  // Shift with scan_en high, which scrambles the state, then reset both domains
+  task automatic scan_then_reset(input int cycles);
+    case_running = 1'b0;
+    monitors_on = 1'b0;
+    memory.checks_on = 1'b0;
+    memory.hold_ready = 1'b1;
+    @(negedge clk);
+    scan_en = 1'b1;
+    repeat (cycles) begin
+      @(negedge clk);
+      scan_in = 16'(draw_pt());
+    end
+    scan_en = 1'b0;
+    $display("vpc_tb: %0d cycles of scan shift ended at clk edge %0d; %s", cycles, edge_number, case_state());
+    assert_reset(RESET_BOTH);
+    memory.retire_expected();
+    memory.hold_ready = 1'b0;
+    monitors_on = 1'b1;
+    memory.checks_on = 1'b1;
   endtask
 
   // Wait until the vertex port has been held for 200 cycles in a row
@@ -992,7 +1415,7 @@ module vpc_tb;
         fail($sformatf("case %s: stat_error[2] did not rise after an error response (%0d sent)", case_name,
                        memory.errors_sent));
     end
-    wait_mid_burst();
+    wait_mid_burst(25);
     assert_reset(RESET_FABRIC);
     release_reset(RESET_FABRIC);
     for (int waited = 0; stat_error[2]; waited++) begin
@@ -1025,6 +1448,8 @@ module vpc_tb;
         memory.pause_length = 400;
         memory.response_pause_from = 700;
         memory.response_pause_length = 300;
+        memory.aw_pause_every = 1300;
+        memory.aw_pause_length = 200;
         tri_pause_every = 1100;
         tri_pause_length = 120;
         load_case("mixed");
@@ -1036,34 +1461,49 @@ module vpc_tb;
         end
         start_case();
         complete_case();
+
+        // Queue bursts of one beat behind the same stalls
+        load_case("narrow");
+        if (seed % 2 == 0) begin
+          error_expected |= 4'b0100;
+          error_allowed |= 4'b0100;
+        end
+        start_case();
+        complete_case();
       end
       "cull", "convert", "draws": begin
         set_stalls(test_name == "draws" ? 10 : 0, test_name == "draws" ? 10 : 0, 100, 100, 100, 0);
+        quiet_after_flush = 1'b1;
         run_case(test_name);
+        if (test_name == "cull")
+          run_case("area");
       end
       "instep": begin
         set_stalls(0, 0, 100, 100, 100, 0);
         index_mode = INDEX_IN_STEP;
         run_case("instep");
+        run_case("draws");
       end
       "nocull": begin
         set_stalls(0, 0, 100, 100, 100, 0);
         check_latency = 1'b0;
         run_case("nocull");
 
-        // Short draws behind long AXI pauses, so that both position banks and the block queue fill
+        // Short draws behind long AXI pauses, each batch's triangles after the vertices of the next batch
         assert_reset(RESET_BOTH);
         memory.pause_every = 400;
         memory.pause_length = 200;
         memory.response_pause_from = 250;
         memory.response_pause_length = 100;
-        index_mode = INDEX_AFTER_BATCH;
+        index_mode = INDEX_BEHIND;
+        base_pause_cycles = 300;
         load_case("draws");
         release_reset(RESET_BOTH);
         complete_case();
 
         // Hold the AXI port until both position banks and the block queue are full and the vertex port stalls
         assert_reset(RESET_BOTH);
+        base_pause_cycles = 0;
         memory.pause_every = 0;
         index_mode = INDEX_FREE;
         load_case("workload");
@@ -1074,9 +1514,19 @@ module vpc_tb;
         hold_until_vertex_stall();
         memory.hold_ready = 1'b0;
         complete_case();
+
+        // Fill both position banks behind a held AXI port, then end short draws with POS_BASE
+        assert_reset(RESET_BOTH);
+        hold_axi_per_flush = 1'b1;
+        load_case("reserve");
+        memory.hold_ready = 1'b1;
+        hold_from_edge = edge_number;
+        release_reset(RESET_BOTH);
+        complete_case();
       end
       "errors": begin
         set_stalls(0, 0, 100, 100, 100, 0);
+        quiet_after_flush = 1'b1;
         index_mode = INDEX_AFTER_BATCH;
         load_case("errors");
         memory.error_burst = 0;
@@ -1084,17 +1534,44 @@ module vpc_tb;
         error_allowed |= 4'b0100;
         start_case();
         complete_case();
+
+        // Clear the response flag alone with a fabric reset
+        assert_reset(RESET_FABRIC);
+        release_reset(RESET_FABRIC);
+        for (int waited = 0; stat_error[2]; waited++) begin
+          wait_cycles(1);
+          if (waited > 200)
+            fail("stat_error[2] still set 200 cycles after the fabric reset");
+          if (stat_error[3] !== 1'b1 || stat_error[1:0] !== 2'b11)
+            fail($sformatf("stat_error %b after a fabric reset, bits 3, 1 and 0 must stay set", stat_error));
+        end
+        error_allowed = error_expected & 4'b1011;
+        wait_cycles(16);
+        if (stat_error !== error_allowed)
+          fail($sformatf("stat_error %b after a fabric reset, expected %b", stat_error, error_allowed));
+
+        // Clear every flag with a compute reset, then send the case again with triangles ahead of their vertices
+        assert_reset(RESET_COMPUTE);
+        quiet_after_flush = 1'b0;
+        set_stalls(30, 0, 100, 100, 100, 0);
+        index_mode = INDEX_FREE;
+        load_case("errors");
+        release_reset(RESET_COMPUTE);
+        complete_case();
       end
       "reset_compute": begin
         set_stalls(5, 5, 90, 90, 60, 4);
         load_case("reset_a");
         start_case();
-        interrupt_case(RESET_COMPUTE, 1'b0, 1'b1);
+        interrupt_case(RESET_COMPUTE, 1'b0, 1'b1, 50);
         load_case("reset_a");
         release_reset(RESET_COMPUTE);
         wait_cycles(8);
         tri_hold_low = 1'b0;
-        interrupt_case(RESET_COMPUTE, 1'b1, 1'b0);
+        interrupt_case(RESET_COMPUTE, 1'b1, 1'b0, 25);
+        load_case("reset_a");
+        release_reset(RESET_COMPUTE);
+        interrupt_case(RESET_COMPUTE, 1'b1, 1'b0, 60);
         load_case("reset_b");
         release_reset(RESET_COMPUTE);
         complete_case();
@@ -1114,7 +1591,15 @@ module vpc_tb;
         set_stalls(5, 5, 90, 90, 60, 4);
         load_case("reset_a");
         start_case();
-        interrupt_case(RESET_BOTH, 1'b1, 1'b0);
+        while (vtx_next < vtx_count / 3)
+          wait_progress();
+        scan_then_reset(48);
+        load_case("reset_a");
+        release_reset(RESET_BOTH);
+        interrupt_case(RESET_BOTH, 1'b1, 1'b0, 25);
+        load_case("reset_a");
+        release_reset(RESET_BOTH);
+        interrupt_case(RESET_BOTH, 1'b1, 1'b0, 60);
         load_case("reset_b");
         release_reset(RESET_BOTH);
         complete_case();
@@ -1136,6 +1621,12 @@ module vpc_tb;
              memory.rewritten_bytes);
     $display("vpc_tb: cycles with an offer held: vertex port %0d, index port %0d, tiler port %0d", vtx_held_cycles,
              idx_held_cycles, tri_held_cycles);
+    if (deferred_faults != "") begin
+      string faults;
+      faults = deferred_faults;
+      deferred_faults = "";
+      fail($sformatf("faults found during the run:%s", faults));
+    end
     $display("BENCH PASS");
     $finish;
   end

@@ -27,6 +27,9 @@ module vpc_tb_axi_memory (
     logic [39:0] address;
     int          length;
     int          beats_done;
+    bit          interrupted;
+    logic [15:0] first_strobe;
+    logic [15:0] last_strobe;
   } burst_t;
 
   typedef struct {
@@ -36,8 +39,9 @@ module vpc_tb_axi_memory (
   } beat_t;
 
   typedef struct {
-    int       due_edge;
+    int         due_edge;
     logic [1:0] response;
+    burst_t     burst;
   } response_t;
 
   // Settings written by the bench top
@@ -46,6 +50,8 @@ module vpc_tb_axi_memory (
   int          response_delay_max = 0;
   int          pause_every = 0;
   int          pause_length = 0;
+  int          aw_pause_every = 0;
+  int          aw_pause_length = 0;
   int          response_pause_from = 0;
   int          response_pause_length = 0;
   bit          hold_ready = 1'b0;
@@ -53,6 +59,8 @@ module vpc_tb_axi_memory (
   logic [1:0]  error_response = 2'b10;
   bit          rewrite_allowed = 1'b0;
   bit          checks_on = 1'b0;
+  bit          case_interrupted = 1'b0;
+  bit          new_bursts_forbidden = 1'b0;
   logic [31:0] random_state = 32'h2545_f491;
 
   // Status read by the bench top
@@ -77,11 +85,14 @@ module vpc_tb_axi_memory (
 
   burst_t    address_queue [$];
   burst_t    burst_log [$];
+  burst_t    answered_log [$];
   beat_t     beat_queue [$];
   response_t response_queue [$];
 
   int   edge_number = 0;
   int   reset_edges = 0;
+  int   reset_length = 0;
+  int   released_edges = 0;
   bit   response_offered = 1'b0;
   bit   responses_paused = 1'b0;
   bit   aw_stalled = 1'b0;
@@ -217,6 +228,9 @@ module vpc_tb_axi_memory (
       if (!beat.last && burst.beats_done == burst.length)
         fail($sformatf("no wlast on beat %0d of a burst at 0x%010h with awlen %0d", burst.beats_done, burst.address, burst.length));
       write_beat(burst.address + 40'(16 * burst.beats_done), beat);
+      if (burst.beats_done == 0)
+        burst.first_strobe = beat.strobe;
+      burst.last_strobe = beat.strobe;
       burst.beats_done++;
       address_queue[0] = burst;
       if (beat.last) begin
@@ -224,6 +238,7 @@ module vpc_tb_axi_memory (
         void'(address_queue.pop_front());
         response.due_edge = edge_number + (response_delay_max > 0 ? draw_percent() % (response_delay_max + 1) : 0);
         response.response = 2'b00;
+        response.burst = burst;
         if (error_burst == bursts_completed) begin
           response.response = error_response;
           errors_sent++;
@@ -256,8 +271,18 @@ module vpc_tb_axi_memory (
           fail("AXI outputs are not 0 during the fabric reset");
       end
     end else begin
+      if (reset_edges > 0) begin
+        reset_length = reset_edges;
+        released_edges = 0;
+      end
       reset_edges = 0;
+      released_edges++;
       if (checks_on) begin
+
+        // The synchronized reset lasts two edges past the release
+        if (reset_length >= 4 && released_edges <= 2
+            && {axi_awvalid, axi_awaddr, axi_awlen, axi_wvalid, axi_wdata, axi_wstrb, axi_wlast, axi_bready} !== '0)
+          fail($sformatf("AXI outputs are not 0 at aclk edge %0d after the fabric reset was released", released_edges));
 
         // Check control outputs
         if ($isunknown({axi_awvalid, axi_wvalid, axi_bready}))
@@ -273,6 +298,11 @@ module vpc_tb_axi_memory (
         if (w_stalled && (!axi_wvalid || {axi_wdata, axi_wstrb, axi_wlast} != w_held))
           fail("wvalid dropped or data changed before wready");
       end
+
+      // After a compute reset, only an address already offered may still be taken
+      if (checks_on && new_bursts_forbidden && axi_awvalid && !aw_stalled)
+        fail($sformatf("burst at 0x%010h offered after the compute reset ended, before the next case could close a bank",
+                       axi_awaddr));
       aw_stalled = axi_awvalid && !axi_awready;
       aw_held = {axi_awaddr, axi_awlen};
       w_stalled = axi_wvalid && !axi_wready;
@@ -284,6 +314,7 @@ module vpc_tb_axi_memory (
         burst.address = axi_awaddr;
         burst.length = int'(axi_awlen);
         burst.beats_done = 0;
+        burst.interrupted = case_interrupted;
         if (axi_awaddr[3:0] != 4'h0)
           fail($sformatf("awaddr 0x%010h is not 16-byte aligned", axi_awaddr));
         if (burst.length > MAX_AWLEN)
@@ -317,11 +348,30 @@ module vpc_tb_axi_memory (
 
       // Retire a response
       if (axi_bvalid && axi_bready) begin
+        answered_log.push_back(response_queue[0].burst);
         void'(response_queue.pop_front());
         response_offered = 1'b0;
         outstanding--;
         transfers++;
       end
+    end
+  end
+
+  // Toggle the ready inputs inside a cycle, where no valid output may follow them
+  always @(negedge aclk) begin
+    logic [1:0] valid_held;
+    #(0.3);
+    if (checks_on && aresetn) begin
+      valid_held = {axi_awvalid, axi_wvalid};
+      axi_awready = ~axi_awready;
+      axi_wready = ~axi_wready;
+      axi_bvalid = ~axi_bvalid;
+      #(0.01);
+      if ({axi_awvalid, axi_wvalid} !== valid_held)
+        fail("awvalid or wvalid changed with awready, wready or bvalid inside a cycle");
+      axi_awready = ~axi_awready;
+      axi_wready = ~axi_wready;
+      axi_bvalid = ~axi_bvalid;
     end
   end
 
@@ -336,10 +386,20 @@ module vpc_tb_axi_memory (
       axi_awready = draw_percent() < aw_ready_percent;
       axi_wready = draw_percent() < w_ready_percent;
 
+      // Hold the address channel alone, so that commands queue while data flow
+      if (aw_pause_every > 0 && edge_number % aw_pause_every < aw_pause_length)
+        axi_awready = 1'b0;
+
       // Hold both channels for a long stretch, so that the banks fill behind them
       if (hold_ready || (pause_every > 0 && edge_number % pause_every < pause_length)) begin
         axi_awready = 1'b0;
         axi_wready = 1'b0;
+      end
+
+      // Take an access in the first cycles after a fabric reset
+      if (released_edges < 4 && !hold_ready) begin
+        axi_awready = 1'b1;
+        axi_wready = 1'b1;
       end
 
       // Withhold responses for a stretch, so that bursts pile up to the outstanding limit
