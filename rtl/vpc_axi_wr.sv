@@ -88,7 +88,13 @@ module vpc_axi_wr (
 
   // Bursts waiting for their data beats
   always_ff @(posedge aclk) begin
-    if (issue) begin
+    if (arst) begin
+      for (int i = 0; i < 4; i++) begin
+        queue_length[i] <= '0;
+      end
+      queue_upper <= '0;
+      queue_lower <= '0;
+    end else if (issue) begin
       queue_length[queue_write] <= command_length;
       queue_upper[queue_write]  <= command_upper;
       queue_lower[queue_write]  <= command_lower;

@@ -11,8 +11,6 @@ module vpc_batch_ctrl
   input  logic                                      rst,
 
   // Vertex side
-  input  logic                                      take_alloc,
-  input  logic                                      take_open,
   input  logic                                      entry_alloc,
   input  logic                                      batch_open,
   input  logic [63:0]                               open_scissor,
@@ -174,7 +172,7 @@ module vpc_batch_ctrl
     end
   end
 
-  // Slot pointers and free slot count
+  // Slot pointers and free slot count, which a batch leaves when it opens at V0
   always_ff @(posedge clk) begin
     if (rst) begin
       open_pointer <= '0;
@@ -191,9 +189,9 @@ module vpc_batch_ctrl
       if (free) begin
         free_pointer <= free_pointer + BATCH_SLOT_W'(1);
       end
-      if (take_open & ~free) begin
+      if (batch_open & ~free) begin
         free_slots <= free_slots - SLOT_COUNT_W'(1);
-      end else if (~take_open & free) begin
+      end else if (~batch_open & free) begin
         free_slots <= free_slots + SLOT_COUNT_W'(1);
       end
     end
@@ -234,7 +232,7 @@ module vpc_batch_ctrl
     end
   end
 
-  // Entry pointers and free entry count, which already excludes beats taken and not yet written
+  // Entry pointers and free entry count, which an entry leaves when it is allocated at V0
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
@@ -247,9 +245,9 @@ module vpc_batch_ctrl
       if (reclaim) begin
         tail <= (tail == EW'(VRF_DEPTH - 1)) ? '0 : tail + EW'(1);
       end
-      if (take_alloc & ~reclaim) begin
+      if (entry_alloc & ~reclaim) begin
         free_entries <= free_entries - (EW + 1)'(1);
-      end else if (~take_alloc & reclaim) begin
+      end else if (~entry_alloc & reclaim) begin
         free_entries <= free_entries + (EW + 1)'(1);
       end
     end

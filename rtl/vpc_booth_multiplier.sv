@@ -1,18 +1,17 @@
-// Signed multiplier to carry-save form
+// Signed multiplier to three rows
 
 module vpc_booth_multiplier #(
   parameter bit NEGATE = 1'b0
 ) (
-  input  logic [24:0] multiplicand,
-  input  logic [24:0] multiplier,
-  output logic [50:0] sum,
-  output logic [50:0] carry
+  input  logic [24:0]      multiplicand,
+  input  logic [24:0]      multiplier,
+  output logic [2:0][50:0] rows_left
 );
 
   localparam int W = 51;
   localparam int DIGITS = 13;
   localparam int ROWS = DIGITS + 2;
-  localparam int LEVELS = 6;
+  localparam int LEVELS = 5;
 
   // Each row is stored as {~sign, low bits}, which adds 2^26 at its place; this constant takes it back
   function automatic logic [W-1:0] sign_correction();
@@ -77,10 +76,11 @@ module vpc_booth_multiplier #(
   assign rows[DIGITS] = negation;
   assign rows[DIGITS+1] = sign_correction();
 
-  // Reduce the rows with 3:2 counters: 15, 10, 7, 5, 4, 3, 2
+  // Reduce the rows with 3:2 counters: 15, 10, 7, 5, 4, 3
+  // The last three rows are left to the next stage, which adds them to those of the other product.
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int IN = (level == 0) ? 15 : (level == 1) ? 10 : (level == 2) ? 7
-                      : (level == 3) ? 5 : (level == 4) ? 4 : 3;
+                      : (level == 3) ? 5 : 4;
     localparam int GROUPS = IN / 3;
     localparam int OUT = 2 * GROUPS + IN - 3 * GROUPS;
 
@@ -111,7 +111,6 @@ module vpc_booth_multiplier #(
     end
   end
 
-  assign sum = g_level[LEVELS-1].outputs[0];
-  assign carry = g_level[LEVELS-1].outputs[1];
+  assign rows_left = g_level[LEVELS-1].outputs;
 
 endmodule

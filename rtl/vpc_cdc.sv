@@ -31,9 +31,8 @@ module vpc_cdc (
   output logic         fabric_run
 );
 
-  // The flags that cross are state bits, so that no decode can glitch into a
-  // synchronizer: bit 1 of the compute state is the request, bit 1 of the
-  // fabric state the acknowledge
+  // The flags that cross come straight from registers: the compute side's
+  // request flag, and bit 1 of the fabric state, which is the acknowledge
   typedef enum logic [1:0] {
     CLK_RUN   = 2'b00,
     CLK_STOP  = 2'b10,
@@ -48,8 +47,12 @@ module vpc_cdc (
   } fabric_state_t;
 
   clk_state_t    clk_state;
+  clk_state_t    clk_state_next;
   fabric_state_t fabric_state;
   logic [1:0]    zero_cycles;
+  logic          leave_pending;
+  logic          leave_pending_next;
+  logic          fabric_reset_sync;
   logic          clk_request;
   logic          clk_request_sync;
   logic          fabric_request;
@@ -109,35 +112,54 @@ module vpc_cdc (
 
   // Compute side of the reset handshake. Each side clears its pointers only
   // while the other has stopped using them: the fabric side once it sees the
-  // request, the compute side once it sees the acknowledge. The default branch
-  // also takes an unknown state, so that the first reset starts a full handshake.
-  always_ff @(posedge clk) begin
+  // request, the compute side once it sees the acknowledge.
+  // A reset puts the side in CLK_STOP. A reset that comes after the request
+  // has dropped in CLK_LEAVE keeps it low until the acknowledge has dropped
+  // too, so that the acknowledge of the last handshake is never taken for the
+  // next. Only a reset of both sides, which includes power-up, clears that
+  // memory.
+  always_comb begin
+    clk_state_next     = clk_state;
+    leave_pending_next = leave_pending && fabric_ack_sync;
     case (clk_state)
       CLK_RUN: begin
-        if (rst || fabric_request_sync) clk_state <= CLK_STOP;
+        if (fabric_request_sync) clk_state_next = CLK_STOP;
       end
       CLK_STOP: begin
-        if (fabric_ack_sync) clk_state <= CLK_ZERO;
+        if (fabric_ack_sync && !leave_pending) clk_state_next = CLK_ZERO;
       end
       CLK_ZERO: begin
-        if (!rst && !fabric_request_sync && zero_cycles == 2'd3) clk_state <= CLK_LEAVE;
-      end
-      CLK_LEAVE: begin
-        if (!fabric_ack_sync) clk_state <= CLK_RUN;
+        if (!fabric_request_sync && zero_cycles == 2'd3) begin
+          clk_state_next     = CLK_LEAVE;
+          leave_pending_next = 1'b1;
+        end
       end
       default: begin
-        clk_state <= CLK_STOP;
+        if (!fabric_ack_sync) clk_state_next = CLK_RUN;
       end
     endcase
+    if (rst) clk_state_next = CLK_STOP;
+    if (rst && fabric_reset_sync) leave_pending_next = 1'b0;
   end
+
+  always_ff @(posedge clk) begin
+    clk_state     <= clk_state_next;
+    leave_pending <= leave_pending_next;
+    clk_request   <= clk_state_next[1] && !leave_pending_next;
+  end
+
+  vpc_sync #(.WIDTH(1)) u_sync_fabric_reset (
+    .clk      (clk),
+    .async_in (arst),
+    .sync_out (fabric_reset_sync)
+  );
 
   // Hold the pointers at zero for a few cycles before the request drops
   always_ff @(posedge clk) begin
-    if (clk_state != CLK_ZERO) zero_cycles <= 2'd0;
+    if (rst || clk_state != CLK_ZERO) zero_cycles <= 2'd0;
     else if (zero_cycles != 2'd3) zero_cycles <= zero_cycles + 2'd1;
   end
 
-  assign clk_request = clk_state[1];
   assign write_clear = clk_state[0];
   assign run         = clk_state == CLK_RUN;
 
@@ -147,33 +169,36 @@ module vpc_cdc (
     .sync_out (clk_request_sync)
   );
 
-  // Fabric side of the reset handshake
+  // Fabric side of the reset handshake. A fabric reset puts the side in
+  // FABRIC_STOP, and keeps it from running until it has acknowledged a request
+  // of the compute side.
   always_ff @(posedge aclk) begin
-    case (fabric_state)
-      FABRIC_RUN: begin
-        if (arst || clk_request_sync) fabric_state <= FABRIC_STOP;
-      end
-      FABRIC_STOP: begin
-        if (clk_request_sync && fabric_idle) fabric_state <= FABRIC_ACK;
-      end
-      FABRIC_ACK: begin
-        if (!clk_request_sync && !arst) fabric_state <= FABRIC_RUN;
-      end
-      default: begin
-        fabric_state <= FABRIC_STOP;
-      end
-    endcase
+    if (arst) begin
+      fabric_state <= FABRIC_STOP;
+    end else begin
+      case (fabric_state)
+        FABRIC_RUN: begin
+          if (clk_request_sync) fabric_state <= FABRIC_STOP;
+        end
+        FABRIC_STOP: begin
+          if (clk_request_sync && fabric_idle) fabric_state <= FABRIC_ACK;
+        end
+        default: begin
+          if (!clk_request_sync) fabric_state <= FABRIC_RUN;
+        end
+      endcase
+    end
   end
 
   // Ask the compute side for a handshake after a fabric reset
   always_ff @(posedge aclk) begin
     if (arst) fabric_request <= 1'b1;
-    else if (fabric_state == FABRIC_ACK) fabric_request <= 1'b0;
+    else if (fabric_state == FABRIC_ACK && clk_request_sync) fabric_request <= 1'b0;
   end
 
   assign fabric_ack = fabric_state[1];
   assign read_clear = fabric_ack;
-  assign fabric_run = (fabric_state == FABRIC_RUN) && !arst;
+  assign fabric_run = fabric_state == FABRIC_RUN && !fabric_request && !arst;
 
   vpc_sync #(.WIDTH(1)) u_sync_fabric_ack (
     .clk      (clk),
@@ -224,10 +249,9 @@ module vpc_cdc (
     else if (error_sync) axi_error <= 1'b1;
   end
 
-  // Hold the compute ports until the crossing is clear after a compute reset
-  always_ff @(posedge clk) begin
-    if (rst) compute_hold <= 1'b1;
-    else if (clk_state == CLK_RUN) compute_hold <= 1'b0;
-  end
+  // Hold the compute ports only for the reset itself. The crossing may still be
+  // clearing after it, but the drain pushes nothing before the run flag, so the
+  // ports can take traffic from the first cycle after the reset.
+  assign compute_hold = rst;
 
 endmodule

@@ -29,7 +29,7 @@ module vpc_compress #(
   output logic [1:0]       bank_open,
   output logic [1:0]       bank_close,
   output logic [1:0][35:0] bank_slot,
-  output logic [1:0][9:0]  bank_words,
+  output logic [1:0][9:0]  bank_last,
   input  logic             flush_close,
   output logic             fill_even,
   output logic             fill_odd,
@@ -43,56 +43,59 @@ module vpc_compress #(
   output logic             idle
 );
 
-  localparam int DW = EW + 61;
+  localparam int BW = EW + 42;
 
   logic          close_now;
-  logic          closed_valid;
-  logic [EW-1:0] closed_entry;
-  logic [4:0]    closed_count;
-  logic [14:0]   closed_widths;
-  logic [35:0]   closed_slot;
-  logic          closed_follows;
-  logic [3:0]    closed_words;
+  logic [EW-1:0] close_entry;
+  logic [4:0]    close_count;
+  logic [35:0]   close_slot;
+  logic          close_follows;
+  logic          widths_valid;
+  logic [14:0]   widths;
+  logic [3:0]    words;
   logic          scan_busy;
   logic          head_valid;
-  logic [DW-1:0] head_desc;
+  logic [BW-1:0] head_block;
+  logic [18:0]   head_widths;
   logic          head_pop;
   logic          packer_idle;
 
   vpc_width_scan #(.EW(EW)) u_scan (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .vw_valid     (vw_valid),
-    .vw_entry     (vw_entry),
-    .vw_position  (vw_position),
-    .vw_data      (vw_data),
-    .cmd_pos_base (cmd_pos_base),
-    .cmd_flush    (cmd_flush),
-    .cmd_slot     (cmd_slot),
-    .close_now    (close_now),
-    .block_open   (block_open),
-    .desc_valid   (closed_valid),
-    .desc_entry   (closed_entry),
-    .desc_count   (closed_count),
-    .desc_widths  (closed_widths),
-    .desc_slot    (closed_slot),
-    .desc_follows (closed_follows),
-    .desc_words   (closed_words),
-    .busy         (scan_busy)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .vw_valid      (vw_valid),
+    .vw_entry      (vw_entry),
+    .vw_position   (vw_position),
+    .vw_data       (vw_data),
+    .cmd_pos_base  (cmd_pos_base),
+    .cmd_flush     (cmd_flush),
+    .cmd_slot      (cmd_slot),
+    .close_now     (close_now),
+    .close_entry   (close_entry),
+    .close_count   (close_count),
+    .close_slot    (close_slot),
+    .close_follows (close_follows),
+    .widths_valid  (widths_valid),
+    .widths        (widths),
+    .words         (words),
+    .block_open    (block_open),
+    .busy          (scan_busy)
   );
 
-  vpc_block_queue #(.WIDTH(DW)) u_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .reserve    (close_now),
-    .push       (closed_valid),
-    .push_desc  ({closed_entry, closed_count, closed_widths, closed_slot, closed_follows, closed_words}),
-    .pop        (head_pop),
-    .head_valid (head_valid),
-    .head_desc  (head_desc),
-    .free       (desc_free)
+  vpc_block_queue #(.BLOCK_W(BW), .WIDTHS_W(19)) u_queue (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .push        (close_now),
+    .push_block  ({close_entry, close_count, close_slot, close_follows}),
+    .widths_push (widths_valid),
+    .push_widths ({widths, words}),
+    .pop         (head_pop),
+    .head_valid  (head_valid),
+    .head_block  (head_block),
+    .head_widths (head_widths),
+    .free        (desc_free)
   );
 
   vpc_packer #(.VRF_DEPTH(VRF_DEPTH)) u_packer (
@@ -100,12 +103,12 @@ module vpc_compress #(
     .rst              (rst),
     .scan_en          (scan_en),
     .desc_valid       (head_valid),
-    .desc_entry       (head_desc[DW-1 -: EW]),
-    .desc_count       (head_desc[60:56]),
-    .desc_widths      (head_desc[55:41]),
-    .desc_slot        (head_desc[40:5]),
-    .desc_follows     (head_desc[4]),
-    .desc_words       (head_desc[3:0]),
+    .desc_entry       (head_block[BW-1 -: EW]),
+    .desc_count       (head_block[41:37]),
+    .desc_slot        (head_block[36:1]),
+    .desc_follows     (head_block[0]),
+    .desc_widths      (head_widths[18:4]),
+    .desc_words       (head_widths[3:0]),
     .desc_pop         (head_pop),
     .pk_addr          (pk_addr),
     .pk_data          (pk_data),
@@ -115,7 +118,7 @@ module vpc_compress #(
     .bank_open        (bank_open),
     .bank_close       (bank_close),
     .bank_slot        (bank_slot),
-    .bank_words       (bank_words),
+    .bank_last        (bank_last),
     .flush_close      (flush_close),
     .fill_even        (fill_even),
     .fill_odd         (fill_odd),

@@ -21,6 +21,8 @@ module vpc_cull
   input  logic [BATCH_SLOTS-1:0][63:0]              slot_scissor,
   input  logic [BATCH_SLOTS-1:0][2:0]               slot_raster,
   input  logic [BATCH_SLOTS-1:0][VERTEX_NUMBER_W:0] slot_number,
+  input  logic [BATCH_SLOTS-1:0]                    slot_idx_restart,
+  input  logic [BATCH_SLOTS-1:0][RECORD_ADDR_W-1:0] slot_idx_base,
 
   // T7
   output logic                                      t7_valid,
@@ -30,7 +32,8 @@ module vpc_cull
   output logic [COORD_W-1:0]                        t7_z_max,
   output logic [3*VERTEX_NUMBER_W-1:0]              t7_numbers,
   output logic                                      t7_front,
-  output logic                                      t7_first,
+  output logic                                      t7_restart,
+  output logic [RECORD_ADDR_W-1:0]                  t7_idx_base,
   output logic                                      t7_last,
   output logic [BATCH_SLOT_W-1:0]                   t7_slot,
 
@@ -94,16 +97,12 @@ module vpc_cull
   logic [COORD_W-1:0]  t3_z_max;
 
   // T4
-  logic [50:0]         product_sum;
-  logic [50:0]         product_carry;
-  logic [50:0]         negated_sum;
-  logic [50:0]         negated_carry;
+  logic [2:0][50:0]    product_rows;
+  logic [2:0][50:0]    negated_rows;
   logic                miss;
   logic [4*TILE_W-1:0] tiles;
-  logic [50:0]         t4_product_sum;
-  logic [50:0]         t4_product_carry;
-  logic [50:0]         t4_negated_sum;
-  logic [50:0]         t4_negated_carry;
+  logic [2:0][50:0]    t4_product_rows;
+  logic [2:0][50:0]    t4_negated_rows;
   logic                t4_miss;
   logic [4*TILE_W-1:0] t4_tiles;
   logic [COORD_W-1:0]  t4_z_min;
@@ -236,6 +235,33 @@ module vpc_cull
   end
 
   // T3: bounding box and depth bounds
+  // The three compares of each coordinate run side by side, so each bound is one compare and one
+  // select deep. A tie may pick either value, which is the same.
+  function automatic logic [47:0] bounds(input logic [23:0] a, input logic [23:0] b,
+                                        input logic [23:0] c, input logic b_below_a,
+                                        input logic c_below_a, input logic c_below_b);
+    logic [23:0] low;
+    logic [23:0] high;
+
+    if (~b_below_a & ~c_below_a) begin
+      low = a;
+    end else if (b_below_a & ~c_below_b) begin
+      low = b;
+    end else begin
+      low = c;
+    end
+
+    if (b_below_a & c_below_a) begin
+      high = a;
+    end else if (~b_below_a & c_below_b) begin
+      high = b;
+    end else begin
+      high = c;
+    end
+
+    return {high, low};
+  endfunction
+
   always_comb begin
     logic signed [23:0] x [3];
     logic signed [23:0] y [3];
@@ -250,32 +276,9 @@ module vpc_cull
     z[0] = operand0[71:48];
     z[1] = operand1[71:48];
     z[2] = operand2[71:48];
-    min_x = x[0];
-    max_x = x[0];
-    min_y = y[0];
-    max_y = y[0];
-    z_min = z[0];
-    z_max = z[0];
-    for (int k = 1; k < 3; k++) begin
-      if (x[k] < min_x) begin
-        min_x = x[k];
-      end
-      if (x[k] > max_x) begin
-        max_x = x[k];
-      end
-      if (y[k] < min_y) begin
-        min_y = y[k];
-      end
-      if (y[k] > max_y) begin
-        max_y = y[k];
-      end
-      if (z[k] < z_min) begin
-        z_min = z[k];
-      end
-      if (z[k] > z_max) begin
-        z_max = z[k];
-      end
-    end
+    {max_x, min_x} = bounds(x[0], x[1], x[2], x[1] < x[0], x[2] < x[0], x[2] < x[1]);
+    {max_y, min_y} = bounds(y[0], y[1], y[2], y[1] < y[0], y[2] < y[0], y[2] < y[1]);
+    {z_max, z_min} = bounds(z[0], z[1], z[2], z[1] < z[0], z[2] < z[0], z[2] < z[1]);
   end
 
   always_ff @(posedge t3_clk) begin
@@ -292,15 +295,15 @@ module vpc_cull
     t3_tag <= t2_tag;
   end
 
-  // T4: both products of the area in carry-save form, the second one negated
-  // The carry chain of each product is left to T6, because a whole product missed the period at SS.
+  // T4: both products of the area as three rows each, the second one negated
+  // The carry chain of each product is left to T6, because a whole product missed the period at SS,
+  // and the last counter level to T5, which has time to spare.
   vpc_booth_multiplier #(
     .NEGATE (1'b0)
   ) u_product (
     .multiplicand (t3_dx1),
     .multiplier   (t3_dy2),
-    .sum          (product_sum),
-    .carry        (product_carry)
+    .rows_left    (product_rows)
   );
 
   vpc_booth_multiplier #(
@@ -308,8 +311,7 @@ module vpc_cull
   ) u_negated_product (
     .multiplicand (t3_dx2),
     .multiplier   (t3_dy1),
-    .sum          (negated_sum),
-    .carry        (negated_carry)
+    .rows_left    (negated_rows)
   );
 
   // T4: scissor compare and tile range
@@ -372,10 +374,8 @@ module vpc_cull
   end
 
   always_ff @(posedge t4_clk) begin
-    t4_product_sum <= product_sum;
-    t4_product_carry <= product_carry;
-    t4_negated_sum <= negated_sum;
-    t4_negated_carry <= negated_carry;
+    t4_product_rows <= product_rows;
+    t4_negated_rows <= negated_rows;
     t4_miss <= miss;
     t4_tiles <= tiles;
     t4_z_min <= t3_z_min;
@@ -383,26 +383,33 @@ module vpc_cull
     t4_tag <= t3_tag;
   end
 
-  // T5: reduce the four vectors of the area to a sum and a carry vector
+  // T5: reduce the six rows of the area to a sum and a carry vector
+  // Carries of a row of counters move one place up, and the top one leaves the 51-bit sum.
+  function automatic logic [50:0] carries(input logic [49:0] a, input logic [49:0] b,
+                                         input logic [49:0] c);
+    return {(a & b) | (a & c) | (b & c), 1'b0};
+  endfunction
+
   always_comb begin
-    logic [50:0] first_sum;
-    logic [50:0] first_carry;
-    logic [50:0] a;
-    logic [50:0] b;
-    logic [50:0] c;
-    logic [50:0] d;
+    logic [5:0][50:0] rows;
+    logic [50:0]      low_sum;
+    logic [50:0]      low_carry;
+    logic [50:0]      high_sum;
+    logic [50:0]      high_carry;
+    logic [50:0]      middle_sum;
+    logic [50:0]      middle_carry;
 
-    a = t4_product_sum;
-    b = t4_product_carry;
-    c = t4_negated_sum;
-    d = t4_negated_carry;
+    rows = {t4_negated_rows, t4_product_rows};
 
-    // Two layers of 3:2 counters
-    first_sum = a ^ b ^ c;
-    first_carry = {(a[49:0] & b[49:0]) | (a[49:0] & c[49:0]) | (b[49:0] & c[49:0]), 1'b0};
-    area_sum = first_sum ^ first_carry ^ d;
-    area_carry = {(first_sum[49:0] & first_carry[49:0]) | (first_sum[49:0] & d[49:0])
-                  | (first_carry[49:0] & d[49:0]), 1'b0};
+    // Three layers of 3:2 counters, from 6 to 4 to 3 to 2 rows
+    low_sum = rows[0] ^ rows[1] ^ rows[2];
+    low_carry = carries(rows[0][49:0], rows[1][49:0], rows[2][49:0]);
+    high_sum = rows[3] ^ rows[4] ^ rows[5];
+    high_carry = carries(rows[3][49:0], rows[4][49:0], rows[5][49:0]);
+    middle_sum = low_sum ^ low_carry ^ high_sum;
+    middle_carry = carries(low_sum[49:0], low_carry[49:0], high_sum[49:0]);
+    area_sum = middle_sum ^ middle_carry ^ high_carry;
+    area_carry = carries(middle_sum[49:0], middle_carry[49:0], high_carry[49:0]);
   end
 
   always_ff @(posedge t5_clk) begin
@@ -474,7 +481,8 @@ module vpc_cull
     t7_z_max <= t6_z_max;
     t7_numbers <= numbers;
     t7_front <= front;
-    t7_first <= t6_tag.first;
+    t7_restart <= t6_tag.first & slot_idx_restart[t6_tag.slot];
+    t7_idx_base <= slot_idx_base[t6_tag.slot];
     t7_last <= t6_tag.last;
     t7_slot <= t6_tag.slot;
   end

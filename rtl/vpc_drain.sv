@@ -10,14 +10,14 @@ module vpc_drain (
   input  logic [1:0]       pos_open,
   input  logic [1:0]       pos_close,
   input  logic [1:0][35:0] pos_slot,
-  input  logic [1:0][9:0]  pos_words,
+  input  logic [1:0][9:0]  pos_last_word,
   output logic [1:0]       pos_busy,
 
   // Index banks
   input  logic [1:0]       idx_open,
   input  logic [1:0]       idx_close,
   input  logic [1:0][36:0] idx_base,
-  input  logic [1:0][8:0]  idx_records,
+  input  logic [1:0][8:0]  idx_last_record,
   output logic [1:0]       idx_busy,
 
   // Bank reads
@@ -180,7 +180,8 @@ module vpc_drain (
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (sent_now[b]) last_burst[b] <= issued_bursts + 6'd1;
+      if (rst) last_burst[b] <= '0;
+      else if (sent_now[b]) last_burst[b] <= issued_bursts + 6'd1;
     end
   end
 
@@ -206,8 +207,8 @@ module vpc_drain (
   assign idx_boundary  = idx_next == 9'd0 || idx_phase_now == 4'd0;
   assign at_boundary   = stream ? idx_boundary : pos_boundary;
   assign next_stream   = at_boundary && (stream ? pos_work : idx_work) ? !stream : stream;
-  assign pos_last      = pos_next == pos_words[pos_walk] - 10'd1;
-  assign idx_last      = idx_next == idx_records[idx_walk] - 9'd1;
+  assign pos_last      = pos_next == pos_last_word[pos_walk];
+  assign idx_last      = idx_next == idx_last_record[idx_walk];
 
   // Read only when the crossing has room for every word and command in flight
   assign inflight = {2'd0, s0_valid} + {2'd0, s1_valid} + {2'd0, s2_valid || lower_held};
@@ -255,12 +256,20 @@ module vpc_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (read_idx) idx_phase <= idx_phase_now + 4'd1;
+    if (rst) begin
+      idx_phase <= '0;
+      pos_end   <= '0;
+    end else begin
+      if (read_idx) idx_phase <= idx_phase_now + 4'd1;
+      if (header_seen) pos_end <= {1'b0, header_addr} + {6'd0, header_words};
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (s2_valid && !s2_stream && header) begin
       header_addr  <= s2_addr;
       header_words <= block_words;
     end
-    if (header_seen) pos_end <= {1'b0, header_addr} + {6'd0, header_words};
   end
 
   // Read stage, registered at the bank pins
@@ -277,14 +286,23 @@ module vpc_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (read_now) begin
+    if (rst) begin
+      s0_stream <= 1'b0;
+      s0_bank   <= 1'b0;
+      s0_first  <= 1'b0;
+      s0_last   <= 1'b0;
+      s0_half   <= 1'b0;
+    end else if (read_now) begin
       s0_stream <= next_stream;
       s0_bank   <= next_stream ? idx_walk : pos_walk;
-      s0_addr   <= next_stream ? {1'b0, idx_next[7:0]} : pos_next[8:0];
       s0_first  <= next_stream ? idx_next == 9'd0 : pos_next == 10'd0;
       s0_last   <= next_stream ? idx_last : pos_last;
       s0_half   <= idx_phase_now[0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_now) s0_addr <= next_stream ? {1'b0, idx_next[7:0]} : pos_next[8:0];
   end
 
   assign pos_read_bank = s0_bank;
@@ -299,14 +317,23 @@ module vpc_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (s0_valid) begin
+    if (rst) begin
+      s1_stream <= 1'b0;
+      s1_bank   <= 1'b0;
+      s1_first  <= 1'b0;
+      s1_last   <= 1'b0;
+      s1_half   <= 1'b0;
+    end else if (s0_valid) begin
       s1_stream <= s0_stream;
       s1_bank   <= s0_bank;
-      s1_addr   <= s0_addr;
       s1_first  <= s0_first;
       s1_last   <= s0_last;
       s1_half   <= s0_half;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_valid) s1_addr <= s0_addr;
   end
 
   // Register the bank data in the cycle after the read, and pair index records.
@@ -349,13 +376,21 @@ module vpc_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
+    if (rst) begin
+      s2_stream <= 1'b0;
+      s2_bank   <= 1'b0;
+      s2_first  <= 1'b0;
+      s2_last   <= 1'b0;
+    end else if (s1_valid) begin
       s2_stream <= s1_stream;
       s2_bank   <= s1_bank;
-      s2_addr   <= s1_addr;
       s2_first  <= s1_first;
       s2_last   <= s1_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) s2_addr <= s1_addr;
     if (s1_valid && s1_first) s2_base <= s1_stream ? idx_base[s1_bank] : {1'b0, pos_slot[s1_bank]};
   end
 

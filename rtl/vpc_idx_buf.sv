@@ -16,7 +16,7 @@ module vpc_idx_buf (
   output logic [1:0]       bank_open,
   output logic [1:0]       bank_close,
   output logic [1:0][36:0] bank_base,
-  output logic [1:0][8:0]  bank_records,
+  output logic [1:0][8:0]  bank_last,
   input  logic             flush_close,
   output logic             idle,
 
@@ -91,8 +91,10 @@ module vpc_idx_buf (
   assign {head_follows, head_addr, head_data} = intake[intake_read];
 
   // Decide what the head record does this cycle
+  // A record that does not follow closes the open bank and starts the other one in the same
+  // cycle, so that a stream change costs no cycle at the record port.
   assign append     = fill_open && head_follows;
-  assign start_bank = intake_count != 2'd0 && !fill_open && !bank_busy[fill_next_bank];
+  assign start_bank = intake_count != 2'd0 && !append && !bank_busy[fill_next_bank];
   assign store      = (intake_count != 2'd0 && append) || start_bank;
   assign change     = intake_count != 2'd0 && fill_open && !append;
   assign full_after = store && fill_records == 9'd255 && append;
@@ -104,7 +106,7 @@ module vpc_idx_buf (
     bank_close[fill_bank]     = change || full_after || (flush_close && fill_open);
   end
 
-  assign fill_open_next    = (fill_open || start_bank) && !(change || full_after || flush_close);
+  assign fill_open_next    = start_bank || (fill_open && !(change || full_after || flush_close));
   assign intake_count_next = intake_count + {1'b0, take} - {1'b0, store};
 
   always_ff @(posedge clk) begin
@@ -141,8 +143,12 @@ module vpc_idx_buf (
 
   always_ff @(posedge clk) begin
     if (start_bank) bank_base[fill_next_bank] <= head_addr;
-    if (start_bank) bank_records[fill_next_bank] <= 9'd1;
-    else if (store) bank_records[fill_bank] <= fill_records + 9'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) bank_last <= '0;
+    else if (start_bank) bank_last[fill_next_bank] <= '0;
+    else if (store) bank_last[fill_bank] <= fill_records;
   end
 
   // SRAM write registers

@@ -211,9 +211,10 @@ module vpc_idx_in
     end
   end
 
+  // Reset ready to 1, as for the vertex port, so that the first cycle after the reset takes a beat
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q <= 1'b0;
+      ready_q <= 1'b1;
     end else begin
       ready_q <= ready_d;
     end

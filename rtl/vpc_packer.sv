@@ -12,9 +12,9 @@ module vpc_packer #(
   input  logic             desc_valid,
   input  logic [EW-1:0]    desc_entry,
   input  logic [4:0]       desc_count,
-  input  logic [14:0]      desc_widths,
   input  logic [35:0]      desc_slot,
   input  logic             desc_follows,
+  input  logic [14:0]      desc_widths,
   input  logic [3:0]       desc_words,
   output logic             desc_pop,
 
@@ -29,7 +29,7 @@ module vpc_packer #(
   output logic [1:0]       bank_open,
   output logic [1:0]       bank_close,
   output logic [1:0][35:0] bank_slot,
-  output logic [1:0][9:0]  bank_words,
+  output logic [1:0][9:0]  bank_last,
   input  logic             flush_close,
   output logic             fill_even,
   output logic             fill_odd,
@@ -42,76 +42,79 @@ module vpc_packer #(
   output logic             idle
 );
 
-  // Block information that travels with each vertex
-  typedef struct packed {
-    logic [4:0]  count;
-    logic [14:0] widths;
-    logic [6:0]  bits;
-    logic        bank;
-    logic [8:0]  start;
-    logic        close_prev;
-  } block_info_t;
-
   // Issue stage
-  logic [4:0]   issue_left;
+  logic          target;
+  logic          room_for_any;
+  logic          bank_ready;
+  logic          head_waited;
+  logic          start;
+  logic          issue;
+  logic [4:0]    issue_left;
   logic [EW-1:0] next_entry;
-  logic         fill_open;
-  logic         open_bank;
-  logic         next_bank;
-  logic [9:0]   fill_used;
-  logic [10:0]  used_after;
-  logic         append;
-  logic         target;
-  logic         start_block;
-  logic         issue;
-  logic [EW-1:0] issue_entry;
-  logic         k_valid;
-  logic         k_first;
-  logic         k_last;
-  block_info_t  k_info;
+  logic          deciding;
+  logic          k_valid;
+  logic          k_first;
+  logic          k_last;
 
-  // Read, delta and compaction stages
-  logic         r_valid;
-  logic         r_first;
-  logic         r_last;
-  logic [71:0]  r_vertex;
-  block_info_t  r_info;
-  logic         r_clk;
-  logic [71:0]  block_vertex;
-  logic         vertex_clk;
-  logic [71:0]  masked;
-  logic         d_valid;
-  logic         d_first;
-  logic         d_last;
-  logic [71:0]  d_payload;
-  block_info_t  d_info;
-  logic         d_clk;
-  logic [71:0]  packed_deltas;
-  logic         c_valid;
-  logic         c_first;
-  logic         c_last;
-  logic [71:0]  c_payload;
-  block_info_t  c_info;
-  logic         c_clk;
+  // Open bank and the block being packed
+  logic          fill_open;
+  logic          open_bank;
+  logic          next_bank;
+  logic [9:0]    fill_used;
+  logic [9:0]    room;
+  logic [14:0]   head_widths;
+  logic [3:0]    head_words;
+  logic          head_append;
+  logic          decide;
+  logic          append;
+  logic [14:0]   block_widths;
+  logic [4:0]    block_count;
+  logic [6:0]    block_bits;
+  logic [6:0]    block_z_shift;
+  logic          block_bank;
+  logic [8:0]    block_start;
+  logic          block_close_prev;
+  logic          block_clk;
+
+  // Read, delta and pack stages
+  logic          r_valid;
+  logic          r_first;
+  logic          r_last;
+  logic [71:0]   r_vertex;
+  logic          r_clk;
+  logic [71:0]   block_vertex;
+  logic          vertex_clk;
+  logic [71:0]   delta;
+  logic          d_valid;
+  logic          d_first;
+  logic          d_last;
+  logic [71:0]   d_payload;
+  logic          d_clk;
+  logic [71:0]   packed_deltas;
+  logic          c_valid;
+  logic          c_first;
+  logic          c_last;
+  logic [71:0]   c_payload;
+  logic          c_clk;
 
   // Accumulate stage
-  logic [126:0] pending;
-  logic [6:0]   pending_bits;
-  logic [8:0]   write_addr;
-  logic         pending_clk;
-  logic [198:0] merged;
-  logic [7:0]   total;
-  logic         overflow;
-  logic [127:0] header;
-  logic [127:0] first_word;
-  logic [127:0] second_word;
-  logic         emit_first;
-  logic         emit_second;
-  logic [8:0]   word_addr;
-  logic         even_load;
-  logic         odd_load;
-  logic         even_clk;
-  logic         odd_clk;
+  logic [126:0]  pending;
+  logic [6:0]    pending_bits;
+  logic [8:0]    write_addr;
+  logic          pending_clk;
+  logic [198:0]  merged;
+  logic [7:0]    total;
+  logic          overflow;
+  logic [127:0]  header;
+  logic [127:0]  first_word;
+  logic [127:0]  second_word;
+  logic          emit_first;
+  logic          emit_second;
+  logic [8:0]    word_addr;
+  logic          even_load;
+  logic          odd_load;
+  logic          even_clk;
+  logic          odd_clk;
 
   function automatic logic [23:0] low_bits(input logic [4:0] width);
     logic [23:0] mask;
@@ -121,75 +124,59 @@ module vpc_packer #(
     return mask;
   endfunction
 
-  // Choose the bank of the next block. It joins the open bank when its slot
-  // follows the last block's and it fits, and otherwise needs the other bank
-  // to be free. The scan has compared the slots, because blocks leave in order.
-  assign used_after  = {1'b0, fill_used} + {7'd0, desc_words};
-  assign append      = fill_open && desc_follows && used_after <= 11'd512;
-  assign target      = fill_open ? !open_bank : next_bank;
-  assign start_block = desc_valid && issue_left == 5'd0 && (append || !bank_busy[target]);
-  assign issue       = start_block || issue_left != 5'd0;
-  assign issue_entry = start_block ? desc_entry : next_entry;
-  assign desc_pop    = start_block;
+  function automatic logic [EW-1:0] following(input logic [EW-1:0] entry);
+    return entry == EW'(VRF_DEPTH - 1) ? '0 : entry + 1'b1;
+  endfunction
 
-  always_comb begin
-    bank_open  = '0;
-    bank_close = '0;
-    bank_open[target]     = start_block && !append;
-    bank_close[open_bank] = flush_close && fill_open;
-    if (c_valid && c_first && c_info.close_prev) bank_close[!c_info.bank] = 1'b1;
-  end
+  // Start reading a block two cycles after it closes, before its widths are known. The
+  // bank is chosen three cycles later, once the widths are in the queue, so a block starts
+  // only when the other bank is free or when it follows the open bank's last block with
+  // room left for a block of any length. That test is registered: a new head and the
+  // cycle after a choice both wait a cycle, so it never sees a state older than the head.
+  assign target       = fill_open ? !open_bank : next_bank;
+  assign room_for_any = room >= 10'd10;
+  assign start        = desc_valid && head_waited && bank_ready && issue_left == 5'd0 && !deciding;
+  assign issue        = start || issue_left != 5'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_open  <= 1'b0;
-      open_bank  <= 1'b0;
-      next_bank  <= 1'b0;
-      issue_left <= '0;
-      k_valid    <= 1'b0;
+      issue_left  <= '0;
+      deciding    <= 1'b0;
+      head_waited <= 1'b0;
+      bank_ready  <= 1'b0;
+      k_valid     <= 1'b0;
     end else begin
-      if (start_block && !append) begin
-        fill_open <= 1'b1;
-        open_bank <= target;
-        next_bank <= !target;
-      end else if (flush_close) begin
-        fill_open <= 1'b0;
-      end
-      if (start_block) issue_left <= desc_count - 5'd1;
+      if (start) issue_left <= desc_count - 5'd1;
       else if (issue_left != 5'd0) issue_left <= issue_left - 5'd1;
-      k_valid <= issue;
+      deciding    <= start || (deciding && !decide);
+      head_waited <= desc_valid && !decide;
+      bank_ready  <= !bank_busy[target] || (fill_open && desc_follows && room_for_any);
+      k_valid     <= issue;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_block) begin
-      fill_used      <= append ? used_after[9:0] : {6'd0, desc_words};
-      if (!append) bank_slot[target] <= desc_slot;
-      bank_words[append ? open_bank : target] <= append ? used_after[9:0] : {6'd0, desc_words};
-      k_info.count      <= desc_count;
-      k_info.widths     <= desc_widths;
-      k_info.bits       <= {2'd0, desc_widths[4:0]} + {2'd0, desc_widths[9:5]} + {2'd0, desc_widths[14:10]};
-      k_info.bank       <= append ? open_bank : target;
-      k_info.start      <= append ? fill_used[8:0] : 9'd0;
-      k_info.close_prev <= fill_open && !append;
-    end
-    if (issue) begin
-      pk_addr    <= issue_entry;
-      next_entry <= issue_entry == EW'(VRF_DEPTH - 1) ? '0 : issue_entry + 1'b1;
-      k_first    <= start_block;
-      k_last     <= start_block ? desc_count == 5'd1 : issue_left == 5'd1;
-    end
-  end
-
-  // Register the file data and release the entry
+  // Form both successors ahead of the choice, so that no increment follows start
   always_ff @(posedge clk) begin
     if (rst) begin
-      r_valid    <= 1'b0;
-      pk_release <= 1'b0;
-    end else begin
-      r_valid    <= k_valid;
-      pk_release <= k_valid;
+      pk_addr    <= '0;
+      next_entry <= '0;
+      k_first    <= 1'b0;
+      k_last     <= 1'b0;
+    end else if (issue) begin
+      pk_addr    <= start ? desc_entry : next_entry;
+      next_entry <= start ? following(desc_entry) : following(next_entry);
+      k_first    <= start;
+      k_last     <= start ? desc_count == 5'd1 : issue_left == 5'd1;
     end
+  end
+
+  // Release each entry in the cycle it is read, since its data are registered at the end of it
+  assign pk_release       = k_valid;
+  assign pk_release_entry = pk_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst) r_valid <= 1'b0;
+    else r_valid <= k_valid;
   end
 
   vpc_clock_gate u_cg_read (
@@ -200,14 +187,17 @@ module vpc_packer #(
   );
 
   always_ff @(posedge r_clk) begin
-    r_vertex         <= pk_data;
-    r_first          <= k_first;
-    r_last           <= k_last;
-    r_info           <= k_info;
-    pk_release_entry <= pk_addr;
+    r_vertex <= pk_data;
+    if (rst) begin
+      r_first <= 1'b0;
+      r_last  <= 1'b0;
+    end else begin
+      r_first <= k_first;
+      r_last  <= k_last;
+    end
   end
 
-  // Deltas against the first vertex, cut to their widths
+  // Take deltas against the first vertex
   vpc_clock_gate u_cg_vertex (
     .clk         (clk),
     .enable      ((r_valid && r_first) || rst),
@@ -221,7 +211,7 @@ module vpc_packer #(
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      masked[24*c +: 24] = (r_vertex[24*c +: 24] - block_vertex[24*c +: 24]) & low_bits(r_info.widths[5*c +: 5]);
+      delta[24*c +: 24] = r_vertex[24*c +: 24] - block_vertex[24*c +: 24];
     end
   end
 
@@ -238,20 +228,105 @@ module vpc_packer #(
   );
 
   always_ff @(posedge d_clk) begin
-    d_payload <= r_first ? r_vertex : masked;
-    d_first   <= r_first;
-    d_last    <= r_last;
-    d_info    <= r_info;
+    d_payload <= r_first ? r_vertex : delta;
+    if (rst) begin
+      d_first <= 1'b0;
+      d_last  <= 1'b0;
+    end else begin
+      d_first <= r_first;
+      d_last  <= r_last;
+    end
   end
 
-  // Pack the three deltas of a vertex, x first
+  // Look at the head block a cycle ahead, so that the bank choice starts from registers.
+  // The head stays from start to decide, and its widths are in the queue by then.
+  always_ff @(posedge clk) begin
+    head_widths <= desc_widths;
+    head_words  <= desc_words;
+    if (rst) head_append <= 1'b0;
+    else head_append <= fill_open && desc_follows && room >= {6'd0, desc_words};
+  end
+
+  // Choose the bank when the first vertex reaches the pack stage. The block joins the open
+  // bank when its slot follows and it fits, and otherwise opens the other bank, which start
+  // has found free.
+  assign decide   = d_valid && d_first;
+  assign desc_pop = decide;
+  assign append   = head_append;
+
   always_comb begin
-    logic [5:0] y_shift;
-    logic [6:0] z_shift;
-    y_shift       = {1'b0, d_info.widths[4:0]};
-    z_shift       = {2'd0, d_info.widths[4:0]} + {2'd0, d_info.widths[9:5]};
-    packed_deltas = {48'd0, d_payload[23:0]} | ({48'd0, d_payload[47:24]} << y_shift) |
-                    ({48'd0, d_payload[71:48]} << z_shift);
+    bank_open  = '0;
+    bank_close = '0;
+    bank_open[target]     = decide && !append;
+    bank_close[open_bank] = flush_close && fill_open;
+    if (c_valid && c_first && block_close_prev) bank_close[!block_bank] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_open <= 1'b0;
+      open_bank <= 1'b0;
+      next_bank <= 1'b0;
+      fill_used <= '0;
+      room      <= 10'd512;
+    end else if (decide) begin
+      fill_open <= 1'b1;
+      if (append) begin
+        fill_used <= fill_used + {6'd0, head_words};
+        room      <= room - {6'd0, head_words};
+      end else begin
+        open_bank <= target;
+        next_bank <= !target;
+        fill_used <= {6'd0, head_words};
+        room      <= 10'd512 - {6'd0, head_words};
+      end
+    end else if (flush_close) begin
+      fill_open <= 1'b0;
+    end
+  end
+
+  vpc_clock_gate u_cg_block (
+    .clk         (clk),
+    .enable      (decide || rst),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_widths  <= head_widths;
+    block_count   <= desc_count;
+    block_bits    <= {2'd0, head_widths[4:0]} + {2'd0, head_widths[9:5]} + {2'd0, head_widths[14:10]};
+    block_z_shift <= {2'd0, head_widths[4:0]} + {2'd0, head_widths[9:5]};
+    block_start   <= append ? fill_used[8:0] : 9'd0;
+    if (rst) begin
+      block_bank       <= 1'b0;
+      block_close_prev <= 1'b0;
+    end else begin
+      block_bank       <= append ? open_bank : target;
+      block_close_prev <= fill_open && !append;
+    end
+  end
+
+  // Record the bank's slot when it opens, and the index of its last word with each block
+  always_ff @(posedge clk) begin
+    if (decide && !append) bank_slot[target] <= desc_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) bank_last <= '0;
+    else if (c_valid && c_first) bank_last[block_bank] <= fill_used - 10'd1;
+  end
+
+  // Pack the three deltas of a vertex, x first, each cut to its width
+  always_comb begin
+    logic [23:0] x_bits;
+    logic [23:0] y_bits;
+    logic [23:0] z_bits;
+    x_bits        = d_payload[23:0] & low_bits(block_widths[4:0]);
+    y_bits        = d_payload[47:24] & low_bits(block_widths[9:5]);
+    z_bits        = d_payload[71:48] & low_bits(block_widths[14:10]);
+    packed_deltas = {48'd0, x_bits} | ({48'd0, y_bits} << block_widths[4:0]) |
+                    ({48'd0, z_bits} << block_z_shift);
   end
 
   always_ff @(posedge clk) begin
@@ -268,23 +343,27 @@ module vpc_packer #(
 
   always_ff @(posedge c_clk) begin
     c_payload <= d_first ? d_payload : packed_deltas;
-    c_first   <= d_first;
-    c_last    <= d_last;
-    c_info    <= d_info;
+    if (rst) begin
+      c_first <= 1'b0;
+      c_last  <= 1'b0;
+    end else begin
+      c_first <= d_first;
+      c_last  <= d_last;
+    end
   end
 
   // Append the vertex to the bit string and emit every full word. The last
   // vertex can complete one word and leave a partial one, so two words leave
   // in that cycle, always to the even and the odd SRAM of the bank.
   assign merged      = {72'd0, pending} | ({127'd0, c_payload} << pending_bits);
-  assign total       = {1'b0, pending_bits} + {1'b0, c_info.bits};
+  assign total       = {1'b0, pending_bits} + {1'b0, block_bits};
   assign overflow    = total[7];
-  assign header      = {36'd0, c_info.widths[14:10], c_info.widths[9:5], c_info.widths[4:0], c_info.count, c_payload};
+  assign header      = {36'd0, block_widths[14:10], block_widths[9:5], block_widths[4:0], block_count, c_payload};
   assign first_word  = c_first ? header : merged[127:0];
   assign second_word = {57'd0, merged[198:128]};
   assign emit_first  = c_valid && (c_first || overflow || (c_last && total != 8'd0));
   assign emit_second = c_valid && !c_first && c_last && overflow && total != 8'd128;
-  assign word_addr   = c_first ? c_info.start : write_addr;
+  assign word_addr   = c_first ? block_start : write_addr;
 
   vpc_clock_gate u_cg_pending (
     .clk         (clk),
@@ -320,7 +399,7 @@ module vpc_packer #(
 
   always_ff @(posedge clk) begin
     if (c_valid) begin
-      fill_bank     <= c_info.bank;
+      fill_bank     <= block_bank;
       fill_even_row <= word_addr[8:1] + {7'd0, word_addr[0]};
       fill_odd_row  <= word_addr[8:1];
     end
@@ -348,6 +427,7 @@ module vpc_packer #(
     fill_odd_data <= word_addr[0] ? first_word : second_word;
   end
 
-  assign idle = issue_left == 5'd0 && !k_valid && !r_valid && !d_valid && !c_valid && !fill_even && !fill_odd;
+  assign idle = issue_left == 5'd0 && !deciding && !k_valid && !r_valid && !d_valid && !c_valid &&
+                !fill_even && !fill_odd;
 
 endmodule

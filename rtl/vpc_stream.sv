@@ -57,7 +57,7 @@ module vpc_stream #(
   logic [1:0]       pos_open;
   logic [1:0]       pos_close;
   logic [1:0][35:0] pos_slot;
-  logic [1:0][9:0]  pos_words;
+  logic [1:0][9:0]  pos_last_word;
   logic [1:0]       pos_busy;
   logic             fill_even;
   logic             fill_odd;
@@ -73,7 +73,7 @@ module vpc_stream #(
   logic [1:0]       idx_open;
   logic [1:0]       idx_close;
   logic [1:0][36:0] idx_base;
-  logic [1:0][8:0]  idx_records;
+  logic [1:0][8:0]  idx_last_record;
   logic [1:0]       idx_busy;
   logic             index_idle;
 
@@ -130,7 +130,7 @@ module vpc_stream #(
     .bank_open        (pos_open),
     .bank_close       (pos_close),
     .bank_slot        (pos_slot),
-    .bank_words       (pos_words),
+    .bank_last        (pos_last_word),
     .flush_close      (flush_close),
     .fill_even        (fill_even),
     .fill_odd         (fill_odd),
@@ -170,7 +170,7 @@ module vpc_stream #(
     .bank_open    (idx_open),
     .bank_close   (idx_close),
     .bank_base    (idx_base),
-    .bank_records (idx_records),
+    .bank_last    (idx_last_record),
     .flush_close  (flush_close),
     .idle         (index_idle),
     .drain_read   (idx_read),
@@ -180,35 +180,35 @@ module vpc_stream #(
   );
 
   vpc_drain u_drain (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .run           (run),
-    .pos_open      (pos_open),
-    .pos_close     (pos_close),
-    .pos_slot      (pos_slot),
-    .pos_words     (pos_words),
-    .pos_busy      (pos_busy),
-    .idx_open      (idx_open),
-    .idx_close     (idx_close),
-    .idx_base      (idx_base),
-    .idx_records   (idx_records),
-    .idx_busy      (idx_busy),
-    .pos_read      (pos_read),
-    .pos_read_bank (pos_read_bank),
-    .pos_read_addr (pos_read_addr),
-    .pos_read_data (pos_read_data),
-    .idx_read      (idx_read),
-    .idx_read_bank (idx_read_bank),
-    .idx_read_addr (idx_read_addr),
-    .idx_read_data (idx_read_data),
-    .data_free     (data_free),
-    .data_push     (data_push),
-    .data_word     (data_word),
-    .command_free  (command_free),
-    .command_push  (command_push),
-    .command_word  (command_word),
-    .acked_bursts  (acked_bursts)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .run             (run),
+    .pos_open        (pos_open),
+    .pos_close       (pos_close),
+    .pos_slot        (pos_slot),
+    .pos_last_word   (pos_last_word),
+    .pos_busy        (pos_busy),
+    .idx_open        (idx_open),
+    .idx_close       (idx_close),
+    .idx_base        (idx_base),
+    .idx_last_record (idx_last_record),
+    .idx_busy        (idx_busy),
+    .pos_read        (pos_read),
+    .pos_read_bank   (pos_read_bank),
+    .pos_read_addr   (pos_read_addr),
+    .pos_read_data   (pos_read_data),
+    .idx_read        (idx_read),
+    .idx_read_bank   (idx_read_bank),
+    .idx_read_addr   (idx_read_addr),
+    .idx_read_data   (idx_read_data),
+    .data_free       (data_free),
+    .data_push       (data_push),
+    .data_word       (data_word),
+    .command_free    (command_free),
+    .command_push    (command_push),
+    .command_word    (command_word),
+    .acked_bursts    (acked_bursts)
   );
 
   vpc_stream_ctrl u_ctrl (

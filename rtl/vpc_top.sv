@@ -67,8 +67,6 @@ module vpc_top
   logic arst;
 
   // Vertex side
-  logic                          take_alloc;
-  logic                          take_open;
   logic                          entry_alloc;
   logic                          batch_open;
   logic [63:0]                   open_scissor;
@@ -135,7 +133,8 @@ module vpc_top
   logic [COORD_W-1:0]            t7_z_max;
   logic [3*VERTEX_NUMBER_W-1:0]  t7_numbers;
   logic                          t7_front;
-  logic                          t7_first;
+  logic                          t7_restart;
+  logic [RECORD_ADDR_W-1:0]      t7_idx_base;
   logic                          t7_last;
   logic [BATCH_SLOT_W-1:0]       t7_slot;
   logic                          index_busy;
@@ -197,8 +196,6 @@ module vpc_top
     .open_slot        (open_slot),
     .alloc_entry      (alloc_entry),
     .batches_empty    (batches_empty),
-    .take_alloc       (take_alloc),
-    .take_open        (take_open),
     .entry_alloc      (entry_alloc),
     .batch_open       (batch_open),
     .open_scissor     (open_scissor),
@@ -239,8 +236,6 @@ module vpc_top
   ) u_batch (
     .clk              (clk),
     .rst              (rst),
-    .take_alloc       (take_alloc),
-    .take_open        (take_open),
     .entry_alloc      (entry_alloc),
     .batch_open       (batch_open),
     .open_scissor     (open_scissor),
@@ -334,31 +329,34 @@ module vpc_top
   );
 
   vpc_cull u_cull (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .advance        (advance),
-    .t1_valid       (t1_valid),
-    .t1_slot        (t1_slot),
-    .t1_first       (t1_first),
-    .t1_last        (t1_last),
-    .t1_index_error (t1_index_error),
-    .t1_indices     (t1_indices),
-    .read_data      (read_data),
-    .slot_scissor   (slot_scissor),
-    .slot_raster    (slot_raster),
-    .slot_number    (slot_number),
-    .t7_valid       (t7_valid),
-    .t7_survive     (t7_survive),
-    .t7_tiles       (t7_tiles),
-    .t7_z_min       (t7_z_min),
-    .t7_z_max       (t7_z_max),
-    .t7_numbers     (t7_numbers),
-    .t7_front       (t7_front),
-    .t7_first       (t7_first),
-    .t7_last        (t7_last),
-    .t7_slot        (t7_slot),
-    .error_number   (error_number)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .advance          (advance),
+    .t1_valid         (t1_valid),
+    .t1_slot          (t1_slot),
+    .t1_first         (t1_first),
+    .t1_last          (t1_last),
+    .t1_index_error   (t1_index_error),
+    .t1_indices       (t1_indices),
+    .read_data        (read_data),
+    .slot_scissor     (slot_scissor),
+    .slot_raster      (slot_raster),
+    .slot_number      (slot_number),
+    .slot_idx_restart (slot_idx_restart),
+    .slot_idx_base    (slot_idx_base),
+    .t7_valid         (t7_valid),
+    .t7_survive       (t7_survive),
+    .t7_tiles         (t7_tiles),
+    .t7_z_min         (t7_z_min),
+    .t7_z_max         (t7_z_max),
+    .t7_numbers       (t7_numbers),
+    .t7_front         (t7_front),
+    .t7_restart       (t7_restart),
+    .t7_idx_base      (t7_idx_base),
+    .t7_last          (t7_last),
+    .t7_slot          (t7_slot),
+    .error_number     (error_number)
   );
 
   vpc_tri_out u_tri_out (
@@ -372,11 +370,9 @@ module vpc_top
     .t7_z_max         (t7_z_max),
     .t7_numbers       (t7_numbers),
     .t7_front         (t7_front),
-    .t7_first         (t7_first),
+    .t7_restart       (t7_restart),
+    .t7_idx_base      (t7_idx_base),
     .t7_last          (t7_last),
-    .t7_slot          (t7_slot),
-    .slot_idx_restart (slot_idx_restart),
-    .slot_idx_base    (slot_idx_base),
     .t8_last_load     (t8_last_load),
     .advance          (advance),
     .tri_valid        (tri_valid),

@@ -15,13 +15,11 @@ module vpc_tri_out
   input  logic [COORD_W-1:0]                        t7_z_max,
   input  logic [3*VERTEX_NUMBER_W-1:0]              t7_numbers,
   input  logic                                      t7_front,
-  input  logic                                      t7_first,
+  input  logic                                      t7_restart,
+  input  logic [RECORD_ADDR_W-1:0]                  t7_idx_base,
   input  logic                                      t7_last,
-  input  logic [BATCH_SLOT_W-1:0]                   t7_slot,
 
-  // Batch descriptors
-  input  logic [BATCH_SLOTS-1:0]                    slot_idx_restart,
-  input  logic [BATCH_SLOTS-1:0][RECORD_ADDR_W-1:0] slot_idx_base,
+  // Batch control
   output logic                                      t8_last_load,
 
   // Pipeline stall
@@ -60,14 +58,9 @@ module vpc_tri_out
   assign push = move & t7_survive;
   assign t8_last_load = move & t7_last;
 
-  // Index record address, restarted by the batch that follows an IDX_BASE
-  always_comb begin
-    if (t7_first & slot_idx_restart[t7_slot]) begin
-      address = slot_idx_base[t7_slot];
-    end else begin
-      address = next_address;
-    end
-  end
+  // Index record address, restarted by the first triangle of the batch that follows an IDX_BASE
+  // The restart and its base are selected from the descriptors at T6, off the increment path.
+  assign address = t7_restart ? t7_idx_base : next_address;
 
   always_ff @(posedge clk) begin
     if (rst) begin

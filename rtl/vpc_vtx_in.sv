@@ -29,8 +29,6 @@ module vpc_vtx_in
   input  logic [BATCH_SLOT_W-1:0]    open_slot,
   input  logic [EW-1:0]              alloc_entry,
   input  logic                       batches_empty,
-  output logic                       take_alloc,
-  output logic                       take_open,
   output logic                       entry_alloc,
   output logic                       batch_open,
   output logic [63:0]                open_scissor,
@@ -69,15 +67,18 @@ module vpc_vtx_in
 
   // Port
   logic                  ready_q;
+  logic                  alloc_ready;
+  logic                  drop_ready;
   logic                  take;
   logic [3:0]            take_opcode;
-  logic                  take_vertex;
   logic                  take_drop;
   logic                  take_flush;
   logic                  take_pos_base;
   logic                  take_close_block;
   logic                  take_close_batch;
   logic                  take_keep;
+  logic                  take_alloc;
+  logic                  take_open;
   logic                  batch_full;
   logic                  block_open;
 
@@ -92,14 +93,18 @@ module vpc_vtx_in
   logic [NW-1:0]         number_plus_one;
   logic [NW-1:0]         number_rounded;
   logic [2:0]            pending_close;
-  logic [2:0]            pending_if_taken;
-  logic [2:0]            pending_if_not;
   logic                  flush_wait;
   logic                  flush_wait_d;
   logic                  ready_d;
-  logic                  entries_ok;
-  logic                  slots_ok;
-  logic                  descriptors_ok;
+  logic                  take_command;
+  logic                  close_if_vertex;
+  logic                  ready_idle;
+  logic                  ready_pos_base;
+  logic                  ready_flush;
+  logic                  ready_vertex;
+  logic                  ready_last;
+  logic                  ready_drop;
+  logic                  ready_drop_last;
 
   // V0
   logic                  v0_clk;
@@ -131,14 +136,14 @@ module vpc_vtx_in
   logic                  v1_close_batch;
   logic                  v1_close_block;
   logic [AXI_ADDR_W-1:4] v1_base;
+  logic                  close_to_v1;
   logic                  v2_close_block;
 
   // Classify the beat taken at this edge
   assign take = vtx_valid & vtx_ready;
   assign take_opcode = vtx_data[95:92];
-  assign take_vertex = take & ~vtx_cfg;
-  assign take_drop = take_vertex & dropping;
-  assign take_alloc = take_vertex & ~dropping;
+  assign take_drop = vtx_valid & ~vtx_cfg & drop_ready;
+  assign take_alloc = vtx_valid & ~vtx_cfg & alloc_ready;
   assign take_flush = take & vtx_cfg & (take_opcode == OP_FLUSH);
   assign take_pos_base = take & vtx_cfg & (take_opcode == OP_POS_BASE);
   assign take_keep = take & ~take_drop;
@@ -149,8 +154,9 @@ module vpc_vtx_in
   // A block closes at a vertex numbered 15 modulo 16, or at POS_BASE or FLUSH while it holds vertices
   // The port tracks only the position within the block, because the full number is assigned at V0.
   assign block_open = take_position != 4'd0;
-  assign take_close_block = (take_alloc & (take_position == 4'd15))
-                          | ((take_flush | take_pos_base) & block_open);
+  assign close_if_vertex = ~dropping & (take_position == 4'd15);
+  assign take_command = (take_opcode == OP_FLUSH) | (take_opcode == OP_POS_BASE);
+  assign take_close_block = take & (vtx_cfg ? (take_command & block_open) : close_if_vertex);
 
   always_comb begin
     take_position_d = take_position;
@@ -179,35 +185,86 @@ module vpc_vtx_in
 
   // Reserve room for the next beat
   // The ready register looks one beat ahead: it stays high only if a beat taken in the next cycle
-  // still finds a free entry, a free batch slot and a free block descriptor, counting this edge's beat.
+  // still finds a free entry, a free batch slot and a free block descriptor, counting the beat in V0
+  // and the one taken at this edge. The entry, slot and queue counts take a beat only when it leaves
+  // V0, so the outcome for each kind of beat at the port is formed from registers alone, and the
+  // late port inputs only select one of them.
   always_comb begin
-    logic may_open;
+    logic       waiting;
+    logic       v0_vertex;
+    logic       v0_opening;
+    logic [3:0] closing;
+    logic       room_keep;
+    logic       room_close;
+    logic       room_vertex;
+    logic       room_command;
+    logic       entries_one;
+    logic       entries_two;
+    logic       slot_one;
+    logic       slot_two;
+    logic       batch_empty;
+    logic       slot_for_next;
 
-    if (take_alloc) begin
-      entries_ok = free_entries > (EW + 1)'(1);
-    end else begin
-      entries_ok = free_entries != '0;
-    end
+    // Beat held in V0
+    v0_vertex = v0_valid & ~v0_cfg;
+    v0_opening = v0_vertex & v0_open;
+    closing = {1'b0, pending_close} + {3'd0, v0_valid & v0_close_block};
 
-    may_open = (batch_taken_d == '0) & ~dropping_d;
-    if (take_open) begin
-      slots_ok = ~may_open | (free_slots > SLOT_COUNT_W'(1));
-    end else begin
-      slots_ok = ~may_open | (free_slots != '0);
-    end
+    // Flush wait and descriptor queue
+    waiting = flush_wait & ~flush_done;
+    room_keep = {1'b0, desc_free} > closing;
+    room_close = {1'b0, desc_free} > (closing + 4'd1);
+    room_vertex = (take_position == 4'd15) ? room_close : room_keep;
+    room_command = block_open ? room_close : room_keep;
 
-    if (take_close_block) begin
-      descriptors_ok = {1'b0, desc_free} > ({1'b0, pending_close} + 4'd1);
+    // File entries and batch slots
+    entries_one = free_entries > (EW + 1)'(v0_vertex);
+    entries_two = free_entries > (EW + 1)'(v0_vertex) + (EW + 1)'(1);
+    slot_one = free_slots > SLOT_COUNT_W'(v0_opening);
+    slot_two = free_slots > SLOT_COUNT_W'(v0_opening) + SLOT_COUNT_W'(1);
+    batch_empty = batch_taken == '0;
+    slot_for_next = ~(batch_empty & ~dropping) | slot_one;
+
+    // No beat, or a packet that closes nothing
+    ready_idle = ~waiting & room_keep & (dropping | (entries_one & slot_for_next));
+
+    // POS_BASE and FLUSH
+    ready_pos_base = ~waiting & room_command & (dropping | (entries_one & slot_for_next));
+    ready_flush = flush_done & room_command & (dropping | (entries_one & slot_for_next));
+
+    // A vertex that takes an entry, where a full batch drops the rest and needs no further entry
+    ready_vertex = ~waiting & room_vertex & (batch_full | entries_two);
+    ready_last = ~waiting & room_vertex & entries_two & (batch_empty ? slot_two : slot_one);
+
+    // A vertex dropped from an overlong batch
+    ready_drop = ~waiting & room_keep;
+    ready_drop_last = ~waiting & room_keep & entries_one & (~batch_empty | slot_one);
+  end
+
+  // Select the outcome of the beat at the port
+  always_comb begin
+    if (~take) begin
+      ready_d = ready_idle;
+    end else if (vtx_cfg) begin
+      if (take_opcode == OP_FLUSH) begin
+        ready_d = ready_flush;
+      end else if (take_opcode == OP_POS_BASE) begin
+        ready_d = ready_pos_base;
+      end else begin
+        ready_d = ready_idle;
+      end
+    end else if (dropping) begin
+      ready_d = vtx_last ? ready_drop_last : ready_drop;
     end else begin
-      descriptors_ok = desc_free > pending_close;
+      ready_d = vtx_last ? ready_last : ready_vertex;
     end
   end
 
-  assign ready_d = ~flush_wait_d & descriptors_ok & (dropping_d | (entries_ok & slots_ok));
-
+  // The ready register resets to 1, since the reset state has room for a beat, so that a beat can be
+  // taken in the first cycle after the reset ends. The port itself stays closed during the reset.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q <= 1'b0;
+      ready_q <= 1'b1;
       batch_taken <= '0;
       dropping <= 1'b0;
       take_position <= '0;
@@ -222,24 +279,19 @@ module vpc_vtx_in
   end
 
   assign vtx_ready = ready_q & ~rst & ~compute_hold;
+  assign alloc_ready = vtx_ready & ~dropping;
+  assign drop_ready = vtx_ready & dropping;
 
-  // Count the beats taken that will close a block, until they reach V2
-  // Both outcomes are formed from registers, so the port only selects between them.
-  always_comb begin
-    if (v2_close_block) begin
-      pending_if_taken = pending_close;
-      pending_if_not = pending_close - 3'd1;
-    end else begin
-      pending_if_taken = pending_close + 3'd1;
-      pending_if_not = pending_close;
-    end
-  end
+  // Count the beats past V0 that will close a block, until they reach V2
+  assign close_to_v1 = v0_go & v0_close_block;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_close <= '0;
-    end else begin
-      pending_close <= take_close_block ? pending_if_taken : pending_if_not;
+    end else if (close_to_v1 & ~v2_close_block) begin
+      pending_close <= pending_close + 3'd1;
+    end else if (~close_to_v1 & v2_close_block) begin
+      pending_close <= pending_close - 3'd1;
     end
   end
 

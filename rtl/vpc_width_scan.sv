@@ -16,131 +16,113 @@ module vpc_width_scan #(
   input  logic          cmd_flush,
   input  logic [35:0]   cmd_slot,
 
-  // Closed blocks
+  // Closing block, in the cycle it closes
   output logic          close_now,
+  output logic [EW-1:0] close_entry,
+  output logic [4:0]    close_count,
+  output logic [35:0]   close_slot,
+  output logic          close_follows,
+
+  // Its widths, three cycles later
+  output logic          widths_valid,
+  output logic [14:0]   widths,
+  output logic [3:0]    words,
+
   output logic          block_open,
-  output logic          desc_valid,
-  output logic [EW-1:0] desc_entry,
-  output logic [4:0]    desc_count,
-  output logic [14:0]   desc_widths,
-  output logic [35:0]   desc_slot,
-  output logic          desc_follows,
-  output logic [3:0]    desc_words,
   output logic          busy
 );
 
-  // Input stage
-  logic            in_valid;
-  logic            in_first;
-  logic            in_close;
-  logic            in_pos_base;
-  logic [EW-1:0]   in_entry;
-  logic [71:0]     in_data;
-  logic [35:0]     in_slot;
-  logic            in_clk;
-
-  // Open block
-  logic [4:0]      block_count;
+  // Open block, tracked at the write port
+  logic            opening;
   logic [EW-1:0]   block_entry;
+  logic [4:0]      block_count;
   logic [35:0]     block_slot;
   logic [35:0]     next_slot;
+  logic [35:0]     slot_after;
   logic [35:0]     follow_slot;
-  logic [35:0]     closing_slot;
+  logic            open_clk;
+
+  // Input stage and running widths
+  logic            in_valid;
+  logic            in_first;
+  logic [71:0]     in_data;
+  logic            in_clk;
   logic [71:0]     first_vertex;
   logic            first_clk;
-  logic            delta_valid;
-  logic            delta_first;
   logic [2:0][23:0] delta;
-  logic            delta_clk;
   logic [2:0][22:0] spread;
   logic [2:0]      moved;
   logic            spread_clk;
 
-  // Closed block, then its widths
+  // Closed block until its widths are out
+  logic            in_close;
   logic            closing;
-  logic            settled;
-  logic            close_clk;
-  logic [EW-1:0]   close_entry;
-  logic [4:0]      close_count;
-  logic [35:0]     close_slot;
-  logic            close_follows;
+  logic [4:0]      in_count;
+  logic            count_clk;
   logic [2:0][4:0] width;
-  logic            measured;
+  logic [3:0]      measured_deltas;
+  logic [6:0]      measured_bits;
   logic            measure_clk;
-  logic [3:0]      count_less_one;
-  logic [6:0]      block_bits;
   logic [10:0]     delta_bits;
 
-  // Reserve a queue entry in the cycle the block closes at the write port
-  assign close_now = (vw_valid && vw_position == 4'd15) || ((cmd_pos_base || cmd_flush) && block_open);
+  // Describe the closing block from the write port, so that the packer can start on it
+  // before its widths are known
+  assign opening       = vw_valid && !block_open;
+  assign close_now     = (vw_valid && vw_position == 4'd15) || ((cmd_pos_base || cmd_flush) && block_open);
+  assign close_entry   = block_open ? block_entry : vw_entry;
+  assign close_count   = !vw_valid ? block_count : block_open ? block_count + 5'd1 : 5'd1;
+  assign close_slot    = block_open ? block_slot : next_slot;
+  assign close_follows = close_slot == follow_slot;
+  assign slot_after    = next_slot + 36'd10;
 
+  // While a block is open, next_slot already holds the slot after it
   always_ff @(posedge clk) begin
     if (rst) begin
       block_open  <= 1'b0;
-      in_valid    <= 1'b0;
-      in_close    <= 1'b0;
-      in_pos_base <= 1'b0;
+      block_count <= '0;
+      next_slot   <= '0;
+      follow_slot <= '0;
     end else begin
-      block_open  <= (block_open || vw_valid) && !close_now;
-      in_valid    <= vw_valid;
-      in_close    <= close_now;
-      in_pos_base <= cmd_pos_base;
+      block_open <= (block_open || vw_valid) && !close_now;
+      if (vw_valid) block_count <= close_count;
+      if (cmd_pos_base) next_slot <= cmd_slot;
+      else if (opening) next_slot <= slot_after;
+      if (close_now) follow_slot <= block_open ? next_slot : slot_after;
     end
   end
 
-  // Register the write port before any logic
+  vpc_clock_gate u_cg_open (
+    .clk         (clk),
+    .enable      (opening || rst),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  always_ff @(posedge open_clk) begin
+    block_entry <= vw_entry;
+    block_slot  <= next_slot;
+  end
+
+  // Register the write data before any logic
+  always_ff @(posedge clk) begin
+    if (rst) in_valid <= 1'b0;
+    else in_valid <= vw_valid;
+  end
+
   vpc_clock_gate u_cg_input (
     .clk         (clk),
-    .enable      (vw_valid || cmd_pos_base || rst),
+    .enable      (vw_valid || rst),
     .test_enable (scan_en),
     .gated_clk   (in_clk)
   );
 
   always_ff @(posedge in_clk) begin
-    in_first <= !block_open;
-    in_entry <= vw_entry;
-    in_data  <= vw_data;
-    in_slot  <= cmd_slot;
+    if (rst) in_first <= 1'b1;
+    else in_first <= !block_open;
+    in_data <= vw_data;
   end
 
-  // Track the open block
-  assign closing_slot = in_valid && in_first ? next_slot : block_slot;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      next_slot   <= '0;
-      follow_slot <= '0;
-      block_count <= '0;
-    end else begin
-      if (in_pos_base) next_slot <= in_slot;
-      else if (in_valid && in_first) next_slot <= next_slot + 36'd10;
-      if (in_close) follow_slot <= closing_slot + 36'd10;
-      if (in_valid) block_count <= in_first ? 5'd1 : block_count + 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_valid && in_first) begin
-      block_entry <= in_entry;
-      block_slot  <= next_slot;
-    end
-  end
-
-  vpc_clock_gate u_cg_close (
-    .clk         (clk),
-    .enable      (in_close || rst),
-    .test_enable (scan_en),
-    .gated_clk   (close_clk)
-  );
-
-  always_ff @(posedge close_clk) begin
-    close_entry   <= in_valid && in_first ? in_entry : block_entry;
-    close_count   <= in_valid ? (in_first ? 5'd1 : block_count + 5'd1) : block_count;
-    close_slot    <= closing_slot;
-    close_follows <= closing_slot == follow_slot;
-  end
-
-  // Widest delta of each component against the first vertex
+  // Keep the first vertex of the block
   vpc_clock_gate u_cg_first (
     .clk         (clk),
     .enable      ((in_valid && in_first) || rst),
@@ -152,36 +134,24 @@ module vpc_width_scan #(
     first_vertex <= in_data;
   end
 
-  vpc_clock_gate u_cg_delta (
-    .clk         (clk),
-    .enable      (in_valid || rst),
-    .test_enable (scan_en),
-    .gated_clk   (delta_clk)
-  );
-
-  always_ff @(posedge delta_clk) begin
+  // Widest delta of each component against the first vertex
+  // A delta d needs the bits of d XOR its sign, plus the sign bit.
+  always_comb begin
     for (int c = 0; c < 3; c++) begin
-      delta[c] <= in_data[24*c +: 24] - first_vertex[24*c +: 24];
+      delta[c] = in_data[24*c +: 24] - first_vertex[24*c +: 24];
     end
-    delta_first <= in_first;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) delta_valid <= 1'b0;
-    else delta_valid <= in_valid;
   end
 
   vpc_clock_gate u_cg_spread (
     .clk         (clk),
-    .enable      (delta_valid || rst),
+    .enable      (in_valid || rst),
     .test_enable (scan_en),
     .gated_clk   (spread_clk)
   );
 
-  // A delta d needs the bits of d XOR its sign, plus the sign bit
   always_ff @(posedge spread_clk) begin
     for (int c = 0; c < 3; c++) begin
-      if (delta_first) begin
+      if (in_first) begin
         spread[c] <= '0;
         moved[c]  <= 1'b0;
       end else begin
@@ -191,19 +161,32 @@ module vpc_width_scan #(
     end
   end
 
-  // Widths, once the last delta of the block is in
+  // Follow the close until the last delta is in
+  // Blocks close at least two cycles apart, so one count register per stage is enough.
   always_ff @(posedge clk) begin
     if (rst) begin
-      closing  <= 1'b0;
-      settled  <= 1'b0;
-      measured <= 1'b0;
+      in_close     <= 1'b0;
+      closing      <= 1'b0;
+      widths_valid <= 1'b0;
     end else begin
-      closing  <= in_close;
-      settled  <= closing;
-      measured <= settled;
+      in_close     <= close_now;
+      closing      <= in_close;
+      widths_valid <= closing;
     end
   end
 
+  vpc_clock_gate u_cg_count (
+    .clk         (clk),
+    .enable      (close_now || rst),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    in_count <= close_count;
+  end
+
+  // Measure the widths
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       width[c] = moved[c] ? 5'd1 : 5'd0;
@@ -215,25 +198,20 @@ module vpc_width_scan #(
 
   vpc_clock_gate u_cg_measure (
     .clk         (clk),
-    .enable      (settled || rst),
+    .enable      (closing || rst),
     .test_enable (scan_en),
     .gated_clk   (measure_clk)
   );
 
   always_ff @(posedge measure_clk) begin
-    desc_entry   <= close_entry;
-    desc_count   <= close_count;
-    desc_widths  <= {width[2], width[1], width[0]};
-    desc_slot    <= close_slot;
-    desc_follows <= close_follows;
+    widths          <= {width[2], width[1], width[0]};
+    measured_bits   <= {2'd0, width[0]} + {2'd0, width[1]} + {2'd0, width[2]};
+    measured_deltas <= 4'(in_count - 5'd1);
   end
 
   // Block length in words
-  assign count_less_one = 4'(desc_count - 5'd1);
-  assign block_bits     = {2'd0, desc_widths[4:0]} + {2'd0, desc_widths[9:5]} + {2'd0, desc_widths[14:10]};
-  assign delta_bits     = {7'd0, count_less_one} * {4'd0, block_bits};
-  assign desc_words     = 4'd1 + 4'((delta_bits + 11'd127) >> 7);
-  assign desc_valid     = measured;
-  assign busy           = in_close || closing || settled || measured;
+  assign delta_bits = {7'd0, measured_deltas} * {4'd0, measured_bits};
+  assign words      = 4'd1 + delta_bits[10:7] + {3'd0, delta_bits[6:0] != 7'd0};
+  assign busy           = in_close || closing || widths_valid;
 
 endmodule
