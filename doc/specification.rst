@@ -126,14 +126,20 @@ T0           indices registered at the port
 T1           presence and range check, physical address registered
 T2           file read, operands registered
 T3           25-bit edge differences, bounding box, z minimum and maximum
-T4           first half of the two 25 x 25 signed products, scissor compare
-T5           second half of the products
+T4           radix-4 Booth partial products of the two 25 x 25 signed
+             products, reduced to three rows each; scissor compare and tile
+             clamp
+T5           last carry-save level of both products
 T6           51-bit signed area, its sign and zero
 T7           cull decision, tile range clamped to the scissor, record address
 T8           tiler record registered at the port, index record to the stream
 ============ ================================================================
 
-A record reaches the tiler eight cycles after its indices are registered. A
+``idx_ready`` is registered from a prediction of the next cycle's presence
+check, so a triangle is taken only when it can leave T0 in the next cycle or
+when the pipeline is stalled; a triangle never waits at T0 behind one that
+waits for a later vertex. A record reaches the tiler eight cycles after its
+indices are registered. A
 triangle whose last vertex is in V2 in the cycle that its indices are
 registered waits one cycle at T0 and arrives in nine. ``tri_ready`` is
 registered at the port stage, and back-pressure holds every stage through its
@@ -157,6 +163,11 @@ not empty), its descriptor of first entry, count, three widths and slot
 address enters a queue of four. The packer reads the block back through the
 fourth read port, one vertex a cycle, while the next block is written, and
 writes the packed words into the position bank, one word a cycle.
+
+A queue entry is written in two parts: the block's first entry, count and
+slot when it closes, and its widths three cycles later, when the last delta
+has passed the width scan. Packing starts two cycles after the close, and the
+packer releases each file entry in the cycle that it reads it.
 
 The queue cannot overflow. ``vtx_ready`` is held low unless the queue's free
 entries exceed the number of beats already taken (in the skid buffer and in V0
@@ -223,7 +234,14 @@ pass-through stage.
 A compute reset alone returns every ``clk`` register to its reset state and
 empties both streams. A fabric reset alone leaves the compute side running.
 The crossing is cleared on both sides under a two-way handshake, never from
-one side alone. The interface page gives the behaviour at the ports.
+one side alone. A reset on either side puts that side's handshake state into
+a stop state. The compute side then raises a request, the fabric side
+finishes the bursts whose addresses it has issued, clears its read pointers
+and acknowledges, and the compute side clears its write pointers and waits
+for the acknowledge to fall before its drain runs again. The fabric side
+starts no burst until it has acknowledged a fresh request. The ports do not
+wait for the handshake: the drain does. The interface page gives the
+behaviour at the ports.
 
 Clock tree. The ``clk`` tree is planned for about 300 ps of insertion at SS.
 Port budgets count from the mean clock arrival at the port registers, so
