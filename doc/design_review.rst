@@ -45,7 +45,7 @@ R12  The pass-through's output budget was read as      moderate Budgets count fr
      capping insertion at 300 ps.                               plan states about 300 ps of insertion.           and port-register spread
 R13  Three short draws filled three queue entries; a   serious  ``vtx_ready`` reserves a queue entry for every   ``+test=nocull``, case reserve: short
      17-vertex batch and POS_BASE then pushed a fifth           beat already taken that will close a block.      draws, 17-vertex batch and POS_BASE
-     descriptor while the port stalled too late.                                                                 with both position banks busy under AXI
+     descriptor while the port stalled too late.                                                                 while AXI back-pressure fills both banks
 R14  A bank held blocks of two position streams, and   serious  A bank closes when the next slot or record       ``+test=draws``: POS_BASE and IDX_BASE
      the drain wrote the first stream's blocks at the           address does not follow the last one, and keeps  changes without FLUSH inside one bank
      second stream's base.                                      its own base.
