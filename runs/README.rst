@@ -12,6 +12,7 @@ Run   RTL commit        Stage reached    VRF_DEPTH     WNS (ps)   TNS (ps)   Hol
 s1    ``e23755b``       synthesis        24, 32, 40    -41 (est.) n/a        n/a    n/a      37,913    6,188
 p1    ``e23755b``       detail placement 32            -78.1      -569.7     n/a    0 (est.) 41,377    n/a
 p2    ``e23755b``       detail placement 32            -11.6      -17.0      n/a    0 (est.) 41,450    n/a
+p3    ``4ffa3b2``       detail placement 32            +10.5      0.0        n/a    0 (est.) 41,071    n/a
 ===== ================= ================ ============= ========== ========== ====== ======== ========= ========
 
 DRC and hold are not run before routing and the clock tree. Overflow is from a
