@@ -1,10 +1,14 @@
 include = "signoff/vpc_top.limits.toml"
 design = "design.json"
 
+# The build folder of the make run that made the layout (-D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/vpc_top.synth.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$build/synth/vpc_top.synth.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 # Modes
 [[mode]]
