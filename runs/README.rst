@@ -13,8 +13,11 @@ s1    ``e23755b``       synthesis        24, 32, 40    -41 (est.) n/a        n/a
 p1    ``e23755b``       detail placement 32            -78.1      -569.7     n/a    0 (est.) 41,377    n/a
 p2    ``e23755b``       detail placement 32            -11.6      -17.0      n/a    0 (est.) 41,450    n/a
 p3    ``4ffa3b2``       detail placement 32            +10.5      0.0        n/a    0 (est.) 41,071    n/a
+r1    ``e23755b``       routed, GDS      32            +53.6      0.0        -5.3   0        49,224    8,142
 ===== ================= ================ ============= ========== ========== ====== ======== ========= ========
 
-DRC and hold are not run before routing and the clock tree. Overflow is from a
+DRC and hold are not run before routing and the clock tree. For r1 the
+timing, hold and router violations are sign-off's figures after extraction;
+hold is the worst at any corner. Overflow is from a
 global route that is discarded after placement. Cells exclude taps and SRAMs.
 The s1 cell count is at depth 32.
