@@ -52,7 +52,7 @@ EQ_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_
 %.v: %.odb tools/write_netlist.tcl
 	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(PNR) -exit tools/write_netlist.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+equiv: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top vpc_top -G VRF_DEPTH=$(VRF_DEPTH) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
@@ -83,4 +83,4 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 
 FORCE:
 
-.PHONY: synth eqcheck FORCE
+.PHONY: synth equiv FORCE
