@@ -182,9 +182,9 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
 
 # Prove the placed netlist equal to the RTL
-ci-eqcheck: $(PLACED_NETLIST)
+ci-equiv: $(PLACED_NETLIST)
 	@echo "ci: equivalence of the placed netlist with the RTL"
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) equiv EQ_NETLIST=$(PLACED_NETLIST)
 
 # Hold the placed design's constraints and taps to the limits
 ci-early: $(LAYOUT_DIR)/detail_place.odb
@@ -194,11 +194,11 @@ ci-early: $(LAYOUT_DIR)/detail_place.odb
 # Shift every scan chain, simulate the reset in four states and count SLVT, each also on a damaged input
 ci-checks: check-scan check-scan-damaged check-xprop check-xprop-damaged check-slvt check-slvt-damaged
 
-ci: ci-model ci-signoff ci-layout ci-checks ci-eqcheck ci-early
+ci: ci-model ci-signoff ci-layout ci-checks ci-equiv ci-early
 	@echo "ci: all steps passed"
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 .PHONY: floorplan pdn scan_insert place scan_stitch detail_place report layout cts route gds picture \
-	check-floorplan check-floorplan-damaged ci ci-layout ci-model ci-signoff ci-checks ci-eqcheck ci-early clean-layout
+	check-floorplan check-floorplan-damaged ci ci-layout ci-model ci-signoff ci-checks ci-equiv ci-early clean-layout

@@ -33,4 +33,4 @@ Per unit, in cells: ``u_vrf`` 7,010, ``u_cull`` 6,720, ``u_stream.u_compress``
 ``u_pt`` 776, ``u_vtx_in`` 633, ``u_quant`` 566, ``u_idx_in`` 387, and glue.
 
 The synthesized netlist was proved equal to the RTL by the equivalence check
-(``make eqcheck``), with ``scan_en`` held at 0.
+(``make equiv``), with ``scan_en`` held at 0.
