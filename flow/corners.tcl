@@ -59,6 +59,18 @@ proc read_constraints {} {
   if {[llength $::timing_corners] == 1 || ![info exists ::env(SHIFT_SDC_FILE)]} {
     return
   }
+
+  # Ask the vertex and index inputs for 10 ps more hold than the constraints do
+  # Sign-off picks the register that the port budgets count from one corner at
+  # a time. Its pick came up to 6 ps later than the one of this session, and an
+  # index input that met hold here missed there by 0.7 ps. The pass-through
+  # inputs are left out, because their column by the west edge has no room for
+  # the hold cells that the margin asks.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set inputs [get_ports {vtx_valid vtx_cfg vtx_last vtx_data* idx_valid idx_last idx_data*}]
+    set_input_delay {*}[at_mean_arrival clk] -min -10 $inputs
+  }
+
   set_mode shift
   read_checked_sdc $::env(SHIFT_SDC_FILE)
   if {![info exists ::shift_scenes]} {

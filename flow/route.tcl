@@ -27,6 +27,7 @@ global_route -verbose -congestion_report_file $reports/congestion_places.rpt
 utl::teeFileEnd
 
 # Repair setup and hold on the global routes, then route the changed nets again
+# The hold margin covers the step from these estimates to extracted routes.
 set timing $reports/route_timing.rpt
 file delete $timing
 estimate_parasitics -global_routing

@@ -14,6 +14,7 @@ p1    ``e23755b``       detail placement 32            -78.1      -569.7     n/a
 p2    ``e23755b``       detail placement 32            -11.6      -17.0      n/a    0 (est.) 41,450    n/a
 p3    ``4ffa3b2``       detail placement 32            +10.5      0.0        n/a    0 (est.) 41,071    n/a
 r1    ``e23755b``       routed, GDS      32            +53.6      0.0        -5.3   0        49,224    8,142
+r2    ``e23755b``       routed, GDS      32            +53.9      0.0        +4.0   0        50,501    n/a
 ===== ================= ================ ============= ========== ========== ====== ======== ========= ========
 
 DRC and hold are not run before routing and the clock tree. For r1 the

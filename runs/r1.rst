@@ -50,9 +50,11 @@ Causes and the fixes that follow:
 - The crossings need their ``[[crossing]]`` entries: the two reset
   synchronizers, the Gray pointers and synchronized levels of ``u_cdc``, and
   the FIFO words qualified by the synchronized write pointers.
-- The hold misses are on index-port inputs, whose port buffers the tree's
-  insertion overtakes at SS; hold repair ran at FF only for those paths. The
-  next run repairs hold with a margin at every corner.
+- The hold misses are on index-port inputs. Sign-off picks the register that
+  the port budgets count from one corner at a time, and its pick came up to
+  6 ps later than the one of the flow's two-corner repair session, so paths
+  that met hold in the flow missed at sign-off. Run r2 asks the vertex and
+  index inputs for 10 ps more hold in the flow alone.
 - The draws failure is fixed in the RTL of ``4ffa3b2``.
 - ``runs/signoff.csv`` is written by the first sign-off run with
   ``--record`` on the routed layout of the frozen RTL.
