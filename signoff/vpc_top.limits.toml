@@ -86,3 +86,8 @@ min = 1000
 [[goal]]
 figure = "bench_vertex_rate_permille"
 min = 1000
+
+# Outline at RTL freeze: 212.544 x 132.840 um, 1.6:1, 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28234.4
