@@ -60,17 +60,7 @@ proc read_constraints {} {
     return
   }
 
-  # Ask the vertex and index inputs for 10 ps more hold than the constraints do
-  # Sign-off picks the register that the port budgets count from one corner at
-  # a time. Its pick came up to 6 ps later than the one of this session, and an
-  # index input that met hold here missed there by 0.7 ps. The pass-through
-  # inputs are left out, because their column by the west edge has no room for
-  # the hold cells that the margin asks.
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set inputs [get_ports {vtx_valid vtx_cfg vtx_last vtx_data* idx_valid idx_last idx_data*}]
-    set_input_delay {*}[at_mean_arrival clk] -min -10 $inputs
-  }
-
+  count_hold_from_fast_mean ff
   set_mode shift
   read_checked_sdc $::env(SHIFT_SDC_FILE)
   if {![info exists ::shift_scenes]} {
@@ -80,7 +70,70 @@ proc read_constraints {} {
       lappend ::shift_scenes shift_[string tolower $suffix]
     }
   }
+  count_hold_from_fast_mean shift_ff
   set_mode func
+}
+
+# Clock arrival of each register of a clock at one scene, from the constraints' helper
+# The helper has two forms, one for the router and one for the timer alone.
+proc scene_clock_arrivals {clock scene} {
+  if {[info commands ::clock_arrival::sinks] ne ""} {
+    set found [::clock_arrival::sinks $clock]
+  } elseif {[info commands ::clock_arrival::measure] ne ""} {
+    set found {}
+    dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
+      dict for {corner time} $corners {
+        dict set found $corner $pin $time
+      }
+    }
+  } else {
+    error "the constraints' clock-arrival helper is not loaded"
+  }
+  if {![dict exists $found $scene]} {
+    error "no clock arrival of $clock at $scene"
+  }
+  return [dict get $found $scene]
+}
+
+# Count the hold budgets of the inputs from the register nearest the FF mean
+# The constraints count every budget from the register whose clock arrives
+# nearest the mean, and with SS and FF loaded at once that register is a
+# compromise between both corners. In run r7 it arrived 12.5 ps before the
+# FF mean, so hold repair padded every input for 12.5 ps that sign-off, which
+# picks the register one corner at a time, did not ask for. Each input's
+# -min delay, which is 0 in both modes, is set again from the register that
+# sign-off picks at FF. Setup keeps the compromise, which the ports' setup
+# slack absorbs.
+proc count_hold_from_fast_mean {scene} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return
+  }
+  foreach clock {clk aclk} {
+    set arrivals [scene_clock_arrivals $clock $scene]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set ranked [lmap {pin time} $arrivals {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+    set reference($clock) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  }
+
+  set fabric_flops [lmap cell [all_registers -clock aclk -cells] {get_full_name $cell}]
+  set clk_inputs [get_ports -filter "direction == input" {vtx_* idx_* tri_* pt_in_*}]
+  set aclk_inputs [get_ports -filter "direction == input" axi_*]
+  if {[string match shift* $scene]} {
+    lappend clk_inputs {*}[get_ports {rst_n scan_en}]
+    lappend aclk_inputs [get_ports aresetn]
+    foreach port [get_ports scan_in*] {
+      set clock clk
+      foreach pin [get_fanout -from $port -flat -endpoints_only] {
+        if {[get_full_name [$pin instance]] in $fabric_flops} {
+          set clock aclk
+        }
+      }
+      lappend [expr {$clock eq "clk" ? "clk_inputs" : "aclk_inputs"}] $port
+    }
+  }
+  set_input_delay -clock clk -reference_pin $reference(clk) -min 0 $clk_inputs
+  set_input_delay -clock aclk -reference_pin $reference(aclk) -min 0 $aclk_inputs
+  puts "hold budgets at $scene count from [sta::get_full_name $reference(clk)] and [sta::get_full_name $reference(aclk)]"
 }
 
 # Stop on any cell whose supply pins are open
