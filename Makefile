@@ -71,7 +71,7 @@ SHIFT_SDC ?= constraints/vpc_top.shift.sdc
 export SHIFT_SDC_FILE = $(SHIFT_SDC)
 POST_PLACE_SETTINGS := flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/detail_place.odb $(call content,flow/cts.tcl $(POST_PLACE_SETTINGS))
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/detail_place.odb $(call content,flow/cts.tcl flow/scan_order.tcl $(POST_PLACE_SETTINGS))
 	$(call stage,cts)
 
 # Measure insertion and skew of a stage at one corner, such as reports/clock_cts.TT.rpt
@@ -129,6 +129,17 @@ $(PICTURE): $(LAYOUT_DIR)/$(PICTURE_STAGE).odb $(call content,flow/picture.tcl)
 	@echo "picture: $@"
 
 picture: $(PICTURE)
+
+# Hold buffers of the final layout by class, with their area and leakage at TT
+HOLD_STAGE ?= final
+
+hold-report: $(LAYOUT_DIR)/$(HOLD_STAGE).odb flow/hold_report.tcl flow/corners.tcl
+	@echo "hold-report: $(HOLD_STAGE).odb, log in $(LAYOUT_DIR)/logs/hold_report.log"
+	HOLD_STAGE=$(HOLD_STAGE) $(PNR_RUN) flow/hold_report.tcl > $(LAYOUT_DIR)/logs/hold_report.log 2>&1 \
+		|| (tail -20 $(LAYOUT_DIR)/logs/hold_report.log; exit 1)
+	@cat $(LAYOUT_DIR)/reports/hold_buffers.rpt
+
+.PHONY: hold-report
 
 # Floorplan, pin and scan targets
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py --platform $(PLATFORM_DIR) --settings flow
@@ -254,7 +265,7 @@ FINAL_NETLIST = $(LAYOUT_DIR)/final.v
 SIGNOFF_LOG = $(LAYOUT_DIR)/logs/signoff.log
 SIGNOFF_STEPS := signoff-run check-floorplan-final check-clock check-slvt check-scan check-xprop
 SIGNOFF_ARGS_check-slvt := SLVT_DEF=$(FINAL_DEF)
-SIGNOFF_ARGS_check-scan := SCAN_NETLIST=$(FINAL_NETLIST)
+SIGNOFF_ARGS_check-scan := SCAN_NETLIST=$(FINAL_NETLIST) SCAN_RECORD=$(LAYOUT_DIR)/scan_chains_cts.txt
 SIGNOFF_ARGS_check-xprop := XPROP_NETLIST=$(FINAL_NETLIST)
 
 signoff-run:

@@ -272,7 +272,10 @@ Scan
 
 Scan uses 16 chains, about 14 on ``clk`` and 2 on ``aclk``, that never mix
 clocks. Flops are swapped for scan flops after the floorplan and the chains
-are stitched by location after global placement. No chain ends on a
+are stitched by location after global placement. Once the clock trees are
+built, each clock's tree is walked depth first and the walk is cut into that
+clock's chains again, so that chain neighbours share a leaf buffer wherever
+they can and scan shift needs almost no hold buffers. No chain ends on a
 synchronizer's first stage. In the RTL the scan ports exist and ``scan_out``
 is tied low.
 

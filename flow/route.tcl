@@ -74,14 +74,15 @@ global_route -verbose -congestion_report_file $reports/congestion_places.rpt
 utl::teeFileEnd
 
 # Repair setup and hold on the global routes, then route the changed nets again
-# The hold margin covers the step from these estimates to extracted routes.
+# Hold is repaired only where it misses, with a margin just under 0 as after
+# the tree, because the ECO stage repairs it again on the extracted routes.
 set timing $reports/route_timing.rpt
 file delete $timing
 estimate_parasitics -global_routing
 report_slack $timing "global route, before repair"
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin -0.5
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
