@@ -2,11 +2,12 @@
 """Hand-off view check of vpc_top"""
 
 import argparse
-import bisect
 import os
 import re
 import sys
 from collections import Counter
+
+from liberty import Model
 
 # Point at which the arcs are read: clock and data slew in ps, output load in fF
 REFERENCE = {
@@ -139,112 +140,6 @@ def read_gds(path, top):
     return outline, cells, labels, [other.name for other in layout.top_cells()]
 
 
-class Group:
-    def __init__(self, kind, name, parent):
-        self.kind, self.name, self.parent = kind, name, parent
-        self.attributes, self.groups = {}, []
-
-
-# Read a Liberty file into nested groups
-def read_liberty(path):
-    with open(path) as handle:
-        text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.S)
-    text = text.replace("\\\n", " ")
-    token = re.compile(r'\s*(?:(\w+)\s*\(([^)]*)\)\s*\{|(\})|(\w+)\s*:\s*([^;]*);|(\w+)\s*\(([^)]*)\)\s*;?)')
-    root = Group("root", "", None)
-    group = root
-    position = 0
-    while True:
-        match = token.match(text, position)
-        if not match or match.end() == position:
-            break
-        position = match.end()
-        if match.group(1):
-            child = Group(match.group(1), match.group(2).strip().strip('"'), group)
-            group.groups.append(child)
-            group = child
-        elif match.group(3):
-            group = group.parent
-        elif match.group(4):
-            group.attributes[match.group(4)] = match.group(5).strip().strip('"')
-        elif match.group(6):
-            group.attributes[match.group(6)] = match.group(7).strip()
-    if text[position:].strip():
-        return None
-    return root
-
-
-def numbers(text):
-    return [float(value) for value in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", text)]
-
-
-class Model:
-    def __init__(self, path):
-        root = read_liberty(path)
-        libraries = [group for group in root.groups if group.kind == "library"] if root else []
-        self.library = libraries[0] if libraries else None
-        self.cell = None
-        self.pins, self.power_pins, self.arcs = {}, set(), {}
-        if self.library is None:
-            return
-        self.templates = {group.name: group for group in self.library.groups if group.kind == "lu_table_template"}
-        cells = [group for group in self.library.groups if group.kind == "cell"]
-        self.cell = cells[0] if cells else None
-        if self.cell is None:
-            return
-        for group in self.cell.groups:
-            if group.kind == "pg_pin":
-                self.power_pins.add(group.name)
-            elif group.kind == "pin":
-                self.add_pin(group, None)
-            elif group.kind == "bus":
-                for pin in group.groups:
-                    if pin.kind == "pin":
-                        self.add_pin(pin, group.attributes.get("direction"))
-
-    def add_pin(self, pin, bus_direction):
-        self.pins[pin.name] = pin.attributes.get("direction", bus_direction)
-        for timing in pin.groups:
-            if timing.kind != "timing":
-                continue
-            side = "early" if "sdf_cond" in timing.attributes else "late"
-            key = (pin.name, timing.attributes.get("related_pin", ""), timing.attributes.get("timing_type", ""), side)
-            self.arcs[key] = {table.kind: table for table in timing.groups}
-
-    # Value of one table at the reference point, by linear interpolation
-    def value(self, table):
-        template = self.templates.get(table.name)
-        values = numbers(table.attributes.get("values", ""))
-        axes = []
-        for index in ("1", "2"):
-            variable = template.attributes.get(f"variable_{index}") if template else None
-            points = table.attributes.get(f"index_{index}") or (template.attributes.get(f"index_{index}") if template else None)
-            if variable and points:
-                axes.append((variable, numbers(points)))
-        if not axes:
-            return values[0] if values else None
-
-        def weights(points, at):
-            if len(points) == 1:
-                return [(0, 1.0)]
-            upper = min(max(bisect.bisect_left(points, at), 1), len(points) - 1)
-            share = (at - points[upper - 1]) / (points[upper] - points[upper - 1])
-            return [(upper - 1, 1.0 - share), (upper, share)]
-
-        first = weights(axes[0][1], REFERENCE[axes[0][0]])
-        if len(axes) == 1:
-            return sum(values[i] * w for i, w in first)
-        second = weights(axes[1][1], REFERENCE[axes[1][0]])
-        columns = len(axes[1][1])
-        return sum(values[i * columns + j] * wi * wj for i, wi in first for j, wj in second)
-
-    def arc(self, pin, related, kind, side, table):
-        tables = self.arcs.get((pin, related, kind, side))
-        if not tables or table not in tables:
-            return None
-        return self.value(tables[table])
-
-
 parser = argparse.ArgumentParser(description="Holds the hand-off views of vpc_top to the routed layout and to each other.")
 parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, final.def")
 parser.add_argument("--gds", required=True, help="GDS of the hand-off")
@@ -344,7 +239,7 @@ else:
 models = {}
 for corner, path in (("SS", arguments.slow), ("FF", arguments.fast)):
     print(f"reading {path}")
-    model = Model(path)
+    model = Model(path, REFERENCE)
     if model.cell is None:
         report(False, f"{corner} model", "not a Liberty file with one cell")
         continue
