@@ -283,58 +283,184 @@ signoff:
 .PHONY: signoff signoff-run
 
 # Hand-off views of the routed layout
-# The timing models are written one corner a session from the functional
-# constraints without the driving cell of the ports. With both corners loaded,
-# the fast model takes the slow clock-to-output, and a driving cell is counted
-# into every arc, the clock's included.
+# Every view comes from one database with its parasitics and netlist, final.*
+# unless HANDOFF_DB, HANDOFF_SPEF and HANDOFF_NETLIST name others, such as an
+# ECO's. Files that serve only the checks go to HANDOFF_WORK.
 HANDOFF_DIR ?= $(BUILD)/handoff
-MODEL_SDC = $(LAYOUT_DIR)/vpc_top.model.sdc
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/vpc_top,.gds .lef _SS.lib _FF.lib .v .spef .pins .func.sdc .shift.sdc)
-CHECK_HANDOFF = $(GDS_PYTHON) flow/check_handoff.py --def $(LAYOUT_DIR)/final.def --gds $(HANDOFF_DIR)/vpc_top.gds \
-	--netlist $(HANDOFF_DIR)/vpc_top.v
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_DB ?= $(LAYOUT_DIR)/final.odb
+HANDOFF_SPEF ?= $(LAYOUT_DIR)/final.spef
+HANDOFF_NETLIST ?= $(LAYOUT_DIR)/final.v
+HANDOFF_DEF ?= $(LAYOUT_DIR)/final.def
+HANDOFF_GDS ?= $(LAYOUT_DIR)/final.gds
+HANDOFF_PINS ?= $(LAYOUT_DIR)/vpc_top.pins
+HANDOFF_NAME = $(notdir $(HANDOFF_DB))
+HANDOFF_CORNERS := SS FF
+HANDOFF_SDC_NAMES := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDCS = $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_DIR)/vpc_top.$(name).sdc)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/vpc_top,.gds .lef _SS.lib _FF.lib .v .spef .pins) $(HANDOFF_SDCS)
+HANDOFF_SOURCE_func = $(FUNC_SDC)
+HANDOFF_SOURCE_shift = $(SHIFT_SDC)
+comma := ,
 
 $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.odb
 
-# Run one session of the router for the abstract or for the model of one corner
+# Run one router session of the hand-off with its settings, keeping its log
 define handoff_session
-	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)/logs
-	@echo "handoff: $(1), log in $(LAYOUT_DIR)/logs/handoff.$(1).log"
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) SDC_FILE=$(MODEL_SDC) $(PNR_RUN) flow/handoff.tcl \
-		> $(LAYOUT_DIR)/logs/handoff.$(1).log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/handoff.$(1).log; exit 1)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/logs
+	@echo "handoff: $(1), log in $(HANDOFF_WORK)/logs/$(1).log"
+	$(3) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) $(PNR_RUN) $(2) \
+		> $(HANDOFF_WORK)/logs/$(1).log 2>&1 || (tail -20 $(HANDOFF_WORK)/logs/$(1).log; exit 1)
 endef
 
-$(MODEL_SDC): $(FUNC_SDC)
-	grep -v '^set_driving_cell' $< > $@
-	@! grep -q set_driving_cell $@ || (echo "handoff: $@ still sets a driving cell"; exit 1)
+# Write the constraints of one mode and corner, and the slack that the committed file gives
+# The file resolves each port budget of the committed one, which follows the
+# clock tree, to a reference pin of this database and corner.
+define handoff_sdc_rule
+$(HANDOFF_DIR)/vpc_top.$(1)_$(2).sdc $(HANDOFF_WORK)/vpc_top.$(1)_$(2).committed.slack &: $(HANDOFF_DB) $(HANDOFF_SPEF) \
+		$(call content,$(HANDOFF_SOURCE_$(1)) flow/handoff_sdc.tcl flow/slack_groups.tcl flow/corners.tcl)
+	$$(call handoff_session,sdc.$(1)_$(2),flow/handoff_sdc.tcl,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+		HANDOFF_SOURCE_SDC=$(HANDOFF_SOURCE_$(1)) HANDOFF_OUT=$(HANDOFF_DIR)/vpc_top.$(1)_$(2).sdc \
+		HANDOFF_SLACK=$(HANDOFF_WORK)/vpc_top.$(1)_$(2).committed.slack)
+	@grep "^handoff:" $(HANDOFF_WORK)/logs/sdc.$(1)_$(2).log
+endef
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
-$(HANDOFF_DIR)/vpc_top.lef: $(LAYOUT_DIR)/final.odb $(call content,flow/handoff.tcl)
-	$(call handoff_session,lef)
+# Time one hand-off constraints file alone
+$(HANDOFF_WORK)/vpc_top.%.handoff.slack: $(HANDOFF_DIR)/vpc_top.%.sdc $(call content,flow/handoff_slack.tcl flow/slack_groups.tcl)
+	$(call handoff_session,slack.$*,flow/handoff_slack.tcl,HANDOFF_CORNER=$(lastword $(subst _, ,$*)) HANDOFF_SDC=$< HANDOFF_SLACK=$@)
 
-$(HANDOFF_DIR)/vpc_top_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(MODEL_SDC) $(call content,flow/handoff.tcl flow/corners.tcl)
-	$(call handoff_session,$*)
-	@grep "^worst slack" $(LAYOUT_DIR)/logs/handoff.$*.log
+# Show that each file gives the slack of the committed constraints in every path group
+# write_sdc rounds to 0.1 fs here, so 0.1 ps leaves room for rounding alone.
+COMPARE_SLACK = python3 flow/compare_slack.py --tolerance 0.1
+handoff_slack_pair = $(HANDOFF_WORK)/vpc_top.$(1).committed.slack$(comma)$(HANDOFF_WORK)/vpc_top.$(1).handoff.slack
+
+handoff-sdc-check: $(foreach name,$(HANDOFF_SDC_NAMES),$(subst $(comma), ,$(call handoff_slack_pair,$(name)))) flow/compare_slack.py
+	$(COMPARE_SLACK) $(foreach name,$(HANDOFF_SDC_NAMES),$(call handoff_slack_pair,$(name))) > $(HANDOFF_WORK)/sdc_check.rpt; \
+	status=$$?; grep -v "^PASS" $(HANDOFF_WORK)/sdc_check.rpt; exit $$status
+
+# Constraints of the timing models
+# One model a corner serves both modes. It is written from the functional
+# constraints with scan_en free, so that its arcs are kept, and without the
+# exceptions of the reset inputs, which scan shift times as ordinary inputs.
+# Port budgets and driving cells are left out, since a model holds neither.
+$(HANDOFF_WORK)/vpc_top.model_%.sdc: $(HANDOFF_DIR)/vpc_top.func_%.sdc
+	@mkdir -p $(HANDOFF_WORK)
+	grep -v -e '^set_driving_cell' -e '^set_input_delay' -e '^set_output_delay' -e '^set_case_analysis .*scan_en' \
+		-e '^set_\(max_delay\|false_path\) .*-from \(\[list \)\?\[get_ports' $< > $@
+	@! grep -q -e '^set_driving_cell' -e scan_en -e '\[get_ports {rst_n}\]' $@ || (echo "handoff: $@ still holds a driver, scan_en or a reset exception"; exit 1)
+
+# Write the timing model of one corner as the router gives it, and the flat timing of its ports
+# The flat timing is read at the constraints' port load of 4 fF.
+MODEL_LOAD = 4
+MODEL_TOLERANCE = --load $(MODEL_LOAD) --tolerance-ps 1 --tolerance-pct 1.5
+
+$(HANDOFF_WORK)/vpc_top_%.raw.lib: $(HANDOFF_WORK)/vpc_top.model_%.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) $(call content,flow/handoff.tcl flow/corners.tcl)
+	$(call handoff_session,model.$*,flow/handoff.tcl,HANDOFF_VIEW=$* HANDOFF_OUT=$@ SDC_FILE=$<)
+	@grep "^worst slack" $(HANDOFF_WORK)/logs/model.$*.log
+
+$(HANDOFF_WORK)/vpc_top_%.paths: $(HANDOFF_WORK)/vpc_top.model_%.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) $(call content,flow/model_paths.tcl)
+	$(call handoff_session,paths.$*,flow/model_paths.tcl,HANDOFF_CORNER=$* MODEL_SDC=$< MODEL_LOAD=$(MODEL_LOAD) MODEL_PATHS=$@)
+
+# Write the hand-off model, with the arcs that are optimistic beyond the tolerance moved onto flat timing
+# The router's model missed up to 10 ps of setup on three AXI inputs, whose
+# worst paths run through an adder, and interpolating a coarse load axis can
+# miss a clock-to-output by about 1%.
+$(HANDOFF_DIR)/vpc_top_%.lib: $(HANDOFF_WORK)/vpc_top_%.raw.lib $(HANDOFF_WORK)/vpc_top_%.paths flow/pad_model.py flow/liberty.py
+	python3 flow/pad_model.py --model $< --paths $(HANDOFF_WORK)/vpc_top_$*.paths --out $@ $(MODEL_TOLERANCE) \
+		--header "/* Generated from $(HANDOFF_NAME) at $* by make handoff (flow/handoff.tcl, flow/pad_model.py), and copied to views/ by make views. Do not edit. */"
+
+# Keep the files between the views and their checks
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_WORK)/vpc_top,.model_$(corner).sdc _$(corner).raw.lib _$(corner).paths)) \
+	$(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_WORK)/vpc_top.$(name).handoff.slack)
+
+# Hold each model to the flat timing of the same corner
+CHECK_MODEL = python3 flow/check_model.py $(MODEL_TOLERANCE)
+
+handoff-model-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vpc_top_$(corner).lib $(HANDOFF_WORK)/vpc_top_$(corner).paths) flow/check_model.py
+	@failed=""; \
+	for corner in $(HANDOFF_CORNERS); do \
+		$(CHECK_MODEL) --corner $$corner --model $(HANDOFF_DIR)/vpc_top_$$corner.lib \
+			--paths $(HANDOFF_WORK)/vpc_top_$$corner.paths || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-model-check: failed at$$failed"; exit 1; fi
+
+# Write the abstract with a header in place of the router's stamp
+$(HANDOFF_DIR)/vpc_top.lef: $(HANDOFF_DB) $(call content,flow/handoff.tcl)
+	$(call handoff_session,lef,flow/handoff.tcl,HANDOFF_VIEW=lef HANDOFF_OUT=$(HANDOFF_WORK)/vpc_top.lef)
+	{ echo "# Generated from $(HANDOFF_NAME) by make handoff (flow/handoff.tcl), and copied to views/ by make views. Do not edit."; \
+		grep -v '^# generated-by' $(HANDOFF_WORK)/vpc_top.lef; } > $@
 
 # Copy the views that the layout flow writes
-$(HANDOFF_DIR)/vpc_top.gds: $(LAYOUT_DIR)/final.gds
-$(HANDOFF_DIR)/vpc_top.v: $(LAYOUT_DIR)/final.v
-$(HANDOFF_DIR)/vpc_top.spef: $(LAYOUT_DIR)/final.spef
-$(HANDOFF_DIR)/vpc_top.pins: $(LAYOUT_DIR)/vpc_top.pins
-$(HANDOFF_DIR)/vpc_top.func.sdc: $(FUNC_SDC)
-$(HANDOFF_DIR)/vpc_top.shift.sdc: $(SHIFT_SDC)
-$(addprefix $(HANDOFF_DIR)/vpc_top,.gds .v .spef .pins .func.sdc .shift.sdc):
+$(HANDOFF_DIR)/vpc_top.gds: $(HANDOFF_GDS)
+$(HANDOFF_DIR)/vpc_top.v: $(HANDOFF_NETLIST)
+$(HANDOFF_DIR)/vpc_top.spef: $(HANDOFF_SPEF)
+$(addprefix $(HANDOFF_DIR)/vpc_top,.gds .v .spef):
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-handoff: $(HANDOFF_VIEWS) flow/check_handoff.py
-	$(CHECK_HANDOFF) --lef $(HANDOFF_DIR)/vpc_top.lef --slow $(HANDOFF_DIR)/vpc_top_SS.lib --fast $(HANDOFF_DIR)/vpc_top_FF.lib
-	@echo "handoff: views in $(HANDOFF_DIR)"
+$(HANDOFF_DIR)/vpc_top.pins: $(HANDOFF_PINS)
+	@mkdir -p $(HANDOFF_DIR)
+	{ echo "# Generated from the floorplan's pin order file by make handoff, and copied to views/ by make views. Do not edit."; \
+		echo "# Edge, layer, offset along the edge in um, and pin name."; \
+		cat $<; } > $@
 
-# Show that the check fails on damaged copies of the views
-# One copy of the LEF renames tri_valid, and in the other set the SS model
-# stands in for the FF model.
+# Hold the views to the routed layout and to each other
+CHECK_HANDOFF = $(GDS_PYTHON) flow/check_handoff.py --def $(HANDOFF_DEF) --gds $(HANDOFF_DIR)/vpc_top.gds \
+	--netlist $(HANDOFF_DIR)/vpc_top.v
+
+handoff-views-check: $(HANDOFF_VIEWS) flow/check_handoff.py
+	$(CHECK_HANDOFF) --lef $(HANDOFF_DIR)/vpc_top.lef --slow $(HANDOFF_DIR)/vpc_top_SS.lib --fast $(HANDOFF_DIR)/vpc_top_FF.lib
+
+# Time two copies of the block in a test top from the views and the kit alone
+TOP_NETLIST ?= tests/top/vpc_pair.v
+TOP_SDC = tests/top/vpc_pair.sdc
+
+# Run the top at one corner with a netlist and a model, and name its report
+define top_run
+	TOP_CORNER=$(1) TOP_LEF=$(HANDOFF_DIR)/vpc_top.lef TOP_MODEL=$(3) TOP_NETLIST=$(2) TOP_SDC=$(TOP_SDC) \
+		$(PNR_RUN) tests/top/time_pair.tcl > $(4) 2>&1
+endef
+
+handoff-top: $(addprefix $(HANDOFF_DIR)/vpc_top,.lef _SS.lib _FF.lib) $(TOP_NETLIST) $(TOP_SDC) tests/top/time_pair.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@failed=""; \
+	for corner in $(HANDOFF_CORNERS); do \
+		$(call top_run,$$corner,$(TOP_NETLIST),$(HANDOFF_DIR)/vpc_top_$$corner.lib,$(HANDOFF_WORK)/top.$$corner.rpt) \
+			|| failed="$$failed $$corner"; \
+		grep "^time_pair:" $(HANDOFF_WORK)/top.$$corner.rpt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-top: failed at$$failed"; exit 1; fi
+
+# Build every view and run every check, each check even when another fails
+HANDOFF_CHECKS := handoff-views-check handoff-sdc-check handoff-model-check handoff-top
+
+handoff: $(HANDOFF_VIEWS)
+	@failed=""; \
+	$(foreach check,$(HANDOFF_CHECKS),echo "handoff: $(check)"; $(MAKE) --no-print-directory $(check) || failed="$$failed $(check)";) \
+	if [ -n "$$failed" ]; then echo "handoff: failed:$$failed"; exit 1; fi; \
+	echo "handoff: views in $(HANDOFF_DIR), every check passed"
+
+# Refresh the released views in views/ and the test top that their pins give
+RELEASED_VIEWS := vpc_top.lef vpc_top_SS.lib vpc_top_FF.lib vpc_top.pins
+
+views: $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) tests/top/make_pair.py
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) views/
+	python3 tests/top/make_pair.py --lef views/vpc_top.lef --model views/vpc_top_SS.lib --out tests/top/vpc_pair.v
+	@echo "views: views/ and tests/top/vpc_pair.v refreshed from $(HANDOFF_DIR)"
+
+# Build the released views ahead of a sign-off run, which holds views/ equal to them
+signoff-run: $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS))
+
+# Show that each check fails on damaged views
+# One LEF renames tri_valid, one set has the SS model as the FF model, one
+# constraints file counts the clk budgets from the clock pin, one model turns
+# an arc of vtx_valid to aclk and takes 30 ps off the aclk insertion, and one
+# top leaves tri_ready of its first copy open.
 HANDOFF_DAMAGED_DIR = $(CHECK_DIR)/handoff
 
-# Run the check on one damaged set and count it as missed unless the items fail
+# Run the view check on one damaged set and count it as missed unless the items fail
 define handoff_damaged_run
 	if $(CHECK_HANDOFF) $(2) > $(HANDOFF_DAMAGED_DIR)/$(1).rpt; then \
 		missed="$$missed $(1)"; \
@@ -345,7 +471,24 @@ define handoff_damaged_run
 	echo "handoff-damaged: $(1):"; grep "^FAIL" $(HANDOFF_DAMAGED_DIR)/$(1).rpt
 endef
 
-handoff-damaged: $(HANDOFF_VIEWS) flow/check_handoff.py
+$(HANDOFF_DAMAGED_DIR)/vpc_top.edge_SS.sdc: $(HANDOFF_DIR)/vpc_top.func_SS.sdc
+	@mkdir -p $(HANDOFF_DAMAGED_DIR)
+	sed '/-clock \[get_clocks {clk}\]/s/ -reference_pin \[get_pins {[^}]*}\]//' $< > $@
+
+$(HANDOFF_DAMAGED_DIR)/vpc_top.edge_SS.handoff.slack: $(HANDOFF_DAMAGED_DIR)/vpc_top.edge_SS.sdc $(call content,flow/handoff_slack.tcl flow/slack_groups.tcl)
+	$(call handoff_session,slack.edge_SS,flow/handoff_slack.tcl,HANDOFF_CORNER=SS HANDOFF_SDC=$< HANDOFF_SLACK=$@)
+
+$(HANDOFF_DAMAGED_DIR)/vpc_top_SS.lib: $(HANDOFF_DIR)/vpc_top_SS.lib
+	@mkdir -p $(HANDOFF_DAMAGED_DIR)
+	perl -0pe 's/(pin\("vtx_valid"\)\s*\{.*?related_pin : ")clk(")/$${1}aclk$$2/s' $< \
+		| perl -0pe 's/(max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\(")([^"]*)/$$1.join(",", map { $$_ - 30 } split(",", $$2))/e' > $@
+
+$(HANDOFF_DAMAGED_DIR)/vpc_pair.v: $(TOP_NETLIST)
+	@mkdir -p $(HANDOFF_DAMAGED_DIR)
+	sed '/vpc_top u_vpc_0/,/);/s/\.tri_ready(c0_tri_ready)/.tri_ready()/' $< > $@
+
+handoff-damaged: $(HANDOFF_VIEWS) flow/check_handoff.py $(HANDOFF_WORK)/vpc_top.func_SS.committed.slack $(HANDOFF_WORK)/vpc_top_SS.paths \
+		$(addprefix $(HANDOFF_DAMAGED_DIR)/,vpc_top.edge_SS.handoff.slack vpc_top_SS.lib vpc_pair.v)
 	@mkdir -p $(HANDOFF_DAMAGED_DIR)
 	sed 's/^\(  *PIN\|  *END\) tri_valid$$/\1 tri_valid_renamed/' $(HANDOFF_DIR)/vpc_top.lef > $(HANDOFF_DAMAGED_DIR)/pin_renamed.lef
 	@missed=""; \
@@ -353,10 +496,26 @@ handoff-damaged: $(HANDOFF_VIEWS) flow/check_handoff.py
 		--slow $(HANDOFF_DIR)/vpc_top_SS.lib --fast $(HANDOFF_DIR)/vpc_top_FF.lib,"LEF pins" "SS model pins" "FF model pins"); \
 	$(call handoff_damaged_run,slow_as_fast,--lef $(HANDOFF_DIR)/vpc_top.lef \
 		--slow $(HANDOFF_DIR)/vpc_top_SS.lib --fast $(HANDOFF_DIR)/vpc_top_SS.lib,"model corners" "FF clock-to-output"); \
+	$(COMPARE_SLACK) $(HANDOFF_WORK)/vpc_top.func_SS.committed.slack,$(HANDOFF_DAMAGED_DIR)/vpc_top.edge_SS.handoff.slack \
+		> $(HANDOFF_DAMAGED_DIR)/edge_SS.rpt && missed="$$missed edge_SS"; \
+	for item in "edge_SS setup inputs" "edge_SS setup outputs"; do \
+		grep -q "^FAIL  $$item:" $(HANDOFF_DAMAGED_DIR)/edge_SS.rpt || missed="$$missed edge_SS($$item)"; \
+	done; \
+	echo "handoff-damaged: edge_SS:"; grep "^FAIL" $(HANDOFF_DAMAGED_DIR)/edge_SS.rpt; \
+	$(CHECK_MODEL) --corner SS --model $(HANDOFF_DAMAGED_DIR)/vpc_top_SS.lib --paths $(HANDOFF_WORK)/vpc_top_SS.paths \
+		> $(HANDOFF_DAMAGED_DIR)/model_SS.rpt && missed="$$missed model_SS"; \
+	for item in "model arcs" "flat paths" "insertion"; do \
+		grep -q "^FAIL  $$item:" $(HANDOFF_DAMAGED_DIR)/model_SS.rpt || missed="$$missed model_SS($$item)"; \
+	done; \
+	echo "handoff-damaged: model_SS:"; grep "^FAIL" $(HANDOFF_DAMAGED_DIR)/model_SS.rpt; \
+	$(call top_run,SS,$(HANDOFF_DAMAGED_DIR)/vpc_pair.v,$(HANDOFF_DIR)/vpc_top_SS.lib,$(HANDOFF_DAMAGED_DIR)/top_SS.rpt) \
+		&& missed="$$missed top_SS"; \
+	grep -q "^time_pair: FAIL no timed path through u_vpc_0/tri_ready" $(HANDOFF_DAMAGED_DIR)/top_SS.rpt || missed="$$missed top_SS(tri_ready)"; \
+	echo "handoff-damaged: top_SS:"; grep "^time_pair: FAIL" $(HANDOFF_DAMAGED_DIR)/top_SS.rpt; \
 	if [ -n "$$missed" ]; then echo "handoff-damaged: not caught:$$missed"; exit 1; fi; \
-	echo "handoff-damaged: both damaged sets failed the check, as they must"
+	echo "handoff-damaged: all five damaged sets failed their checks, as they must"
 
-.PHONY: handoff handoff-damaged
+.PHONY: handoff handoff-damaged handoff-views-check handoff-sdc-check handoff-model-check handoff-top views
 
 # Layout part of continuous integration: the flow through detailed placement,
 # then the floorplan, pin and scan check and its failures on damaged copies
