@@ -68,3 +68,20 @@ reason = "levels of the crossing's reset handshake, the burst error flag and the
 scheme = "qualified"
 from = ["u_stream.u_cdc.u_data_fifo.storage", "u_stream.u_cdc.u_command_fifo.storage"]
 reason = "FIFO words are written a cycle before the Gray write pointer that announces them, and read only below the synchronized write pointer"
+
+# Released views, refreshed from the build by make views
+[[rebuilt]]
+committed = "views/vpc_top.lef"
+built = "$build/handoff/vpc_top.lef"
+
+[[rebuilt]]
+committed = "views/vpc_top_SS.lib"
+built = "$build/handoff/vpc_top_SS.lib"
+
+[[rebuilt]]
+committed = "views/vpc_top_FF.lib"
+built = "$build/handoff/vpc_top_FF.lib"
+
+[[rebuilt]]
+committed = "views/vpc_top.pins"
+built = "$build/handoff/vpc_top.pins"
