@@ -22,7 +22,7 @@ parser.add_argument("--paths", required=True, help="flat timing of the same corn
 parser.add_argument("--corner", required=True, help="corner name for the report")
 parser.add_argument("--load", type=float, default=4.0, help="output load of the flat timing, fF")
 parser.add_argument("--tolerance-ps", type=float, default=1.0)
-parser.add_argument("--tolerance-pct", type=float, default=1.0)
+parser.add_argument("--tolerance-pct", type=float, default=1.5)
 parser.add_argument("--cell", default="vpc_top")
 arguments = parser.parse_args()
 

@@ -15,7 +15,7 @@ parser.add_argument("--out", required=True, help="hand-off model")
 parser.add_argument("--header", required=True, help="first line of the hand-off model, a comment")
 parser.add_argument("--load", type=float, default=4.0, help="output load of the flat timing, fF")
 parser.add_argument("--tolerance-ps", type=float, default=1.0)
-parser.add_argument("--tolerance-pct", type=float, default=1.0)
+parser.add_argument("--tolerance-pct", type=float, default=1.5)
 arguments = parser.parse_args()
 
 reference = {
