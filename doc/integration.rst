@@ -1,129 +1,387 @@
 Sablefish-VPC integration notes
 ===============================
 
-You place two copies of ``vpc_top`` in the GPU top, one per geometry pipe.
-Each copy is a flat ASAP7 hard macro with its own clock and reset inputs, and
-nothing is shared between the copies.
+The GPU top carries two copies of ``vpc_top``, one per geometry pipe. Each
+copy is a flat ASAP7 hard macro of 212.544 x 132.840 um with six SRAMs inside,
+and has its own clock, reset, scan and supply pins. Nothing is shared between
+the copies.
 
-Hand-off views
---------------
+Every figure from a layout in these notes names the run that made it. For now
+that is run r7, the sign-off run of commit ``3807295`` (``runs/r7.rst``), read
+from its final DEF, its pin order file, its clock reports and the sign-off
+command's report. Limits and budgets are the specification's.
 
-``make handoff`` builds the views from the routed layout into
-``build/handoff/`` and then checks them. All of them describe the same final
-database, so take them from one run.
+Placing the copies
+------------------
 
-======================= ======================================================
-File                    Contents
-======================= ======================================================
-``vpc_top.gds``         Layout. The SRAMs are empty cells, because the PDK
-                        has no layout for them.
-``vpc_top.lef``         Abstract with the die size and every pin. Each layer
-                        that the block uses (M1 to M9) is blocked over the
-                        whole die apart from the pins.
-``vpc_top_SS.lib``      Timing model at SS, 0.63 V, 100 C
-``vpc_top_FF.lib``      Timing model at FF, 0.77 V, 0 C
-``vpc_top.v``           Netlist of the routed layout
-``vpc_top.spef``        Extracted parasitics, one file for both corners
-``vpc_top.pins``        Pin order (edge, layer, offset and name of every pin)
-``vpc_top.func.sdc``    Constraints of the functional mode, as committed
-``vpc_top.shift.sdc``   Constraints of scan shift, as committed
-======================= ======================================================
+Place both copies R0. In R0 the ports face the edges that the specification
+gives them: the vertex and index ports north, the triangle, status and scan
+ports south, the AXI port east, and the pass-through in on the west edge and
+out on the east edge. The pin offsets in these notes and in the pin order file
+are given for R0. A mirrored copy would swap two of these edges, and a rotated
+copy would also turn the block's M9 supply pins across the kit's vertical M9.
+The abstract carries no ``SYMMETRY`` statement.
 
-Because M9 is blocked, the GPU top's M9 straps can cross the block only on its
-own M9 supply pins.
+Keep the top's standard cells 1.08 um (four rows) away from each copy, the
+same halo that the block keeps around its own SRAMs. Nothing of the block
+reaches its die edge except the signal pins. Its cells stand 1.08 um inside
+the die, its supply straps about 1 um and its signal wires at least 0.67 um
+(r7).
 
-Each timing model is written in a session of its own with one corner loaded,
-so that the fast model carries fast clock-to-output times. The session reads
-the functional constraints without the driving cell of the ports, because the
-model would count that cell into every arc, the clock's included. The models
-cover the functional mode, with ``scan_en`` at 0. Their clock-to-output and
-clock tree arcs are nominal, so the GPU top's derate applies to them, while
-the setup and hold arcs already carry the derate of the functional
-constraints. The clock insertion is inside the models, so the inputs have large
-hold arcs at both corners, which the GPU top meets by delivering ``clk`` to
-the block earlier than to its neighbours (see `Clock latency`_). The router
-warns that path exceptions with ``-to`` are left out of the models. In these constraints they bound only paths between ``clk``
-and ``aclk`` registers, which no arc of a model follows.
+The abstract blocks M1 to M9 over the whole die apart from the pins, so none
+of the top's wires may cross a copy on these layers, and the top's signals are
+routed around it. Inside, the block routes signals on M2 to M7 and keeps M8
+and M9 for its own power grid (M8 straps 1.6 um wide every 21.6 um, and the
+M9 straps that are its supply pins). The abstract leaves V9 and the Pad layer
+above M9 free, so bumps or a Pad-layer grid of the top may lie over a copy.
 
-The constraints files source the sign-off command's SDC helper, which places
-each port budget at the mean clock arrival of the registers, so they can be
-read only where that command is installed.
-
-The check at the end of ``make handoff`` fails unless all of the following
-hold:
-
-- The LEF's size is the die of the routed DEF, and its pins are the DEF's
-  pins with the same directions.
-- The GDS has the one top cell ``vpc_top`` with the die as its outline, the
-  DEF's count of every cell master, and a label on every LEF pin.
-- The netlist's ports and both models' pins are the LEF's signal pins with the
-  same directions.
-- The FF model has the higher supply voltage and a shorter clock-to-output on
-  every triangle-port output, early and late.
-
-The check also prints a few arcs of both models. ``make handoff-damaged`` runs
-it on a LEF with ``tri_valid`` renamed and on a set in which the SS model
-stands in for the FF model, and fails unless both are caught.
-
-Pin order
----------
-
-The pins stand along each edge in the order below, bus bits lowest first.
-Groups that share an edge on different layers may interleave, and ``scan_en``
-sits on the south edge with no fixed place.
-
-===== =============== ====== ==================================================
-Edge  Direction       Layer  Pins in order
-===== =============== ====== ==================================================
-north west to east    M5     ``vtx_valid``, ``vtx_ready``, ``vtx_cfg``,
-                             ``vtx_last``, ``vtx_data``, ``idx_valid``,
-                             ``idx_ready``, ``idx_last``, ``idx_data``,
-                             ``clk``, ``rst_n``
-south west to east    M5     ``tri_valid``, ``tri_ready``, ``tri_data``,
-                             ``stat_idle``, ``stat_flush_done``,
-                             ``stat_error``
-south west to east    M7     ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``
-                             and so on to ``scan_out[15]``, one pair in every
-                             sixteenth of the width
-west  south to north  M6     ``pt_in_data``, ``pt_in_valid``
-east  south to north  M6     ``pt_out_data``, ``pt_out_valid``
-east  north to south  M4     ``aclk``, ``aresetn``, ``axi_awvalid``,
-                             ``axi_awready``, ``axi_awaddr``, ``axi_awlen``,
-                             ``axi_wvalid``, ``axi_wready``, ``axi_wlast``,
-                             ``axi_wstrb``, ``axi_wdata``, ``axi_bvalid``,
-                             ``axi_bready``, ``axi_bresp``
-===== =============== ====== ==================================================
-
-``make check-floorplan`` and ``make check-floorplan-final`` hold the placed
-and the routed layout to this order, and compare each with the pin order file
-``vpc_top.pins``.
-
-Connections at the GPU top
---------------------------
-
-The AXI manager issues only INCR bursts of 16-byte beats with one ID. Tie the
-fabric's AWSIZE to 4, AWBURST to 1 (INCR), AWID to 0, and AWLOCK, AWCACHE,
-AWPROT and AWQOS to the values that your fabric uses for GPU writes. BID is not
-read.
-
-``scan_en`` must be 0 in functional operation. Reset both domains after
-shifting.
-
-Drive ``rst_n`` and ``aresetn`` from the GPU's reset controller. They are
-synchronized inside the block, so they may change at any time, but each must
-stay asserted for at least four cycles of its own clock.
-
-Clock latency
--------------
-
-The ``clk`` tree is planned for about 300 ps of insertion at SS. The timing
-models carry the measured insertion, so the GPU top's clock tree can balance
-the macro against the tiler and the geometry pipe.
+Each pin sits on a layer whose preferred direction crosses its edge (M5 and
+M7 on the north and south edges, M4 and M6 on the west and east edges), so the
+top reaches every pin with a straight wire. A pin is one track wide and
+reaches 0.256 um into the die.
 
 Power
 -----
 
-The supply pins are on M9. The block's own grid runs on M1, M2, M5, M6, M8 and
-M9, and signal routing stays on M1 to M7. Connect the GPU top's M9 straps, or
-bumps, to the block's M9 pins. The static IR drop within the block is held to
-3% of the supply, and the GPU top's drop comes on top of that.
+The block has one supply net, ``VDD``, and one ground net, ``VSS``. Each has
+ten pins on M9, vertical straps 1.6 um wide that run from 1.071 um to
+131.769 um above the south edge, one of each net every 21.6 um (r7).
+
+======= ============================================= ===============
+Net     Left edge of each strap, from the west edge   Width, pitch
+======= ============================================= ===============
+``VSS`` 5.68 um, then every 21.6 um to 200.08 um      1.6 um, 21.6 um
+``VDD`` 8.88 um, then every 21.6 um to 203.28 um      1.6 um, 21.6 um
+======= ============================================= ===============
+
+Feed each pin along its length from above, with V9 vias from the top's bumps
+or Pad-layer grid. An M9 strap of the top can't run onto the pins from
+outside, because the pins end 1.071 um inside the north and south edges and
+the abstract blocks M9 in that margin. If you place the copies with their
+origins a multiple of 21.6 um apart in x, one grid of the top lands on the
+pins of both.
+
+The static IR drop limit of the specification is 3% of the supply on each
+rail, and in a hierarchy the drops of the levels add. Sign-off solved the
+block's grid with every point of its twenty M9 pins held at the ideal supply,
+not with bump positions, so the drop from the top's supply to any point of a
+pin, the drop along the pin itself included, belongs to the top. The analysis
+ran at 0.70 V with the power of the sustained workload at TT, 57.3 mW a copy
+(about 82 mA), and its drops are estimates (see `Estimates`_).
+
+======= ============================ ====================================== ====================
+Rail    Block's worst drop (r7)      At                                     Left for the top
+======= ============================ ====================================== ====================
+``VDD`` 11.5 mV, 1.64%               ``u_stream.u_idx_buf.u_ram0`` (95.6,   9.5 mV, 1.36%
+                                     22.3 um)
+``VSS`` 12.4 mV, 1.76%               ``u_stream.u_pos_buf.u_ram2`` (180.6,  8.6 mV, 1.24%
+                                     126.9 um)
+======= ============================ ====================================== ====================
+
+Pins
+----
+
+The pins stand along each edge in the order below, bus bits lowest first.
+Groups that share an edge on different layers interleave. Offsets are the
+pin centres in um along the edge from the die's south-west corner (r7).
+
+===== =============== ====== ========================================== ==================
+Edge  Direction       Layer  Pins in order                              Offsets (um)
+===== =============== ====== ========================================== ==================
+north west to east    M5     ``vtx_valid``, ``vtx_ready``, ``vtx_cfg``, 3.084 to 50.364,
+                             ``vtx_last``, ``vtx_data``,                pitch 0.384
+                             ``idx_valid``, ``idx_ready``,
+                             ``idx_last``, ``idx_data``, ``clk``,
+                             ``rst_n``
+south west to east    M5     ``tri_valid``, ``tri_ready``,              10.572 to 61.260,
+                             ``tri_data``, ``stat_idle``,               pitch 0.384
+                             ``stat_flush_done``, ``stat_error``
+south west to east    M7     ``scan_in[0]``, ``scan_out[0]``,           7.632 to 205.136,
+                             ``scan_in[1]`` and so on to                see `Scan`_
+                             ``scan_out[15]``, a pair in every
+                             sixteenth of the width. ``scan_en`` has
+                             no fixed place
+west  south to north  M6     ``pt_in_data``, ``pt_in_valid``            20.560 to 102.480,
+                                                                        pitch 0.320
+east  south to north  M6     ``pt_out_data``, ``pt_out_valid``          20.560 to 102.480,
+                                                                        pitch 0.320
+east  north to south  M4     ``aclk``, ``aresetn``, ``axi_awvalid``,    105.372 to 27.804,
+                             ``axi_awready``, ``axi_awaddr``,           pitch 0.384
+                             ``axi_awlen``, ``axi_wvalid``,
+                             ``axi_wready``, ``axi_wlast``,
+                             ``axi_wstrb``, ``axi_wdata``,
+                             ``axi_bvalid``, ``axi_bready``,
+                             ``axi_bresp``
+===== =============== ====== ========================================== ==================
+
+The block issues only INCR bursts of 16-byte beats with one ID. Tie the
+fabric's AW attributes that have no pin as the interface page says.
+
+Pin order file
+~~~~~~~~~~~~~~
+
+The floorplan writes the pin order file, ``vpc_top.pins``, with one line for
+each signal pin (1,006 lines in r7), such as::
+
+    north M5 49.980 clk
+    west M6 102.480 pt_in_valid
+
+The fields are the edge (``north``, ``south``, ``east`` or ``west``), the
+layer, the offset of the pin's centre in um along its edge from the die's
+south-west corner (x on the north and south edges, y on the west and east
+edges), and the port, with a bus bit in brackets. The lines are sorted by
+offset, so the edges interleave. The supply pins are not listed. ``make
+check-floorplan`` and ``make check-floorplan-final`` hold the placed and the
+routed layout to the order above and to this file within 0.01 um.
+
+Clocks
+------
+
+``clk`` (1.066 GHz) and ``aclk`` (800 MHz) are asynchronous to each other and
+each has its own tree inside the block. The clock reports of r7 give these
+arrivals at the register clock pins, taken as the middle of the early and the
+late arrival:
+
+======== ====== ============== ================ ======= ===================
+Clock    Corner Mean arrival   Earliest, latest Skew    Port registers
+                (insertion)                             from the mean
+======== ====== ============== ================ ======= ===================
+``clk``  SS     307.0 ps       294.3, 337.1 ps  42.8 ps -9.7 to +11.1 ps
+``clk``  FF     172.3 ps       160.9, 189.4 ps  28.5 ps -7.5 to +7.7 ps
+``aclk`` SS     188.6 ps       179.0, 193.3 ps  14.2 ps -9.6 to +4.6 ps
+``aclk`` FF     103.6 ps       95.4, 108.7 ps   13.3 ps -8.2 to +5.1 ps
+======== ====== ============== ================ ======= ===================
+
+The ``clk`` tree reaches 10,605 register pins, 822 of them port registers, and
+the ``aclk`` tree 293, 272 of them port registers. The six SRAM clock pins are
+reported apart and arrive 5.8 to 17.7 ps after the ``clk`` mean at SS.
+
+Every synchronous port budget counts from the mean arrival at the port
+registers, so balance the top's trees against the insertion. Give each copy's ``clk`` and
+``aclk`` pins an insertion delay equal to the mean arrival of that corner, so
+that the top's tree reaches these pins earlier than its own registers by that
+amount. The block's port registers then switch with the top's registers that
+they talk to. A top that delivers the clock to the pin at the same time as to
+its own registers leaves every input short of hold by about the insertion.
+The timing models carry the insertion of their corner, so timing the top with
+propagated clocks and the models shows what remains. Each path between a
+register of the top and a port register carries the 5% derate on both clock
+legs, about 10% of the insertion in all (31 ps for ``clk`` at SS).
+
+The release run's clock reports replace the figures in the table above, and
+the timing models of the release carry that run's insertion, which is the one
+to balance against.
+
+The budgets below are the part of the period that the top may use outside the
+block, counted from the mean arrival at the port registers. Every minimum
+budget is 0 ps.
+
+=================================================== ========== ==============================
+Ports                                               Clock      Budget for the top
+=================================================== ========== ==============================
+``vtx_valid``, ``vtx_cfg``, ``vtx_last``,           ``clk``    420 ps to the pin
+``vtx_data``, ``idx_valid``, ``idx_last``,
+``idx_data``, ``tri_ready``
+``vtx_ready``, ``idx_ready``, ``tri_valid``,        ``clk``    375 ps from the pin
+``tri_data``, ``stat_idle``, ``stat_flush_done``,
+``stat_error``
+``pt_in_valid``, ``pt_in_data``                     ``clk``    470 ps to the pin
+``pt_out_valid``, ``pt_out_data``                   ``clk``    470 ps from the pin
+``axi_*`` inputs and outputs                        ``aclk``   500 ps each way
+``scan_in``, ``scan_out`` in scan shift             the chain  2.5 ns each way
+                                                    clock
+``rst_n``, ``aresetn``                              own clock  asynchronous, see `Resets`_
+``scan_en``                                         none       not timed, see `Scan`_
+=================================================== ========== ==============================
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both
+are active low and asynchronous. Each is synchronized inside the block by two
+registers of its own clock, so a reset takes effect on the second rising edge
+after it is asserted and ends on the second rising edge after it is released.
+Hold each reset asserted for at least four cycles of its own clock: 3.75 ns for
+``rst_n`` and 5.0 ns for ``aresetn``.
+
+=========== ==================================================================
+Reset alone What it does
+=========== ==================================================================
+``rst_n``   Every ``clk`` register returns to its reset state. The register
+            file, the batches, the cull pipeline and both streams' banks are
+            emptied, the configuration returns to its reset values and the
+            error flags are cleared. Data not yet in memory are lost. The
+            fabric side finishes the bursts whose addresses it has issued and
+            drops the rest. ``vtx_ready``, ``idx_ready``, ``tri_valid`` and
+            ``pt_out_valid`` are 0 during the reset, and both ready outputs are
+            1 in the first cycle after it.
+``aresetn`` The compute side and the tiler stream keep running. Every AXI
+            output, ``axi_bready`` included, is 0 during the reset. Each bank
+            with an unanswered burst is written again from its start once the
+            reset has ended, so the memory image ends complete and exact. The
+            vertex and index ports back-pressure while the banks wait.
+            ``stat_error[2]`` is cleared.
+=========== ==================================================================
+
+The resets need no order and may overlap in any way. The crossing between the
+domains is never cleared from one side alone. A reset of either side stops
+that side, and the two sides clear the crossing by a handshake that completes
+only when both are out of reset. The ports do not wait for the handshake,
+only the drain does. After scan shift, reset both domains before functional
+operation.
+
+The functional constraints bound each reset input to one ``clk`` period
+(938 ps) from its pin to the first synchronizer stage, and check no hold on
+it. Route the resets as ordinary asynchronous nets, with no balancing. The
+shift constraints time ``rst_n`` as an ordinary input with the 2.5 ns budget,
+because the tester drives it while the chains shift.
+
+Pass-through
+------------
+
+The shader cluster's attribute return bus (``pt_in_valid`` and 256 bits of
+``pt_in_data``) enters on the west edge and leaves on the east edge as
+``pt_out_valid`` and ``pt_out_data``, two ``clk`` cycles later. Both edges
+carry the bus on M6 at the same offsets, bit ``i`` at 20.560 + 0.320 ``i`` um
+from the south-west corner and the valid at 102.480 um (r7). Each bit
+therefore leaves on the track it entered on, and a neighbour whose pins sit at
+these offsets joins the bus with straight M6 wires on either side.
+
+The two register stages are the block's own (``u_pt``). Each is 257 bits with
+a clock gate that ``valid`` opens, so its data registers load only on a valid
+beat or during a compute reset, and ``rst_n`` clears the valid of both. Stage 0 stands in a column 2.2
+to 4.3 um from the west edge and stage 1 in one 2.2 to 4.3 um from the east
+edge, both spanning the rows of the pins, and the wires between them run on
+M6 and M7.
+
+===================================== ======================= ================ ===============
+Path                                  Budget                  Setup slack, SS  Hold slack, FF
+                                                                               (r7)
+===================================== ======================= ================ ===============
+``pt_in_*`` pins to stage 0           470 ps input delay      +113.6 ps        +26.2 ps
+Stage 0 to stage 1, across the die    one ``clk`` period      +297.7 ps        +83.3 ps
+Stage 1 to the ``pt_out_*`` pins      470 ps output delay     +240.6 ps        +51.2 ps
+===================================== ======================= ================ ===============
+
+The slacks are sign-off's, with extracted parasitics and 5% OCV. The worst
+input path is ``pt_in_valid`` to the enable of stage 0's clock gate.
+
+Scan
+----
+
+Every register of the block is a scan flop on one of 16 chains, 10,898 in all.
+The chains never mix clocks: chains 0 to 13 shift on ``clk`` and chains 14 and
+15 on ``aclk``. Chain ``k`` has its ``scan_in[k]`` and ``scan_out[k]`` pins
+next to each other on the south edge (r7).
+
+===== ======== ====== ========================
+Chain Clock    Flops  ``scan_in``, ``scan_out``
+                      offsets (um)
+===== ======== ====== ========================
+0     ``clk``  757    7.632, 7.888
+1     ``clk``  758    20.816, 21.072
+2     ``clk``  757    33.936, 34.192
+3     ``clk``  758    47.056, 47.312
+4     ``clk``  757    60.240, 60.496
+5     ``clk``  758    73.360, 73.616
+6     ``clk``  757    86.544, 86.800
+7     ``clk``  758    99.664, 99.920
+8     ``clk``  757    112.848, 113.104
+9     ``clk``  758    125.968, 126.224
+10    ``clk``  757    139.152, 139.408
+11    ``clk``  758    152.272, 152.528
+12    ``clk``  757    165.456, 165.712
+13    ``clk``  758    178.576, 178.832
+14    ``aclk`` 146    191.696, 191.952
+15    ``aclk`` 147    204.880, 205.136
+===== ======== ====== ========================
+
+Shift at 100 MHz (10 ns) on both clocks. Because no chain mixes clocks,
+``clk`` and ``aclk`` need no phase relation while shifting. Sign-off times
+the shift mode at SS, TT and FF.
+
+The chains invert. Every scan flop is an SDFH, which has only an inverted
+output (QN), so each link of a chain inverts the bit that it passes on. A flop
+at an odd position, counting from 0 at ``scan_in``, loads the complement of
+the bit that you shift in for it and also returns its state inverted at
+``scan_out``. The cell that drives ``scan_out`` (an inverter after an odd
+number of flops, a buffer after an even number) makes ``scan_out`` equal to
+``scan_in`` delayed by the chain length, which ``make check-scan`` shows in
+simulation.
+
+The chains are stitched by location after placement, so their order belongs
+to one layout. The layout flow writes it to ``scan_chains.txt`` beside the
+final database. For each chain a line ``chain 0 clock clk length 757`` is
+followed by one line for each flop, with its position, ``true`` or
+``inverted``, and its instance name. Take the record from the same run as the
+views. No chain ends on a synchronizer's first stage.
+
+``scan_en`` is not timed in either mode. The functional constraints hold it at
+0 and the shift constraints at 1, so its budgets time nothing. Its buffer tree
+reaches the last of its 10,979 enable pins (scan flops and clock gates)
+1.23 ns after the pin at SS and 0.64 ns at FF. These arrivals were measured
+once on the r7 layout with ``scan_en`` freed from case analysis, outside
+sign-off. The tree is slower than a ``clk`` period, so change ``scan_en`` only
+at the shift rate, midway between two clock edges. Hold it at 0 in functional
+operation.
+
+Estimates
+---------
+
+The six SRAMs have typical views only (0.70 V, 25 C), and every corner uses
+them. These figures rest on them and are estimates:
+
+- the timing of every path to or from an SRAM pin, at every corner, which the
+  constraints derate by 10% rather than 5% to allow for the missing corners
+- the power of a copy, 57.3 mW at TT on the sustained workload (r7), of which
+  sign-off counts 6.5 mW for each 256x128 SRAM and 5.0 mW for each 256x64
+  SRAM, 36.1 mW in all
+- the static IR drop and the share of the 3% left to the top (`Power`_)
+
+No port path passes through an SRAM (r7). The port budgets and the port arcs
+of the timing models therefore rest on the kit's cell views, apart from the
+load of the SRAM clock pins on the ``clk`` tree.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into |views| and then
+checks them against the layout and against each other. Make builds the layout
+first where it is missing or out of date. All views describe one final
+database, so take them from one run.
+
+=============== ==================== ===============================================
+View            File                 Contents
+=============== ==================== ===============================================
+Layout          ``vpc_top.gds``      GDS of the final layout. The SRAMs are empty
+                                     cells, because the PDK has no layout for them
+Abstract        ``vpc_top.lef``      Size, every pin, and obstructions on M1 to M9
+                                     over the whole die
+Timing models   |models|             Functional mode with ``scan_en`` at 0, one
+                                     model for each corner (SS 0.63 V 100 C,
+                                     FF 0.77 V 0 C), with the clock insertion
+Netlist         ``vpc_top.v``        Verilog of the routed layout, scan chains
+                                     stitched
+Parasitics      ``vpc_top.spef``     Extracted from the final layout
+Pin order       ``vpc_top.pins``     See `Pin order file`_
+Constraints     |constraints|        One file for each mode, functional and scan
+                                     shift
+=============== ==================== ===============================================
+
+Each timing model is written in a session with its one corner loaded, from
+the functional constraints without the driving cell of the ports. The
+constraints are the committed files of each mode. They source the sign-off
+command's SDC helper, which places each port budget at the mean clock
+arrival, so they can be read only where that command is installed.
+
+The check fails unless the abstract's size and pins are those of the routed
+layout, the GDS has the one top cell ``vpc_top`` with the die as its outline,
+the layout's cells and a label on every pin, the netlist and both models have
+exactly the abstract's signal pins, and the FF model has the higher supply
+and the shorter clock-to-output on every triangle output. ``make
+handoff-damaged`` runs the check on damaged views and fails unless each
+damage is caught.
+
+.. |views| replace:: ``build/handoff/``
+.. |models| replace:: ``vpc_top_SS.lib``, ``vpc_top_FF.lib``
+.. |constraints| replace:: ``vpc_top.func.sdc``, ``vpc_top.shift.sdc``
