@@ -249,14 +249,14 @@ these offsets joins the bus with straight M6 wires on either side.
 
 The two register stages are the block's own (``u_pt``). Each is 257 bits with
 a clock gate that ``valid`` opens, so its data registers load only on a valid
-beat or during a compute reset, and ``rst_n`` clears the valid of both. Stage 0 stands in a column 2.2
-to 4.3 um from the west edge and stage 1 in one 2.2 to 4.3 um from the east
-edge, both spanning the rows of the pins, and the wires between them run on
-M6 and M7.
+beat or during a compute reset, and ``rst_n`` clears the valid of both. Stage
+0 stands in a column 2.2 to 4.3 um from the west edge and stage 1 in one 2.2
+to 4.3 um from the east edge, both spanning the rows of the pins (r7), and the
+wires between them run on M6 and M7.
 
 ===================================== ======================= ================ ===============
 Path                                  Budget                  Setup slack, SS  Hold slack, FF
-                                                                               (r7)
+                                                              (r7)             (r7)
 ===================================== ======================= ================ ===============
 ``pt_in_*`` pins to stage 0           470 ps input delay      +113.6 ps        +26.2 ps
 Stage 0 to stage 1, across the die    one ``clk`` period      +297.7 ps        +83.3 ps
