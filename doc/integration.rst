@@ -157,10 +157,10 @@ the ``aclk`` tree 293, 272 of them port registers. The six SRAM clock pins are
 reported apart and arrive 5.8 to 17.7 ps after the ``clk`` mean at SS.
 
 Every synchronous port budget counts from the mean arrival at the port
-registers, so balance the top's trees against the insertion. Give each copy's ``clk`` and
-``aclk`` pins an insertion delay equal to the mean arrival of that corner, so
-that the top's tree reaches these pins earlier than its own registers by that
-amount. The block's port registers then switch with the top's registers that
+registers, so balance the top's trees against the insertion. Give each copy's
+``clk`` and ``aclk`` pins an insertion delay equal to the mean arrival of that
+corner, so that the top's tree reaches these pins earlier than its own
+registers by that amount. The block's port registers then switch with the top's registers that
 they talk to. A top that delivers the clock to the pin at the same time as to
 its own registers leaves every input short of hold by about the insertion.
 The timing models carry the insertion of their corner, so timing the top with
