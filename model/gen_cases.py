@@ -71,19 +71,13 @@ def distinct_triangles(rng, count, vertex_count):
     return [tuple(rng.sample(range(vertex_count), 3)) for _ in range(count)]
 
 
-def build_workload():
-    builder = CaseBuilder()
-    builder.packet(raster_packet(CULL_BACK, 1))
-    builder.packet(pos_base_packet(0x12_3400_0000))
-    builder.packet(idx_base_packet(0x12_3800_0000))
-
-    # Lay out tori of 24 bands by 6 segments, one band a batch
+def torus_bands(builder, tori, segments, first_segment=0):
+    # Lay out tori of 24 bands, one band of two rings a batch
     major_radius = 17.0
     minor_radius = 2.5
     depth_radius = 0.000012
     bands = 24
-    segments = 6
-    for torus in range(21):
+    for torus in range(tori):
         center_x = 300.0 + 60.0 * (torus % 7)
         center_y = 200.0 + 60.0 * (torus // 7)
         center_z = 0.3 + 0.02 * torus
@@ -101,12 +95,34 @@ def build_workload():
         for band in range(bands):
             vertices = rings[band] + rings[(band + 1) % bands]
             triangles = []
-            for segment in range(segments):
+            for step in range(segments):
+                segment = (first_segment + step) % segments
                 following = (segment + 1) % segments
                 triangles.append((segment, following, segments + following))
                 triangles.append((segment, segments + following, segments + segment))
             builder.batch(vertices, triangles)
 
+
+def build_workload():
+    builder = CaseBuilder()
+    builder.packet(raster_packet(CULL_BACK, 1))
+    builder.packet(pos_base_packet(0x12_3400_0000))
+    builder.packet(idx_base_packet(0x12_3800_0000))
+    torus_bands(builder, 21, 6)
+    builder.packet(flush_packet())
+    return builder
+
+
+def build_ring():
+    builder = CaseBuilder(depth=32)
+    builder.packet(raster_packet(CULL_BACK, 1))
+    builder.packet(pos_base_packet(0x13_5600_0000))
+    builder.packet(idx_base_packet(0x13_5a00_0000))
+
+    # Send batches of half the file, so that two batches hold every entry of the ring
+    # Each band's triangles start at its third segment, so that the first names vertex 11. The index port then
+    # runs 12 cycles behind, and a batch retires just in time for the batch after next to take its entries.
+    torus_bands(builder, 12, builder.depth // 4, first_segment=2)
     builder.packet(flush_packet())
     return builder
 
@@ -823,6 +839,7 @@ def build_reset(seed, region, default_start=False, flush_share=0.0, base_share=0
 
 CASES = {
     "workload": build_workload,
+    "ring": build_ring,
     "mixed": build_mixed,
     "cull": build_cull,
     "convert": build_convert,

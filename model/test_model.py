@@ -458,6 +458,27 @@ class CaseTest(unittest.TestCase):
         self.assertGreaterEqual(len(case["idx"]), 6000)
         self.assertLess(bits_per_vertex / 128 + share, 1.0)
 
+    def test_ring_batches(self):
+        case = read_case("ring")
+        depth = case["sizes"][7]
+        self.assertEqual(depth, 32)
+
+        # Every batch holds half the file, and its first triangle names vertex 11
+        sizes = []
+        count = 0
+        for beat in case["vtx"]:
+            if beat >> 97 & 1:
+                continue
+            count += 1
+            if beat >> 96 & 1:
+                sizes.append(count)
+                count = 0
+        firsts = [case["idx"][0]] + [beat for previous, beat in zip(case["idx"], case["idx"][1:])
+                                     if previous >> 18 & 1]
+        self.assertEqual(set(sizes), {depth // 2})
+        self.assertEqual({max(beat & 0x3F, beat >> 6 & 0x3F, beat >> 12 & 0x3F) for beat in firsts}, {11})
+        self.assertEqual(len(case["idx"]), sum(sizes))
+
 
 class CoverageTest(unittest.TestCase):
 
