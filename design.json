@@ -69,6 +69,7 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
+      "+test=ring",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=cull",

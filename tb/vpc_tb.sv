@@ -19,6 +19,7 @@ module vpc_tb;
   localparam int BANK_RECORDS = 256;
   localparam int IDLE_RISE_CYCLES = 2;
   localparam int BANK_RELEASE_CYCLES = 8;
+  localparam int FULL_RATE_PERMILLE = 1000;
 
   localparam int INDEX_FREE = 0;
   localparam int INDEX_IN_STEP = 1;
@@ -1955,10 +1956,10 @@ module vpc_tb;
     configure();
     power_on_reset();
     case (test_name)
-      "workload": begin
+      "workload", "ring": begin
         set_stalls(0, 0, 100, 100, 100, 0);
         measure_rates = 1'b1;
-        run_case("workload");
+        run_case(test_name);
       end
       "stalls": begin
         set_stalls(20, 20, 70, 70, 70, 12);
@@ -2131,14 +2132,21 @@ module vpc_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // Report the sustained rates
+    // Report the sustained rates, which must reach one beat a cycle on both ports
     if (measure_rates) begin
+      int triangle_rate;
+      int vertex_rate;
       if (!window_done || window_end - window_start < 4096)
         fail($sformatf("steady window of %0d cycles, at least 4096 needed", window_end - window_start));
       $display("vpc_tb: steady window from clk edge %0d to %0d: %0d vertices, %0d triangles", window_start, window_end,
                window_vertices, window_triangles);
-      $display("FIGURE triangle_rate_permille %0d", (1000 * window_triangles) / (window_end - window_start));
-      $display("FIGURE vertex_rate_permille %0d", (1000 * window_vertices) / (window_end - window_start));
+      triangle_rate = (1000 * window_triangles) / (window_end - window_start);
+      vertex_rate = (1000 * window_vertices) / (window_end - window_start);
+      $display("FIGURE triangle_rate_permille %0d", triangle_rate);
+      $display("FIGURE vertex_rate_permille %0d", vertex_rate);
+      if (triangle_rate < FULL_RATE_PERMILLE || vertex_rate < FULL_RATE_PERMILLE)
+        fail($sformatf("case %s: triangle rate %0d and vertex rate %0d per mille, %0d needed", case_name, triangle_rate,
+                       vertex_rate, FULL_RATE_PERMILLE));
     end
     $display("vpc_tb: %0d clk cycles, %0d resets, %0d bursts, at most %0d outstanding, %0d beats ahead of their address, %0d bytes written again",
              edge_number, resets_applied, memory.bursts_completed, memory.max_outstanding, memory.beats_ahead_of_address,
