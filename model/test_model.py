@@ -10,6 +10,7 @@ from fractions import Fraction
 from pathlib import Path
 
 import gen_cases
+import gen_limit
 from blocks import (BLOCK_VERTICES, MAX_WORDS, SLOT_BYTES, BlockFormatError, block_widths, compress_block,
                     decompress_block, header_fields, word_count)
 from cull import (CULL_BACK, CULL_BOTH, CULL_FRONT, CULL_NONE, Raster, Scissor, cull_reason, signed_area,
@@ -433,6 +434,21 @@ class CaseTest(unittest.TestCase):
             for file_name, lines in files.items():
                 on_disk = (CASES_DIR / name / file_name).read_text().split()
                 self.assertEqual(on_disk, lines, f"{name}/{file_name} differs from the generator")
+
+    def test_limit_files_are_current(self):
+        vertices = gen_limit.vertex_beats()
+        indices = gen_limit.index_beats()
+        result = run_case(vertices, indices)
+        files = gen_limit.limit_files(vertices, indices, result)
+        for file_name, lines in files.items():
+            on_disk = (CASES_DIR / "limit" / file_name).read_text().split()
+            self.assertEqual(on_disk, lines, f"limit/{file_name} differs from the generator")
+
+        # Pass four of the seven triangles around the limit and cull those that name 2^20 or more
+        self.assertEqual(len(result.tiler_records), 144)
+        self.assertEqual(result.errors, ERROR_PACKET)
+        self.assertEqual(result.cull_counts["number"], 5)
+        self.assertEqual(len(result.memory.lines), 65957 + 73)
 
     def test_sizes(self):
         for name in gen_cases.CASES:
