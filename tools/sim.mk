@@ -89,7 +89,7 @@ sim-limit: $(SIM_DIR)/sram_models.v
 		+test=limit +watchdog=$(SIM_LIMIT_WATCHDOG) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/limit.log 2>&1; \
 	status=$$?; \
 	$(call sim_verdict,$(SIM_DIR)/limit.log,$(SIM_DIR)/limit.verdict,limit)
-	@grep '^vpc_tb: case limit: .*\(decoded from\|stat_error.3. rose\|per mille\)' $(SIM_DIR)/limit.log | sed 's/^vpc_tb: case /sim: /' || true
+	@grep '^vpc_tb: case limit: .*\(decoded from\|stat_error.3. rose\|per mille\|reference model\)' $(SIM_DIR)/limit.log | sed 's/^vpc_tb: case /sim: /' || true
 	$(call sim_summary,$(SIM_DIR)/limit.verdict)
 
 # Count the verdicts
