@@ -49,6 +49,11 @@ module vpc_tb;
   localparam logic [39:0] LIMIT_SECOND_BASE = 40'h07_0000_0000;
   localparam logic [39:0] LIMIT_INDEX_BASE = 40'h05_0000_0ff8;
 
+  // Word-wise FNV-1a, as the reference model folds the beats and the image of the limit run
+  localparam logic [63:0] FNV_OFFSET = 64'hcbf2_9ce4_8422_2325;
+  localparam logic [63:0] FNV_PRIME = 64'h0000_0100_0000_01b3;
+  localparam int LIMIT_MODEL_LINES = 7;
+
   // Clocks and resets
   logic clk = 1'b0;
   logic aclk = 1'b0;
@@ -280,6 +285,15 @@ module vpc_tb;
   int limit_error_take = -1;
   int limit_error_rise = -1;
   int limit_triangles_beyond = 0;
+  logic [63:0] limit_vertex_digest = FNV_OFFSET;
+  logic [63:0] limit_index_digest = FNV_OFFSET;
+  int limit_vertex_taken = 0;
+  int limit_index_taken = 0;
+
+  // Results of the reference model for the limit run
+  logic [63:0]  model_summary [LIMIT_MODEL_LINES];
+  logic [127:0] model_records [MAX_LINES];
+  logic [31:0]  model_map [MAX_LINES];
 
   // Block being compressed for the expected image
   logic [71:0]  block_vertices [16];
@@ -847,6 +861,9 @@ module vpc_tb;
 
     // Take a vertex beat
     if (vtx_valid && vtx_ready) begin
+      limit_vertex_digest = fold_digest(fold_digest(limit_vertex_digest, vtx_data[63:0]),
+                                        {30'd0, vtx_cfg, vtx_last, vtx_data[95:64]});
+      limit_vertex_taken++;
       if (vtx_cfg && vtx_data[95:92] == 4'(OPCODE_FLUSH)) begin
         flush_waiting = 1'b1;
         flush_taken++;
@@ -871,6 +888,8 @@ module vpc_tb;
       int first;
       int size;
       int highest;
+      limit_index_digest = fold_digest(limit_index_digest, {45'd0, idx_last, idx_data});
+      limit_index_taken++;
       limit_batch_span(limit_batch_next, first, size);
       highest = int'(idx_data[5:0]);
       if (int'(idx_data[11:6]) > highest)
@@ -1581,12 +1600,69 @@ module vpc_tb;
     memory.expect_line(line, mask, data);
   endfunction
 
+  function automatic logic [63:0] fold_digest(input logic [63:0] digest, input logic [63:0] word);
+    return (digest ^ word) * FNV_PRIME;
+  endfunction
+
+  // Sum the digests of the lines written, so that the order of the lines does not matter
+  function automatic logic [63:0] image_digest(output int lines);
+    logic [63:0] total;
+    total = '0;
+    lines = 0;
+    foreach (memory.image_mask[address]) begin
+      logic [63:0] digest;
+      digest = fold_digest(FNV_OFFSET, {24'd0, address});
+      digest = fold_digest(digest, {48'd0, memory.image_mask[address]});
+      digest = fold_digest(digest, memory.image_data[address][63:0]);
+      digest = fold_digest(digest, memory.image_data[address][127:64]);
+      total += digest;
+      lines++;
+    end
+    return total;
+  endfunction
+
+  // Read the reference model's results of the limit run
+  task automatic load_limit_model();
+    string folder;
+    folder = {case_root, "/limit"};
+    foreach (model_summary[i]) model_summary[i] = '1;
+    foreach (model_records[i]) model_records[i] = '1;
+    foreach (model_map[i]) model_map[i] = '1;
+    $readmemh({folder, "/digest.hex"}, model_summary);
+    $readmemh({folder, "/tri.hex"}, model_records);
+    $readmemh({folder, "/trimap.hex"}, model_map);
+    foreach (model_summary[i]) begin
+      if (model_summary[i] === '1 || $isunknown(model_summary[i]))
+        fail($sformatf("case limit: no readable model results in %s/digest.hex", folder));
+    end
+  endtask
+
+  // Hold the bench's own expectations to the model's, so that the design is compared with both
+  task automatic compare_limit_model();
+    if (int'(model_summary[0]) != LIMIT_VERTEX_BEATS || int'(model_summary[1]) != idx_count)
+      fail($sformatf("case limit: the model ran %0d vertex and %0d index beats, the bench offers %0d and %0d",
+                     model_summary[0], model_summary[1], LIMIT_VERTEX_BEATS, idx_count));
+    if (model_records[tri_count] !== '1 || (tri_count > 0 && model_records[tri_count - 1][127:125] !== 3'b000))
+      fail($sformatf("case limit: the model's tri.hex does not hold the bench's %0d records", tri_count));
+    for (int record = 0; record < tri_count; record++) begin
+      if (model_records[record] !== tri_records[record] || model_map[record] !== tri_map[record])
+        fail($sformatf("case limit: record %0d is %032h (index beat %0d) in the model, %032h (index beat %0d) in the bench",
+                       record, model_records[record], model_map[record], tri_records[record], tri_map[record]));
+    end
+    if (int'(model_summary[4]) != mem_count || model_summary[6] != 64'(error_expected))
+      fail($sformatf("case limit: the model writes %0d memory lines and ends with stat_error %0h, the bench expects %0d and %0h",
+                     model_summary[4], model_summary[6], mem_count, error_expected));
+    $display("vpc_tb: case limit: the bench's %0d records, %0d memory lines and stat_error agree with the reference model",
+             tri_count, mem_count);
+  endtask
+
   // Expected records, memory image and decoded vertices of the limit run
   task automatic load_limit();
     int lines;
     int beat;
     logic [39:0] record_address;
     case_name = "limit";
+    load_limit_model();
     flush_expected = 1;
     flush_line[1] = LIMIT_VERTEX_BEATS - 1;
     foreach (flush_first_take[i]) flush_first_take[i] = NEVER;
@@ -1708,6 +1784,7 @@ module vpc_tb;
     mem_count = lines + (tri_count + 1 + int'(LIMIT_INDEX_BASE[3])) / 2;
     $display("vpc_tb: case limit: %0d vertex beats in %0d batches, %0d index beats, %0d records, %0d triangles naming 2^20 or more, %0d position words, %0d vertices to decode",
              LIMIT_VERTEX_BEATS, LIMIT_BATCHES, idx_count, tri_count, limit_triangles_beyond, lines, qvtx_count);
+    compare_limit_model();
   endtask
 
   // Offer the beats of the limit run back to back
@@ -1738,6 +1815,24 @@ module vpc_tb;
   task automatic finish_limit();
     string fault;
     int cycles;
+    int lines;
+    logic [63:0] digest;
+
+    // Compare the beats taken and the image written with the reference model's
+    if (limit_vertex_taken != int'(model_summary[0]) || limit_vertex_digest != model_summary[2])
+      fail($sformatf("case limit: %0d vertex beats taken with digest %016h, the model ran %0d with %016h", limit_vertex_taken,
+                     limit_vertex_digest, model_summary[0], model_summary[2]));
+    if (limit_index_taken != int'(model_summary[1]) || limit_index_digest != model_summary[3])
+      fail($sformatf("case limit: %0d index beats taken with digest %016h, the model ran %0d with %016h", limit_index_taken,
+                     limit_index_digest, model_summary[1], model_summary[3]));
+    digest = image_digest(lines);
+    if (lines != int'(model_summary[4]) || digest != model_summary[5])
+      fail($sformatf("case limit: image of %0d lines with digest %016h, the model's has %0d with %016h", lines, digest,
+                     model_summary[4], model_summary[5]));
+    if (64'(stat_error) != model_summary[6])
+      fail($sformatf("case limit: stat_error %b, the model ends with %0h", stat_error, model_summary[6]));
+    $display("vpc_tb: case limit: beats taken, %0d records and the image of %0d lines (digest %016h) match the reference model",
+             tri_count, lines, digest);
     for (int number = LIMIT_NUMBERS; number < LIMIT_FIRST_VERTICES; number++) begin
       fault = decode_vertex(LIMIT_FIRST_BASE, number, limit_vertex(1'b0, number));
       if (fault != "")
