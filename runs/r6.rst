@@ -56,15 +56,16 @@ Power at TT               57.5 mW    57.3 mW
 clk insertion at SS       304.5 ps   308.0 ps
 Clock skew, port skew     36.4, 16.1 43.7, 10.6
                           ps         ps
-Mutants caught            28/30,     29/30,
+Mutants caught            29/30,     29/30,
                           19/20      19/20
 ========================= ========== ==========
 
 The worst setup paths are still the cull multipliers' T3 to T4 products
 (+30.6 ps at ``u_cull.t4_product_rows[32]``). Setup lost 7.3 ps, most likely
 because the 257 M6 wires now cross the multiplier rows, where the
-multipliers' own nets had used M6. The mutant figure rose because the bench
-of commit ``08a5b6b`` came in between.
+multipliers' own nets had used M6. The mutant figure of 29 of 30 holds only
+when the sign-off command's proof of mutant 27 answers, as it did in r5 and
+r6 but not in r4 and r7 (see the testbench README).
 
 The flow inserted 7,655 hold buffers. About 6,300 of them sit on scan links
 (driving a scan input or another hold buffer on the way to one), 290 at SRAM
