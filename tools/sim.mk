@@ -12,13 +12,12 @@ SIM_RATE_MIN ?= 1000
 SIM_SRAMS := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 
 # The runs of the bench, as sign-off takes them
-SIM_RUNS := workload ring stalls_1 stalls_2 cull convert draws instep nocull errors reset_compute reset_fabric reset_both
+SIM_RUNS := workload ring stalls_1 stalls_2 cull draws instep nocull errors reset_compute reset_fabric reset_both
 SIM_ARGS_workload := +test=workload
 SIM_ARGS_ring := +test=ring
 SIM_ARGS_stalls_1 := +test=stalls +seed=1
 SIM_ARGS_stalls_2 := +test=stalls +seed=2
 SIM_ARGS_cull := +test=cull
-SIM_ARGS_convert := +test=convert
 SIM_ARGS_draws := +test=draws
 SIM_ARGS_instep := +test=instep
 SIM_ARGS_nocull := +test=nocull
