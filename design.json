@@ -73,7 +73,6 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=cull",
-      "+test=convert",
       "+test=draws",
       "+test=instep",
       "+test=nocull",

@@ -2085,12 +2085,14 @@ module vpc_tb;
         start_case();
         complete_case();
       end
-      "cull", "convert", "draws": begin
+      "cull", "draws": begin
         set_stalls(test_name == "draws" ? 10 : 0, test_name == "draws" ? 10 : 0, 100, 100, 100, 0);
         quiet_after_flush = 1'b1;
         run_case(test_name);
-        if (test_name == "cull")
+        if (test_name == "cull") begin
           run_case("area");
+          run_case("convert");
+        end
       end
       "instep": begin
         set_stalls(0, 0, 100, 100, 100, 0);
