@@ -69,10 +69,10 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
+      "+test=ring",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=cull",
-      "+test=convert",
       "+test=draws",
       "+test=instep",
       "+test=nocull",

@@ -10,6 +10,7 @@ from fractions import Fraction
 from pathlib import Path
 
 import gen_cases
+import gen_limit
 from blocks import (BLOCK_VERTICES, MAX_WORDS, SLOT_BYTES, BlockFormatError, block_widths, compress_block,
                     decompress_block, header_fields, word_count)
 from cull import (CULL_BACK, CULL_BOTH, CULL_FRONT, CULL_NONE, Raster, Scissor, cull_reason, signed_area,
@@ -434,6 +435,21 @@ class CaseTest(unittest.TestCase):
                 on_disk = (CASES_DIR / name / file_name).read_text().split()
                 self.assertEqual(on_disk, lines, f"{name}/{file_name} differs from the generator")
 
+    def test_limit_files_are_current(self):
+        vertices = gen_limit.vertex_beats()
+        indices = gen_limit.index_beats()
+        result = run_case(vertices, indices)
+        files = gen_limit.limit_files(vertices, indices, result)
+        for file_name, lines in files.items():
+            on_disk = (CASES_DIR / "limit" / file_name).read_text().split()
+            self.assertEqual(on_disk, lines, f"limit/{file_name} differs from the generator")
+
+        # Pass four of the seven triangles around the limit and cull those that name 2^20 or more
+        self.assertEqual(len(result.tiler_records), 144)
+        self.assertEqual(result.errors, ERROR_PACKET)
+        self.assertEqual(result.cull_counts["number"], 5)
+        self.assertEqual(len(result.memory.lines), 65957 + 73)
+
     def test_sizes(self):
         for name in gen_cases.CASES:
             case = read_case(name)
@@ -457,6 +473,27 @@ class CaseTest(unittest.TestCase):
         self.assertGreaterEqual(len(case["quantized"]), 6000)
         self.assertGreaterEqual(len(case["idx"]), 6000)
         self.assertLess(bits_per_vertex / 128 + share, 1.0)
+
+    def test_ring_batches(self):
+        case = read_case("ring")
+        depth = case["sizes"][7]
+        self.assertEqual(depth, 32)
+
+        # Every batch holds half the file, and its first triangle names vertex 11
+        sizes = []
+        count = 0
+        for beat in case["vtx"]:
+            if beat >> 97 & 1:
+                continue
+            count += 1
+            if beat >> 96 & 1:
+                sizes.append(count)
+                count = 0
+        firsts = [case["idx"][0]] + [beat for previous, beat in zip(case["idx"], case["idx"][1:])
+                                     if previous >> 18 & 1]
+        self.assertEqual(set(sizes), {depth // 2})
+        self.assertEqual({max(beat & 0x3F, beat >> 6 & 0x3F, beat >> 12 & 0x3F) for beat in firsts}, {11})
+        self.assertEqual(len(case["idx"]), sum(sizes))
 
 
 class CoverageTest(unittest.TestCase):
