@@ -8,6 +8,9 @@ EQCHECK ?= eqcheck
 # Give the route stage the router's own command for a layer range of single nets
 export NET_LAYERS_HOOK := tools/net_layers.tcl
 
+# Give the ECO stage the router's own options of repair and routing check
+export ECO_REPAIR_HOOK := tools/eco_repair.tcl
+
 # Set the build defaults
 BUILD ?= build
 VRF_DEPTH ?= 32
