@@ -84,8 +84,8 @@ endef
 $(LAYOUT_DIR)/reports/clock_cts.%.rpt: $(LAYOUT_DIR)/cts.odb $(call content,flow/clock_report.tcl)
 	$(call clock_report,cts,$*)
 
-$(LAYOUT_DIR)/reports/clock_final.%.rpt: $(LAYOUT_DIR)/final.odb $(call content,flow/clock_report.tcl)
-	$(call clock_report,final,$*)
+$(LAYOUT_DIR)/reports/clock_eco.%.rpt: $(LAYOUT_DIR)/eco.odb $(call content,flow/clock_report.tcl)
+	$(call clock_report,eco,$*)
 
 # Global and detailed routing, fill and the final database
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/cts.odb $(call content,flow/route.tcl $(POST_PLACE_SETTINGS) $(NET_LAYERS_HOOK))
@@ -95,11 +95,25 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/cts.odb $(call content,flow/route.tcl $(P
 
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.odb
 
+# Timing ECO of the routed layout
+# Where setup or hold misses, the stage repairs it on the routed database, and
+# otherwise copies the route's database, DEF and SPEF. ECO_EDITS may name a
+# script of edits to apply first. The GDS, the clock reports and sign-off read
+# the stage's outputs.
+ECO_EDITS ?=
+export ECO_EDITS
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb $(call content,flow/eco.tcl $(POST_PLACE_SETTINGS) $(ECO_REPAIR_HOOK) $(ECO_EDITS))
+	$(call stage,eco)
+	@cat $(LAYOUT_DIR)/reports/eco.rpt
+
+$(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco.spef: $(LAYOUT_DIR)/eco.odb
+
 # GDS of the final layout
 # KLayout merges it, since the router writes no GDS of its own here.
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(call content,flow/gds.py)
+$(LAYOUT_DIR)/eco.gds: $(LAYOUT_DIR)/eco.def $(call content,flow/gds.py)
 	@echo "gds: $@, log in $(LAYOUT_DIR)/logs/gds.log"
 	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --def $< --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 		|| (tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1)
@@ -114,8 +128,9 @@ detail_place: $(LAYOUT_DIR)/detail_place.odb
 report: $(LAYOUT_DIR)/reports/timing.rpt
 layout: report
 cts: $(foreach corner,SS TT FF,$(LAYOUT_DIR)/reports/clock_cts.$(corner).rpt)
-route: $(LAYOUT_DIR)/final.def $(foreach corner,SS TT FF,$(LAYOUT_DIR)/reports/clock_final.$(corner).rpt)
-gds: $(LAYOUT_DIR)/final.gds
+route: $(LAYOUT_DIR)/final.def
+eco: $(LAYOUT_DIR)/eco.def $(foreach corner,SS TT FF,$(LAYOUT_DIR)/reports/clock_eco.$(corner).rpt)
+gds: $(LAYOUT_DIR)/eco.gds
 
 # Picture of the placed layout, or of another stage's (make picture PICTURE_STAGE=final)
 # OpenROAD draws it, since the placer writes no images.
@@ -140,8 +155,8 @@ check-floorplan: $(LAYOUT_DIR)/detail_place.odb flow/check_floorplan.py
 		--layout $(LAYOUT_DIR)/detail_place.def --pin-order $(LAYOUT_DIR)/vpc_top.pins
 
 # Hold the routed layout to the same targets
-check-floorplan-final: $(LAYOUT_DIR)/final.def flow/check_floorplan.py
-	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) --layout $(LAYOUT_DIR)/final.def \
+check-floorplan-final: $(LAYOUT_DIR)/eco.def flow/check_floorplan.py
+	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) --layout $(LAYOUT_DIR)/eco.def \
 		--pin-order $(LAYOUT_DIR)/vpc_top.pins
 
 # Show that each target fails on a damaged copy of the layout
@@ -194,8 +209,8 @@ check-floorplan-damaged: $(LAYOUT_DIR)/detail_place.odb flow/check_floorplan.py
 	echo "check-floorplan-damaged: all seven damaged copies failed the check, as they must"
 
 # Clock insertion, skew and port registers of the routed layout
-CLOCK_REPORTS ?= $(foreach corner,SS TT FF,$(LAYOUT_DIR)/reports/clock_final.$(corner).rpt)
-CHECK_CLOCK = python3 flow/check_clock.py
+CLOCK_REPORTS ?= $(foreach corner,SS TT FF,$(LAYOUT_DIR)/reports/clock_eco.$(corner).rpt)
+CHECK_CLOCK = python3 flow/check_clock.py --stage eco
 
 check-clock: $(CLOCK_REPORTS) flow/check_clock.py
 	$(CHECK_CLOCK) $(CLOCK_REPORTS)
@@ -203,7 +218,7 @@ check-clock: $(CLOCK_REPORTS) flow/check_clock.py
 # Show that the check fails on a copy of the SS report with a late, wide clk tree
 # The mean moves 120 ps later and the latest register 220 ps, so the insertion,
 # the skew and the farthest port register (set to 60 ps) all miss.
-check-clock-damaged: $(LAYOUT_DIR)/reports/clock_final.SS.rpt flow/check_clock.py
+check-clock-damaged: $(LAYOUT_DIR)/reports/clock_eco.SS.rpt flow/check_clock.py
 	@mkdir -p $(CHECK_DIR)/clock
 	awk '$$1 == "clk" && NF == 9 { $$3 += 120; $$4 += 120; $$5 += 220; $$6 = $$5 - $$4; $$8 = 60.0 } \
 		$$1 == "clk" && /port registers, farthest/ { $$6 = 60.0 } { print }' \
@@ -244,13 +259,14 @@ check-slvt-damaged: $(LAYOUT_DIR)/detail_place.odb tests/slvt/slvt_share.py
 .PHONY: check-slvt check-slvt-damaged
 
 # Sign-off of the routed layout
-# The layout is built to GDS with the clock reports of the route, then the
-# sign-off command and the project's own checks run on the final layout. Every
-# part runs even when another fails, and the target fails when any part does.
-# Only a last line of SIGNOFF PASS counts, since OPEN still leaves pending items.
-# SIGNOFF_FLAGS adds options to the command, such as --record.
-FINAL_DEF = $(LAYOUT_DIR)/final.def
-FINAL_NETLIST = $(LAYOUT_DIR)/final.v
+# The layout is built to GDS with the clock reports of the ECO stage, then
+# the sign-off command and the project's own checks run on the ECO stage's
+# layout. Every part runs even when another fails, and the target fails when
+# any part does. Only a last line of SIGNOFF PASS counts, since OPEN still
+# leaves pending items. SIGNOFF_FLAGS adds options to the command, such as
+# --record.
+FINAL_DEF = $(LAYOUT_DIR)/eco.def
+FINAL_NETLIST = $(LAYOUT_DIR)/eco.v
 SIGNOFF_LOG = $(LAYOUT_DIR)/logs/signoff.log
 SIGNOFF_STEPS := signoff-run check-floorplan-final check-clock check-slvt check-scan check-xprop
 SIGNOFF_ARGS_check-slvt := SLVT_DEF=$(FINAL_DEF)
@@ -269,8 +285,8 @@ signoff-run:
 
 signoff:
 	@failed=""; \
-	echo "signoff: building the layout to GDS and the clock reports of the route"; \
-	if $(MAKE) -k gds route; then \
+	echo "signoff: building the layout to GDS and the clock reports of the ECO stage"; \
+	if $(MAKE) -k gds eco; then \
 		$(foreach step,$(SIGNOFF_STEPS),echo "signoff: $(step) $(SIGNOFF_ARGS_$(step))"; \
 			$(MAKE) $(step) $(SIGNOFF_ARGS_$(step)) || failed="$$failed $(step)";) \
 	else \
@@ -399,5 +415,5 @@ ci: ci-model ci-signoff ci-sim ci-layout ci-checks ci-equiv ci-early
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
-.PHONY: floorplan pdn scan_insert place scan_stitch detail_place report layout cts route gds picture \
+.PHONY: floorplan pdn scan_insert place scan_stitch detail_place report layout cts route eco gds picture \
 	check-floorplan check-floorplan-damaged ci ci-layout ci-model ci-signoff ci-sim ci-checks ci-equiv ci-early clean-layout

@@ -8,10 +8,10 @@ read_db $results/$stage.odb
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 read_constraints
-if {$stage eq "final"} {
-  read_spef $results/final.spef
-} else {
+if {$stage eq "cts"} {
   estimate_parasitics -placement
+} else {
+  read_spef $results/$stage.spef
 }
 
 # Collect the registers that a port reaches or is reached from

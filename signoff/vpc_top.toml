@@ -7,8 +7,8 @@ build = "build"
 
 [files]
 synth = "$build/synth/vpc_top.synth.v"
-def = "$build/layout/final.def"
-gds = "$build/layout/final.gds"
+def = "$build/layout/eco.def"
+gds = "$build/layout/eco.gds"
 
 # Modes
 [[mode]]
