@@ -109,6 +109,46 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb $(call content,flow/eco.tcl $(POS
 
 $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco.spef: $(LAYOUT_DIR)/eco.odb
 
+# Show the ECO stage repairing a damaged copy of the routed layout
+# tests/eco/damage.tcl slows the three worst setup paths at SS and takes ten
+# hold buffers off the worst hold paths at FF. The stage must repair every
+# miss that this leaves without making any figure worse. On an undamaged copy
+# with the edits of tests/eco/slower.tcl, which slow the worst path at FF,
+# the stage must stop on that figure.
+ECO_CHECK_DIR = $(CHECK_DIR)/eco
+
+# Run one session on a copy in a folder of its own
+define eco_check_run
+	RESULTS_DIR=$(ECO_CHECK_DIR)/$(1) REPORTS_DIR=$(ECO_CHECK_DIR)/$(1)/reports $(2) $(PNR_RUN) $(3) \
+		> $(ECO_CHECK_DIR)/$(1)/$(basename $(notdir $(3))).log 2>&1
+endef
+
+check-eco-damaged: $(LAYOUT_DIR)/final.odb flow/eco.tcl $(ECO_REPAIR_HOOK) tests/eco/damage.tcl tests/eco/slower.tcl
+	rm -rf $(ECO_CHECK_DIR)
+	mkdir -p $(ECO_CHECK_DIR)/damaged/reports $(ECO_CHECK_DIR)/slower/reports
+	cp $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(ECO_CHECK_DIR)/damaged/
+	cp $(LAYOUT_DIR)/final.odb $(ECO_CHECK_DIR)/slower/
+	@echo "check-eco-damaged: damaging a copy of the routed layout, log in $(ECO_CHECK_DIR)/damaged/damage.log"
+	@$(call eco_check_run,damaged,,tests/eco/damage.tcl) || (tail -20 $(ECO_CHECK_DIR)/damaged/damage.log; exit 1)
+	@grep "^damage:" $(ECO_CHECK_DIR)/damaged/damage.log | grep -v "removed hold"
+	@echo "check-eco-damaged: repairing it, log in $(ECO_CHECK_DIR)/damaged/eco.log"
+	@$(call eco_check_run,damaged,,flow/eco.tcl) || (tail -20 $(ECO_CHECK_DIR)/damaged/eco.log; exit 1)
+	@cat $(ECO_CHECK_DIR)/damaged/reports/eco.rpt
+	@grep -q "^eco: misses setup" $(ECO_CHECK_DIR)/damaged/eco.log && grep -q "^eco: misses hold" $(ECO_CHECK_DIR)/damaged/eco.log \
+		|| (echo "check-eco-damaged: the damaged copy did not miss both setup and hold"; exit 1)
+	@grep -q "^ECO of vpc_top: repaired" $(ECO_CHECK_DIR)/damaged/reports/eco.rpt \
+		|| (echo "check-eco-damaged: the damaged copy was not repaired"; exit 1)
+	@echo "check-eco-damaged: slowing an undamaged copy, log in $(ECO_CHECK_DIR)/slower/eco.log"
+	@if $(call eco_check_run,slower,ECO_EDITS=tests/eco/slower.tcl,flow/eco.tcl); then \
+		echo "check-eco-damaged: the slower copy passed the stage"; exit 1; \
+	fi
+	@grep "^slower:\|^worse:\|^still misses:" $(ECO_CHECK_DIR)/slower/eco.log $(ECO_CHECK_DIR)/slower/reports/eco.rpt
+	@grep -q "^worse: setup slack, func ff" $(ECO_CHECK_DIR)/slower/reports/eco.rpt \
+		|| (echo "check-eco-damaged: the slower copy did not fail on setup slack, func ff"; exit 1)
+	@echo "check-eco-damaged: the damaged copy was repaired and the slower copy stopped the stage, as they must"
+
+.PHONY: check-eco-damaged
+
 # GDS of the final layout
 # KLayout merges it, since the router writes no GDS of its own here.
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
