@@ -98,8 +98,8 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.odb
 # Timing ECO of the routed layout
 # Where setup or hold misses, the stage repairs it on the routed database, and
 # otherwise copies the route's database, DEF and SPEF. ECO_EDITS may name a
-# script of edits to apply first. The GDS, the clock reports and sign-off read
-# the stage's outputs.
+# script of edits to apply first. The GDS, the clock reports, sign-off and the
+# hand-off views read the stage's outputs.
 ECO_EDITS ?=
 export ECO_EDITS
 
@@ -346,7 +346,7 @@ signoff:
 HANDOFF_DIR ?= $(BUILD)/handoff
 MODEL_SDC = $(LAYOUT_DIR)/vpc_top.model.sdc
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/vpc_top,.gds .lef _SS.lib _FF.lib .v .spef .pins .func.sdc .shift.sdc)
-CHECK_HANDOFF = $(GDS_PYTHON) flow/check_handoff.py --def $(LAYOUT_DIR)/final.def --gds $(HANDOFF_DIR)/vpc_top.gds \
+CHECK_HANDOFF = $(GDS_PYTHON) flow/check_handoff.py --def $(LAYOUT_DIR)/eco.def --gds $(HANDOFF_DIR)/vpc_top.gds \
 	--netlist $(HANDOFF_DIR)/vpc_top.v
 
 $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.odb
@@ -363,17 +363,17 @@ $(MODEL_SDC): $(FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 	@! grep -q set_driving_cell $@ || (echo "handoff: $@ still sets a driving cell"; exit 1)
 
-$(HANDOFF_DIR)/vpc_top.lef: $(LAYOUT_DIR)/final.odb $(call content,flow/handoff.tcl)
+$(HANDOFF_DIR)/vpc_top.lef: $(LAYOUT_DIR)/eco.odb $(call content,flow/handoff.tcl)
 	$(call handoff_session,lef)
 
-$(HANDOFF_DIR)/vpc_top_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(MODEL_SDC) $(call content,flow/handoff.tcl flow/corners.tcl)
+$(HANDOFF_DIR)/vpc_top_%.lib: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.spef $(MODEL_SDC) $(call content,flow/handoff.tcl flow/corners.tcl)
 	$(call handoff_session,$*)
 	@grep "^worst slack" $(LAYOUT_DIR)/logs/handoff.$*.log
 
 # Copy the views that the layout flow writes
-$(HANDOFF_DIR)/vpc_top.gds: $(LAYOUT_DIR)/final.gds
-$(HANDOFF_DIR)/vpc_top.v: $(LAYOUT_DIR)/final.v
-$(HANDOFF_DIR)/vpc_top.spef: $(LAYOUT_DIR)/final.spef
+$(HANDOFF_DIR)/vpc_top.gds: $(LAYOUT_DIR)/eco.gds
+$(HANDOFF_DIR)/vpc_top.v: $(LAYOUT_DIR)/eco.v
+$(HANDOFF_DIR)/vpc_top.spef: $(LAYOUT_DIR)/eco.spef
 $(HANDOFF_DIR)/vpc_top.pins: $(LAYOUT_DIR)/vpc_top.pins
 $(HANDOFF_DIR)/vpc_top.func.sdc: $(FUNC_SDC)
 $(HANDOFF_DIR)/vpc_top.shift.sdc: $(SHIFT_SDC)

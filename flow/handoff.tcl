@@ -3,7 +3,7 @@
 set results $::env(RESULTS_DIR)
 set handoff $::env(HANDOFF_DIR)
 set view $::env(HANDOFF_VIEW)
-read_db $results/final.odb
+read_db $results/eco.odb
 
 # Write the abstract of the routed layout
 # Every layer that the layout uses is blocked over the whole die, apart from
@@ -26,7 +26,7 @@ set corner [string tolower $view]
 # count the cell into every arc, the clock's included.
 set ::clock_tree_built 1
 read_constraints
-read_spef -corner $corner $results/final.spef
+read_spef -corner $corner $results/eco.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
