@@ -84,8 +84,8 @@ endef
 $(LAYOUT_DIR)/reports/clock_cts.%.rpt: $(LAYOUT_DIR)/cts.odb $(call content,flow/clock_report.tcl)
 	$(call clock_report,cts,$*)
 
-$(LAYOUT_DIR)/reports/clock_final.%.rpt: $(LAYOUT_DIR)/final.odb $(call content,flow/clock_report.tcl)
-	$(call clock_report,final,$*)
+$(LAYOUT_DIR)/reports/clock_eco.%.rpt: $(LAYOUT_DIR)/eco.odb $(call content,flow/clock_report.tcl)
+	$(call clock_report,eco,$*)
 
 # Global and detailed routing, fill and the final database
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/cts.odb $(call content,flow/route.tcl $(POST_PLACE_SETTINGS) $(NET_LAYERS_HOOK))
@@ -95,11 +95,65 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/cts.odb $(call content,flow/route.tcl $(P
 
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.odb
 
+# Timing ECO of the routed layout
+# Where setup or hold misses, the stage repairs it on the routed database, and
+# otherwise copies the route's database, DEF and SPEF. ECO_EDITS may name a
+# script of edits to apply first. The GDS, the clock reports, sign-off and the
+# hand-off views read the stage's outputs.
+ECO_EDITS ?=
+export ECO_EDITS
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb $(call content,flow/eco.tcl $(POST_PLACE_SETTINGS) $(ECO_REPAIR_HOOK) $(ECO_EDITS))
+	$(call stage,eco)
+	@cat $(LAYOUT_DIR)/reports/eco.rpt
+
+$(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco.spef: $(LAYOUT_DIR)/eco.odb
+
+# Show the ECO stage repairing a damaged copy of the routed layout
+# tests/eco/damage.tcl slows the three worst setup paths at SS and takes ten
+# hold buffers off the worst hold paths at FF. The stage must repair every
+# miss that this leaves without making any figure worse. On an undamaged copy
+# with the edits of tests/eco/slower.tcl, which slow the worst path at FF,
+# the stage must stop on that figure.
+ECO_CHECK_DIR = $(CHECK_DIR)/eco
+
+# Run one session on a copy in a folder of its own
+define eco_check_run
+	RESULTS_DIR=$(ECO_CHECK_DIR)/$(1) REPORTS_DIR=$(ECO_CHECK_DIR)/$(1)/reports $(2) $(PNR_RUN) $(3) \
+		> $(ECO_CHECK_DIR)/$(1)/$(basename $(notdir $(3))).log 2>&1
+endef
+
+check-eco-damaged: $(LAYOUT_DIR)/final.odb flow/eco.tcl $(ECO_REPAIR_HOOK) tests/eco/damage.tcl tests/eco/slower.tcl
+	rm -rf $(ECO_CHECK_DIR)
+	mkdir -p $(ECO_CHECK_DIR)/damaged/reports $(ECO_CHECK_DIR)/slower/reports
+	cp $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(ECO_CHECK_DIR)/damaged/
+	cp $(LAYOUT_DIR)/final.odb $(ECO_CHECK_DIR)/slower/
+	@echo "check-eco-damaged: damaging a copy of the routed layout, log in $(ECO_CHECK_DIR)/damaged/damage.log"
+	@$(call eco_check_run,damaged,,tests/eco/damage.tcl) || (tail -20 $(ECO_CHECK_DIR)/damaged/damage.log; exit 1)
+	@grep "^damage:" $(ECO_CHECK_DIR)/damaged/damage.log | grep -v "removed hold"
+	@echo "check-eco-damaged: repairing it, log in $(ECO_CHECK_DIR)/damaged/eco.log"
+	@$(call eco_check_run,damaged,,flow/eco.tcl) || (tail -20 $(ECO_CHECK_DIR)/damaged/eco.log; exit 1)
+	@cat $(ECO_CHECK_DIR)/damaged/reports/eco.rpt
+	@grep -q "^eco: misses setup" $(ECO_CHECK_DIR)/damaged/eco.log && grep -q "^eco: misses hold" $(ECO_CHECK_DIR)/damaged/eco.log \
+		|| (echo "check-eco-damaged: the damaged copy did not miss both setup and hold"; exit 1)
+	@grep -q "^ECO of vpc_top: repaired" $(ECO_CHECK_DIR)/damaged/reports/eco.rpt \
+		|| (echo "check-eco-damaged: the damaged copy was not repaired"; exit 1)
+	@echo "check-eco-damaged: slowing an undamaged copy, log in $(ECO_CHECK_DIR)/slower/eco.log"
+	@if $(call eco_check_run,slower,ECO_EDITS=tests/eco/slower.tcl,flow/eco.tcl); then \
+		echo "check-eco-damaged: the slower copy passed the stage"; exit 1; \
+	fi
+	@grep "^slower:\|^worse:\|^still misses:" $(ECO_CHECK_DIR)/slower/eco.log $(ECO_CHECK_DIR)/slower/reports/eco.rpt
+	@grep -q "^worse: setup slack, func ff" $(ECO_CHECK_DIR)/slower/reports/eco.rpt \
+		|| (echo "check-eco-damaged: the slower copy did not fail on setup slack, func ff"; exit 1)
+	@echo "check-eco-damaged: the damaged copy was repaired and the slower copy stopped the stage, as they must"
+
+.PHONY: check-eco-damaged
+
 # GDS of the final layout
 # KLayout merges it, since the router writes no GDS of its own here.
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(call content,flow/gds.py)
+$(LAYOUT_DIR)/eco.gds: $(LAYOUT_DIR)/eco.def $(call content,flow/gds.py)
 	@echo "gds: $@, log in $(LAYOUT_DIR)/logs/gds.log"
 	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --def $< --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 		|| (tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1)
@@ -114,8 +168,9 @@ detail_place: $(LAYOUT_DIR)/detail_place.odb
 report: $(LAYOUT_DIR)/reports/timing.rpt
 layout: report
 cts: $(foreach corner,SS TT FF,$(LAYOUT_DIR)/reports/clock_cts.$(corner).rpt)
-route: $(LAYOUT_DIR)/final.def $(foreach corner,SS TT FF,$(LAYOUT_DIR)/reports/clock_final.$(corner).rpt)
-gds: $(LAYOUT_DIR)/final.gds
+route: $(LAYOUT_DIR)/final.def
+eco: $(LAYOUT_DIR)/eco.def $(foreach corner,SS TT FF,$(LAYOUT_DIR)/reports/clock_eco.$(corner).rpt)
+gds: $(LAYOUT_DIR)/eco.gds
 
 # Picture of the placed layout, or of another stage's (make picture PICTURE_STAGE=final)
 # OpenROAD draws it, since the placer writes no images.
@@ -131,7 +186,7 @@ $(PICTURE): $(LAYOUT_DIR)/$(PICTURE_STAGE).odb $(call content,flow/picture.tcl)
 picture: $(PICTURE)
 
 # Hold buffers of the final layout by class, with their area and leakage at TT
-HOLD_STAGE ?= final
+HOLD_STAGE ?= eco
 
 hold-report: $(LAYOUT_DIR)/$(HOLD_STAGE).odb flow/hold_report.tcl flow/corners.tcl
 	@echo "hold-report: $(HOLD_STAGE).odb, log in $(LAYOUT_DIR)/logs/hold_report.log"
@@ -151,8 +206,8 @@ check-floorplan: $(LAYOUT_DIR)/detail_place.odb flow/check_floorplan.py
 		--layout $(LAYOUT_DIR)/detail_place.def --pin-order $(LAYOUT_DIR)/vpc_top.pins
 
 # Hold the routed layout to the same targets
-check-floorplan-final: $(LAYOUT_DIR)/final.def flow/check_floorplan.py
-	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) --layout $(LAYOUT_DIR)/final.def \
+check-floorplan-final: $(LAYOUT_DIR)/eco.def flow/check_floorplan.py
+	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) --layout $(LAYOUT_DIR)/eco.def \
 		--pin-order $(LAYOUT_DIR)/vpc_top.pins
 
 # Show that each target fails on a damaged copy of the layout
@@ -205,8 +260,8 @@ check-floorplan-damaged: $(LAYOUT_DIR)/detail_place.odb flow/check_floorplan.py
 	echo "check-floorplan-damaged: all seven damaged copies failed the check, as they must"
 
 # Clock insertion, skew and port registers of the routed layout
-CLOCK_REPORTS ?= $(foreach corner,SS TT FF,$(LAYOUT_DIR)/reports/clock_final.$(corner).rpt)
-CHECK_CLOCK = python3 flow/check_clock.py
+CLOCK_REPORTS ?= $(foreach corner,SS TT FF,$(LAYOUT_DIR)/reports/clock_eco.$(corner).rpt)
+CHECK_CLOCK = python3 flow/check_clock.py --stage eco
 
 check-clock: $(CLOCK_REPORTS) flow/check_clock.py
 	$(CHECK_CLOCK) $(CLOCK_REPORTS)
@@ -214,7 +269,7 @@ check-clock: $(CLOCK_REPORTS) flow/check_clock.py
 # Show that the check fails on a copy of the SS report with a late, wide clk tree
 # The mean moves 120 ps later and the latest register 220 ps, so the insertion,
 # the skew and the farthest port register (set to 60 ps) all miss.
-check-clock-damaged: $(LAYOUT_DIR)/reports/clock_final.SS.rpt flow/check_clock.py
+check-clock-damaged: $(LAYOUT_DIR)/reports/clock_eco.SS.rpt flow/check_clock.py
 	@mkdir -p $(CHECK_DIR)/clock
 	awk '$$1 == "clk" && NF == 9 { $$3 += 120; $$4 += 120; $$5 += 220; $$6 = $$5 - $$4; $$8 = 60.0 } \
 		$$1 == "clk" && /port registers, farthest/ { $$6 = 60.0 } { print }' \
@@ -255,13 +310,14 @@ check-slvt-damaged: $(LAYOUT_DIR)/detail_place.odb tests/slvt/slvt_share.py
 .PHONY: check-slvt check-slvt-damaged
 
 # Sign-off of the routed layout
-# The layout is built to GDS with the clock reports of the route, then the
-# sign-off command and the project's own checks run on the final layout. Every
-# part runs even when another fails, and the target fails when any part does.
-# Only a last line of SIGNOFF PASS counts, since OPEN still leaves pending items.
-# SIGNOFF_FLAGS adds options to the command, such as --record.
-FINAL_DEF = $(LAYOUT_DIR)/final.def
-FINAL_NETLIST = $(LAYOUT_DIR)/final.v
+# The layout is built to GDS with the clock reports of the ECO stage, then
+# the sign-off command and the project's own checks run on the ECO stage's
+# layout. Every part runs even when another fails, and the target fails when
+# any part does. Only a last line of SIGNOFF PASS counts, since OPEN still
+# leaves pending items. SIGNOFF_FLAGS adds options to the command, such as
+# --record.
+FINAL_DEF = $(LAYOUT_DIR)/eco.def
+FINAL_NETLIST = $(LAYOUT_DIR)/eco.v
 SIGNOFF_LOG = $(LAYOUT_DIR)/logs/signoff.log
 SIGNOFF_STEPS := signoff-run check-floorplan-final check-clock check-slvt check-scan check-xprop
 SIGNOFF_ARGS_check-slvt := SLVT_DEF=$(FINAL_DEF)
@@ -280,8 +336,8 @@ signoff-run:
 
 signoff:
 	@failed=""; \
-	echo "signoff: building the layout to GDS and the clock reports of the route"; \
-	if $(MAKE) -k gds route; then \
+	echo "signoff: building the layout to GDS and the clock reports of the ECO stage"; \
+	if $(MAKE) -k gds eco; then \
 		$(foreach step,$(SIGNOFF_STEPS),echo "signoff: $(step) $(SIGNOFF_ARGS_$(step))"; \
 			$(MAKE) $(step) $(SIGNOFF_ARGS_$(step)) || failed="$$failed $(step)";) \
 	else \
@@ -294,16 +350,15 @@ signoff:
 .PHONY: signoff signoff-run
 
 # Hand-off views of the routed layout
-# Every view comes from one database with its parasitics and netlist, final.*
-# unless HANDOFF_DB, HANDOFF_SPEF and HANDOFF_NETLIST name others, such as an
-# ECO's. Files that serve only the checks go to HANDOFF_WORK.
+# Every view comes from one database with its parasitics and netlist, the ECO
+# stage's eco.* unless HANDOFF_DB, HANDOFF_SPEF and HANDOFF_NETLIST name others. Files that serve only the checks go to HANDOFF_WORK.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
-HANDOFF_DB ?= $(LAYOUT_DIR)/final.odb
-HANDOFF_SPEF ?= $(LAYOUT_DIR)/final.spef
-HANDOFF_NETLIST ?= $(LAYOUT_DIR)/final.v
-HANDOFF_DEF ?= $(LAYOUT_DIR)/final.def
-HANDOFF_GDS ?= $(LAYOUT_DIR)/final.gds
+HANDOFF_DB ?= $(LAYOUT_DIR)/eco.odb
+HANDOFF_SPEF ?= $(LAYOUT_DIR)/eco.spef
+HANDOFF_NETLIST ?= $(LAYOUT_DIR)/eco.v
+HANDOFF_DEF ?= $(LAYOUT_DIR)/eco.def
+HANDOFF_GDS ?= $(LAYOUT_DIR)/eco.gds
 HANDOFF_PINS ?= $(LAYOUT_DIR)/vpc_top.pins
 HANDOFF_NAME = $(notdir $(HANDOFF_DB))
 HANDOFF_CORNERS := SS FF
@@ -574,5 +629,5 @@ ci: ci-model ci-signoff ci-sim ci-layout ci-checks ci-equiv ci-early
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
-.PHONY: floorplan pdn scan_insert place scan_stitch detail_place report layout cts route gds picture \
+.PHONY: floorplan pdn scan_insert place scan_stitch detail_place report layout cts route eco gds picture \
 	check-floorplan check-floorplan-damaged ci ci-layout ci-model ci-signoff ci-sim ci-checks ci-equiv ci-early clean-layout
