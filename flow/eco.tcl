@@ -144,13 +144,15 @@ step_done "extraction and timing of the routed layout"
 
 # Keep the routed layout where nothing misses and no edits are given
 # The outputs are copies of the route's, so that the later steps read the
-# same files either way.
+# same files either way. Each copy is dated now, because file copy keeps the
+# route's date and make would then run this stage every time.
 set edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
 if {[llength $failing] == 0 && $edits eq ""} {
   puts "eco: nothing to repair, setup and hold meet their margins in every mode and corner"
-  file copy -force $results/final.odb $results/eco.odb
-  file copy -force $results/final.def $results/eco.def
-  file copy -force $results/final.spef $results/eco.spef
+  foreach suffix {odb def spef} {
+    file copy -force $results/final.$suffix $results/eco.$suffix
+    file mtime $results/eco.$suffix [clock seconds]
+  }
   step_done "copying the routed layout"
   write_table $reports/eco.rpt "ECO of vpc_top: nothing to repair, final layout kept" $before $before
   exit
