@@ -20,14 +20,16 @@ r4    ``a60c262``       sign-off         32        +37.9      0.0        +10.5  
 r5    ``a60c262``       sign-off         32        +37.9      0.0        +10.5       0        0     50,477    8,129
 r6    ``a60c262``       sign-off         32        +30.6      0.0        +9.8        0        0     50,950    8,183
 r7    ``a60c262``       sign-off         32        +30.6      0.0        +9.8        0        0     50,950    8,183
+e1    ``a60c262``       ECO, no change   32        +18.0 (fl) 0.0        +7.9 (fl)   n/a      n/a   50,950    8,183
 ===== ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 DRC and hold are not run before routing and the clock tree. For r1, r2 and
 r4 to r7 the timing, hold, DRC and router figures are sign-off's after extraction,
 and hold is the worst at any corner. (fl) marks the flow's own figure on
-extracted routes. DRC counts the markers that sign-off judges, on its sample
-of windows. Overflow is from the last global route, which placement runs
-discard. Cells exclude taps and SRAMs.
+extracted routes. e1 ran the ECO stage on r7's layout, which it kept. DRC
+counts the markers that sign-off judges, on its sample of windows. Overflow
+is from the last global route, which placement runs discard. Cells exclude
+taps and SRAMs.
 The s1 cell count is at depth 32.
 
 ``signoff.csv`` holds the main figures of run r6, written by ``signoff run
