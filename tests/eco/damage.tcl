@@ -81,17 +81,23 @@ foreach path $paths {
 puts "damage: $vt_swaps cells made RVT on [llength $paths] setup paths"
 
 # Take hold buffers off the worst hold paths at FF that have them
-# Two buffers at most go from a path, and ten in all.
-set removed 0
+# Two buffers at most go from a path, and ten in all. They are chosen before
+# any is removed, because a removal deletes pins of the other paths.
+set chosen {}
 set paths [find_timing_paths -scenes ff -path_delay min -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
 foreach path $paths {
   set taken 0
   foreach inst [path_cells $path] {
-    if {$removed < 10 && $taken < 2 && [string match hold* [$inst getName]] && [remove_buffer $inst]} {
-      incr removed
+    set name [$inst getName]
+    if {[llength $chosen] < 10 && $taken < 2 && [string match hold* $name] && $name ni $chosen} {
+      lappend chosen $name
       incr taken
     }
   }
+}
+set removed 0
+foreach name $chosen {
+  incr removed [remove_buffer [$block findInst $name]]
 }
 puts "damage: $removed hold buffers removed"
 
