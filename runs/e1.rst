@@ -1,5 +1,5 @@
-Run e1: the ECO stage on run r7's layout and on damaged copies
-==============================================================
+Run e1: the ECO stage on two routed layouts and on damaged copies
+=================================================================
 
 The flow gained a timing ECO stage after routing (``flow/eco.tcl``,
 ``make eco``). It reads ``final.odb``, extracts it with the kit's rules and
@@ -11,8 +11,10 @@ TNS, router or antenna figure got worse or a miss remains. Otherwise it keeps
 the route's files as ``eco.odb``, ``eco.def`` and ``eco.spef``, which the GDS,
 the clock reports, sign-off and the hand-off views now read.
 
-Every run below used the stage of commit ``2756327`` and a copy of run r7's
-build (RTL ``a60c262``) on 4 cores. None ran on a later layout.
+The runs used a copy of run r7's build (RTL ``a60c262``) on 4 cores: first
+r7's layout with the stage of commit ``2756327``, then the layout that the
+flow of commit ``54369cc`` (the tree-ordered chains) built from the same
+synthesis.
 
 Run r7's layout
 ---------------
@@ -81,6 +83,34 @@ worst FF setup path RVT, and the stage stopped as it must::
 
     worse: setup slack, func ff from 262.2 to 257.8 ps
 
+Layout of the tree-ordered chains
+---------------------------------
+
+``make eco`` rebuilt the clock trees and the route with the flow of commit
+``54369cc`` (16 minutes with the ECO stage and its clock reports). The route
+stage left hold misses at three ends, the worst at the scan input of
+``u_stream.u_compress.u_packer.c_payload[58]``, and the stage mended them
+with one hold buffer and two resized cells, routing 6 nets again:
+
+================================ ============ ============
+Figure                           Routed       After ECO
+================================ ============ ============
+Setup, func, SS                  +19.1 ps     +19.1 ps
+Hold, func, SS                   -16.9 ps     +8.0 ps
+Hold, func, FF                   -8.1 ps      +3.3 ps
+Hold, shift, SS                  +1.5 ps      +20.6 ps
+Hold, shift, FF                  -1.8 ps      +5.4 ps
+Router, antenna violations       0, 0         0, 0
+Placed cells                     46,192       46,193
+================================ ============ ============
+
+``check-eco-damaged`` first stopped there with STA-0104, because two of the
+worst hold paths shared the buffers that the damage removed. With the
+buffers chosen before any removal (commit ``7a7763f``) it passed in 8
+minutes: setup at SS went from -22.4 to +6.4 ps and hold at FF from -21.9 to
++5.4 ps, with 10 buffers added and 7 cells resized, and the slower copy
+stopped the stage at 265.7 to 261.9 ps. Sign-off was not run on this layout.
+
 Trials that shaped the stage
 ----------------------------
 
@@ -100,7 +130,8 @@ What was not run
 
 - ``make signoff`` through the new stage. On r7's layout the stage's files
   equal those that r7 signed off, but the whole sign-off was not repeated.
-  DRC and LVS were not run on the repaired copy.
+  DRC and LVS were not run on the repaired copies, and sign-off did not time
+  the layout of the tree-ordered chains.
 - No run needed buffers for setup, so the buffer pass was never seen to add
   one, and the router never stopped with DRT-1231 on its own.
 - The comparison is exact to 0.1 ps. After a full reroute, such as the one
