@@ -48,8 +48,8 @@ def read_report(path):
 
 
 parser = argparse.ArgumentParser(description="Holds the clock trees of vpc_top to their insertion, skew and port targets.")
-parser.add_argument("reports", nargs="+", help="clock reports of the layout flow, such as reports/clock_final.SS.rpt")
-parser.add_argument("--stage", default="final", help="stage that every report must come from")
+parser.add_argument("reports", nargs="+", help="clock reports of the layout flow, such as reports/clock_eco.SS.rpt")
+parser.add_argument("--stage", default="eco", help="stage that every report must come from")
 arguments = parser.parse_args()
 
 corners = set()
