@@ -6,10 +6,14 @@ copy is a flat ASAP7 hard macro of 212.544 x 132.840 um with six SRAMs inside,
 and has its own clock, reset, scan and supply pins. Nothing is shared between
 the copies.
 
-Every figure from a layout in these notes names the run that made it. For now
-that is run r7, the sign-off run of commit ``3807295`` (``runs/r7.rst``), read
-from its final DEF, its pin order file, its clock reports and the sign-off
-command's report. Limits and budgets are the specification's.
+The release is run r8, a clean checkout of commit ``54369cc`` built with
+``make signoff``. Every figure from a layout in these notes names the run that
+made it. Those of r8 are read from the ECO stage's database (``eco.def`` and
+its SPEF), the pin order file, the chain record, the ECO stage's clock reports
+and the hand-off views. The static IR drop and the power are still those of
+run r7 (``runs/r7.rst``), read from the sign-off command's report, because
+r8's sign-off report was not yet written when these notes were refreshed.
+Limits and budgets are the specification's.
 
 Placing the copies
 ------------------
@@ -23,10 +27,14 @@ copy would also turn the block's M9 supply pins across the kit's vertical M9.
 The abstract carries no ``SYMMETRY`` statement.
 
 Keep the top's standard cells 1.08 um (four rows) away from each copy, the
-same halo that the block keeps around its own SRAMs. Nothing of the block
-reaches its die edge except the signal pins. Its cells stand 1.08 um inside
-the die, its supply straps about 1 um and its signal wires at least 0.67 um
-(r7).
+same halo that the block keeps around its own SRAMs. The block's cells stand
+at least 1.08 um inside the die and its supply straps about 1 um. Its signal
+wires come closer on the south edge, where the router ran a few nets along the
+edge on M3 to M7, the nearest with its centre line 0.08 um from the edge. On
+the other edges they stay 0.6 um or more inside, apart from the wires that
+reach the pins (r8). Because the abstract's obstructions reach the
+die edge, a top router keeps its spacing from these wires, but no shape of the
+top may come closer to the south edge than the spacing rule of its layer.
 
 The abstract blocks M1 to M9 over the whole die apart from the pins, so none
 of the top's wires may cross a copy on these layers, and the top's signals are
@@ -45,7 +53,7 @@ Power
 
 The block has one supply net, ``VDD``, and one ground net, ``VSS``. Each has
 ten pins on M9, vertical straps 1.6 um wide that run from 1.071 um to
-131.769 um above the south edge, one of each net every 21.6 um (r7).
+131.769 um above the south edge, one of each net every 21.6 um (r8).
 
 ======= ============================================= ===============
 Net     Left edge of each strap, from the west edge   Width, pitch
@@ -83,7 +91,7 @@ Pins
 
 The pins stand along each edge in the order below, bus bits lowest first.
 Groups that share an edge on different layers interleave. Offsets are the
-pin centres in um along the edge from the die's south-west corner (r7).
+pin centres in um along the edge from the die's south-west corner (r8).
 
 ===== =============== ====== ========================================== ==================
 Edge  Direction       Layer  Pins in order                              Offsets (um)
@@ -99,8 +107,8 @@ south west to east    M5     ``tri_valid``, ``tri_ready``,              10.572 t
 south west to east    M7     ``scan_in[0]``, ``scan_out[0]``,           7.632 to 205.136,
                              ``scan_in[1]`` and so on to                see `Scan`_
                              ``scan_out[15]``, a pair in every
-                             sixteenth of the width. ``scan_en`` has
-                             no fixed place
+                             sixteenth of the width
+south                 M7     ``scan_en``                                62.928
 west  south to north  M6     ``pt_in_data``, ``pt_in_valid``            20.560 to 102.480,
                                                                         pitch 0.320
 east  south to north  M6     ``pt_out_data``, ``pt_out_valid``          20.560 to 102.480,
@@ -121,7 +129,7 @@ Pin order file
 ~~~~~~~~~~~~~~
 
 The floorplan writes the pin order file, ``vpc_top.pins``, with one line for
-each signal pin (1,006 lines in r7), such as::
+each signal pin (1,006 lines in r8), such as::
 
     north M5 49.980 clk
     west M6 102.480 pt_in_valid
@@ -130,51 +138,79 @@ The fields are the edge (``north``, ``south``, ``east`` or ``west``), the
 layer, the offset of the pin's centre in um along its edge from the die's
 south-west corner (x on the north and south edges, y on the west and east
 edges), and the port, with a bus bit in brackets. The lines are sorted by
-offset, so the edges interleave. The supply pins are not listed. ``make
-check-floorplan`` and ``make check-floorplan-final`` hold the placed and the
-routed layout to the order above and to this file within 0.01 um.
+offset, so the edges interleave. The supply pins are not listed. The released
+copy in ``views/`` starts with two comment lines. ``make check-floorplan`` and
+``make check-floorplan-final`` hold the placed and the routed layout to the
+order above and to this file within 0.01 um.
 
 Clocks
 ------
 
 ``clk`` (1.066 GHz) and ``aclk`` (800 MHz) are asynchronous to each other and
-each has its own tree inside the block. The clock reports of r7 give these
-arrivals at the register clock pins, taken as the middle of the early and the
-late arrival:
+each has its own tree inside the block. The ECO stage's clock reports of r8
+give these arrivals at the register clock pins, taken as the middle of the
+early and the late arrival, with the driving buffer of the constraints on the
+clock pin:
 
 ======== ====== ============== ================ ======= ===================
 Clock    Corner Mean arrival   Earliest, latest Skew    Port registers
-                (insertion)                             from the mean
+                                                        from the mean
 ======== ====== ============== ================ ======= ===================
-``clk``  SS     307.0 ps       294.3, 337.1 ps  42.8 ps -9.7 to +11.1 ps
-``clk``  FF     172.3 ps       160.9, 189.4 ps  28.5 ps -7.5 to +7.7 ps
-``aclk`` SS     188.6 ps       179.0, 193.3 ps  14.2 ps -9.6 to +4.6 ps
-``aclk`` FF     103.6 ps       95.4, 108.7 ps   13.3 ps -8.2 to +5.1 ps
+``clk``  SS     306.4 ps       293.1, 334.9 ps  41.8 ps -11.5 to +15.9 ps
+``clk``  FF     171.6 ps       160.6, 188.1 ps  27.6 ps -6.0 to +6.1 ps
+``aclk`` SS     187.9 ps       179.2, 191.7 ps  12.6 ps -8.7 to +3.9 ps
+``aclk`` FF     103.2 ps       95.5, 108.3 ps   12.7 ps -7.7 to +5.0 ps
 ======== ====== ============== ================ ======= ===================
 
-The ``clk`` tree reaches 10,605 register pins, 822 of them port registers, and
+The ``clk`` tree reaches 10,605 register pins, 828 of them port registers, and
 the ``aclk`` tree 293, 272 of them port registers. The six SRAM clock pins are
-reported apart and arrive 5.8 to 17.7 ps after the ``clk`` mean at SS.
+reported apart and arrive 4.8 to 18.5 ps after the ``clk`` mean at SS.
 
-Every synchronous port budget counts from the mean arrival at the port
-registers, so balance the top's trees against the insertion. Give each copy's
-``clk`` and ``aclk`` pins an insertion delay equal to the mean arrival of that
-corner, so that the top's tree reaches these pins earlier than its own
-registers by that amount. The block's port registers then switch with the top's registers that
-they talk to. A top that delivers the clock to the pin at the same time as to
-its own registers leaves every input short of hold by about the insertion.
-The timing models carry the insertion of their corner, so timing the top with
-propagated clocks and the models shows what remains. Each path between a
-register of the top and a port register carries the 5% derate on both clock
-legs, about 10% of the insertion in all (31 ps for ``clk`` at SS).
+The timing models carry the insertion that the top must balance against. It
+is the nominal arrival of the rising edge at the register and SRAM clock pins,
+counted from the block's clock pin at zero slew without a driving cell. The
+reports' figures above differ, because they include the driving buffer of the
+constraints, take the middle of the derated early and late arrivals and leave
+out the SRAMs.
 
-The release run's clock reports replace the figures in the table above, and
-the timing models of the release carry that run's insertion, which is the one
-to balance against.
+======== ====== ================= =================
+Clock    Corner Earliest (ps)     Latest (ps)
+======== ====== ================= =================
+``clk``  SS     264.9             330.2
+``clk``  FF     147.6             190.8
+``aclk`` SS     155.0             182.4
+``aclk`` FF     84.4              103.4
+======== ====== ================= =================
+
+Each synchronous port budget counts from the clock arrival at one reference
+register of its clock, the register whose arrival at that corner lies nearest
+the mean of all registers of that clock. The sign-off command's SDC helper
+picks it, and at SS it picks another register than at FF. The hand-off
+constraints name these pins and give their arrivals, with the 5% derates, in
+their header (r8):
+
+====== ======== ============================================================== =============== =========
+Corner Clock    Reference pin                                                  Early, late     Mean
+====== ======== ============================================================== =============== =========
+SS     ``clk``  ``u_cull.t5_tag[0]$_DFF_P_/CLK``                               277.2, 335.5 ps 306.4 ps
+SS     ``aclk`` ``u_stream.u_axi.axi_wdata[118]$_DFF_P_/CLK``                  169.1, 206.6 ps 187.9 ps
+FF     ``clk``  ``u_stream.u_cdc.u_data_fifo.storage[12][122]$_DFFE_PP_/CLK``  156.4, 186.8 ps 171.6 ps
+FF     ``aclk`` ``u_stream.u_axi.axi_wdata[74]$_DFF_P_/CLK``                   93.6, 112.9 ps  103.2 ps
+====== ======== ============================================================== =============== =========
+
+Balance the top's trees against the insertion, so that the top's tree reaches
+each copy's ``clk`` and ``aclk`` pins earlier than the top's own registers by
+about the insertion of that corner. The block's port registers then switch
+with the top's registers that they talk to. A top that delivers the clock to
+the pin at the same time as to its own registers leaves every input short of
+hold by about the insertion, which the two-copy test top shows (see `Hand-off
+views`_). Timing the top with propagated clocks and the models shows what
+remains. Each path between a register of the top and a port register carries
+the 5% derate on both clock legs, about 10% of the insertion in all (31 ps for
+``clk`` at SS).
 
 The budgets below are the part of the period that the top may use outside the
-block, counted from the mean arrival at the port registers. Every minimum
-budget is 0 ps.
+block, counted from the reference register. Every minimum budget is 0 ps.
 
 =================================================== ========== ==============================
 Ports                                               Clock      Budget for the top
@@ -188,8 +224,9 @@ Ports                                               Clock      Budget for the to
 ``pt_in_valid``, ``pt_in_data``                     ``clk``    470 ps to the pin
 ``pt_out_valid``, ``pt_out_data``                   ``clk``    470 ps from the pin
 ``axi_*`` inputs and outputs                        ``aclk``   500 ps each way
-``scan_in``, ``scan_out`` in scan shift             the chain  2.5 ns each way
-                                                    clock
+``scan_in``, ``scan_out``                           the chain  420 ps to and 375 ps from the
+                                                    clock      pin in functional mode, 2.5 ns
+                                                               each way in scan shift
 ``rst_n``, ``aresetn``                              own clock  asynchronous, see `Resets`_
 ``scan_en``                                         none       not timed, see `Scan`_
 =================================================== ========== ==============================
@@ -233,8 +270,8 @@ operation.
 The functional constraints bound each reset input to one ``clk`` period
 (938 ps) from its pin to the first synchronizer stage, and check no hold on
 it. Route the resets as ordinary asynchronous nets, with no balancing. The
-shift constraints time ``rst_n`` as an ordinary input with the 2.5 ns budget,
-because the tester drives it while the chains shift.
+shift constraints time ``rst_n`` and ``aresetn`` as ordinary inputs with the
+2.5 ns budget, because the tester drives them while the chains shift.
 
 Pass-through
 ------------
@@ -243,28 +280,32 @@ The shader cluster's attribute return bus (``pt_in_valid`` and 256 bits of
 ``pt_in_data``) enters on the west edge and leaves on the east edge as
 ``pt_out_valid`` and ``pt_out_data``, two ``clk`` cycles later. Both edges
 carry the bus on M6 at the same offsets, bit ``i`` at 20.560 + 0.320 ``i`` um
-from the south-west corner and the valid at 102.480 um (r7). Each bit
+from the south-west corner and the valid at 102.480 um (r8). Each bit
 therefore leaves on the track it entered on, and a neighbour whose pins sit at
 these offsets joins the bus with straight M6 wires on either side.
 
 The two register stages are the block's own (``u_pt``). Each is 257 bits with
 a clock gate that ``valid`` opens, so its data registers load only on a valid
 beat or during a compute reset, and ``rst_n`` clears the valid of both. Stage
-0 stands in a column 2.2 to 4.3 um from the west edge and stage 1 in one 2.2
-to 4.3 um from the east edge, both spanning the rows of the pins (r7), and the
-wires between them run on M6 and M7.
+0 stands in a column 2.2 to 4.3 um from the west edge, 20.5 to 112.3 um above
+the south edge, and stage 1 in one 2.2 to 3.8 um from the east edge, 20.5 to
+102.6 um above it, level with the pins (r8). The wires between the stages run
+almost entirely on M6 (52.5 of 54.4 mm in r8).
 
 ===================================== ======================= ================ ===============
 Path                                  Budget                  Setup slack, SS  Hold slack, FF
-                                                              (r7)             (r7)
+                                                              (r8)             (r8)
 ===================================== ======================= ================ ===============
-``pt_in_*`` pins to stage 0           470 ps input delay      +113.6 ps        +26.2 ps
-Stage 0 to stage 1, across the die    one ``clk`` period      +297.7 ps        +83.3 ps
-Stage 1 to the ``pt_out_*`` pins      470 ps output delay     +240.6 ps        +51.2 ps
+``pt_in_*`` pins to stage 0           470 ps input delay      +104.2 ps        +19.4 ps
+Stage 0 to stage 1, across the die    one ``clk`` period      +298.8 ps        +82.7 ps
+Stage 1 to the ``pt_out_*`` pins      470 ps output delay     +253.2 ps        +17.9 ps
 ===================================== ======================= ================ ===============
 
-The slacks are sign-off's, with extracted parasitics and 5% OCV. The worst
-input path is ``pt_in_valid`` to the enable of stage 0's clock gate.
+The slacks were read outside sign-off with the router's timer on r8's
+extracted routes, under the committed functional constraints with one corner
+loaded and 5% OCV. The worst input path for setup is ``pt_in_valid`` to the
+enable of stage 0's clock gate, and for hold ``pt_in_valid`` to the valid
+register of stage 0.
 
 Scan
 ----
@@ -272,26 +313,26 @@ Scan
 Every register of the block is a scan flop on one of 16 chains, 10,898 in all.
 The chains never mix clocks: chains 0 to 13 shift on ``clk`` and chains 14 and
 15 on ``aclk``. Chain ``k`` has its ``scan_in[k]`` and ``scan_out[k]`` pins
-next to each other on the south edge (r7).
+next to each other on the south edge (r8).
 
 ===== ======== ====== ========================
 Chain Clock    Flops  ``scan_in``, ``scan_out``
                       offsets (um)
 ===== ======== ====== ========================
-0     ``clk``  757    7.632, 7.888
-1     ``clk``  758    20.816, 21.072
+0     ``clk``  758    7.632, 7.888
+1     ``clk``  757    20.816, 21.072
 2     ``clk``  757    33.936, 34.192
 3     ``clk``  758    47.056, 47.312
 4     ``clk``  757    60.240, 60.496
 5     ``clk``  758    73.360, 73.616
 6     ``clk``  757    86.544, 86.800
-7     ``clk``  758    99.664, 99.920
-8     ``clk``  757    112.848, 113.104
+7     ``clk``  757    99.664, 99.920
+8     ``clk``  758    112.848, 113.104
 9     ``clk``  758    125.968, 126.224
 10    ``clk``  757    139.152, 139.408
 11    ``clk``  758    152.272, 152.528
-12    ``clk``  757    165.456, 165.712
-13    ``clk``  758    178.576, 178.832
+12    ``clk``  758    165.456, 165.712
+13    ``clk``  757    178.576, 178.832
 14    ``aclk`` 146    191.696, 191.952
 15    ``aclk`` 147    204.880, 205.136
 ===== ======== ====== ========================
@@ -309,21 +350,47 @@ number of flops, a buffer after an even number) makes ``scan_out`` equal to
 ``scan_in`` delayed by the chain length, which ``make check-scan`` shows in
 simulation.
 
-The chains are stitched by location after placement, so their order belongs
-to one layout. The layout flow writes it to ``scan_chains.txt`` beside the
-final database. For each chain a line ``chain 0 clock clk length 757`` is
-followed by one line for each flop, with its position, ``true`` or
-``inverted``, and its instance name. Take the record from the same run as the
-views. No chain ends on a synchronizer's first stage.
+The chains are stitched by location after placement, and the clock tree stage
+orders them again along the built trees, so their order belongs to one layout.
+Each clock's tree is walked depth first and cut into that clock's chains, so
+that neighbours in a chain mostly hang on the same clock net (492 links
+between two clock nets in r8, against 5,780 in the first stitch). The tree
+stage writes the order to ``scan_chains_cts.txt`` beside the final database.
+``scan_chains.txt`` beside it holds the first stitch, which no longer matches
+the layout. In the record, a line ``chain 0 clock clk length 758`` is followed
+by one line for each flop, with its position, ``true`` or ``inverted``, and
+its instance name. Take the record from the same run as the views. No chain
+ends on a synchronizer's first stage.
+
+===== ========================================================== ==========================================================
+Chain First flop, at position 0                                  Last flop, before ``scan_out``
+===== ========================================================== ==========================================================
+0     ``u_stream.u_compress.u_packer.r_vertex[62]$_DFF_P_``      ``u_vtx_in.v0_data[83]$_DFF_P_``
+1     ``u_vtx_in.v0_data[79]$_DFF_P_``                           ``u_vrf.g_entry[18].data[43]$_DFF_P_``
+2     ``u_cull.t4_negated_rows[13]$_DFF_P_``                     ``u_vrf.g_entry[19].data[70]$_DFF_P_``
+3     ``u_vrf.g_entry[18].data[33]$_DFF_P_``                     ``u_cull.t4_negated_rows[66]$_DFF_P_``
+4     ``u_stream.u_idx_buf.write_data[8]$_DFF_P_``               ``u_stream.u_compress.u_packer.pending[56]$_DFF_P_``
+5     ``u_vrf.g_entry[19].data[13]$_DFF_P_``                     ``u_tri_out.rec_addr[8]$_DFF_P_``
+6     ``u_stream.u_compress.u_packer.c_payload[58]$_DFF_P_``     ``u_stream.u_compress.u_packer.r_vertex[40]$_DFF_P_``
+7     ``u_tri_out.rec_addr[5]$_DFF_P_``                          ``u_stream.u_idx_buf.g_intake[0].value[17]$_DFF_P_``
+8     ``u_stream.u_idx_buf.g_intake[0].value[35]$_DFF_P_``       ``u_stream.u_idx_buf.write_data[9]$_DFF_P_``
+9     ``u_stream.u_compress.u_packer.pending[44]$_DFF_P_``       ``u_stream.u_compress.u_packer.bank_slot[35]$_DFFE_PP_``
+10    ``u_stream.u_compress.u_packer.bank_slot[33]$_DFFE_PP_``   ``u_stream.u_cdc.u_data_fifo.storage[11][2]$_DFFE_PP_``
+11    ``u_stream.u_cdc.u_data_fifo.storage[13][14]$_DFFE_PP_``   ``u_pt.u_stage1.out_data[255]$_DFF_P_``
+12    ``u_stream.u_cdc.u_data_fifo.storage[8][2]$_DFFE_PP_``     ``u_stream.u_cdc.u_data_fifo.storage[1][86]$_DFFE_PP_``
+13    ``u_stream.u_cdc.u_data_fifo.storage[9][105]$_DFFE_PP_``   ``u_stream.u_drain.beat_low[32]$_DFF_P_``
+14    ``u_stream.u_axi.axi_awaddr[0]$_DFF_P_``                   ``u_stream.u_cdc.done_count[0]$_DFFE_PP_``
+15    ``u_rst_aclk.u_sync.stage2$_DFF_P_``                       ``u_stream.u_axi.axi_wdata[126]$_DFF_P_``
+===== ========================================================== ==========================================================
 
 ``scan_en`` is not timed in either mode. The functional constraints hold it at
 0 and the shift constraints at 1, so its budgets time nothing. Its buffer tree
 reaches the last of its 10,979 enable pins (scan flops and clock gates)
-1.23 ns after the pin at SS and 0.64 ns at FF. These arrivals were measured
-once on the r7 layout with ``scan_en`` freed from case analysis, outside
-sign-off. The tree is slower than a ``clk`` period, so change ``scan_en`` only
-at the shift rate, midway between two clock edges. Hold it at 0 in functional
-operation.
+1.22 ns after the pin at SS and 0.64 ns at FF, with the 5% late derate and the
+constraints' driving buffer. These arrivals were measured once on the r8
+layout with ``scan_en`` freed from case analysis, outside sign-off. The tree
+is slower than a ``clk`` period, so change ``scan_en`` only at the shift rate,
+midway between two clock edges. Hold it at 0 in functional operation.
 
 Estimates
 ---------
@@ -338,9 +405,9 @@ them. These figures rest on them and are estimates:
   SRAM, 36.1 mW in all
 - the static IR drop and the share of the 3% left to the top (`Power`_)
 
-No port path passes through an SRAM (r7). The port budgets and the port arcs
-of the timing models therefore rest on the kit's cell views, apart from the
-load of the SRAM clock pins on the ``clk`` tree.
+No port path starts or ends at an SRAM (r8). The port budgets and the port
+arcs of the timing models therefore rest on the kit's cell views, apart from
+the load of the SRAM clock pins on the ``clk`` tree.
 
 Hand-off views
 --------------
