@@ -203,8 +203,8 @@ each copy's ``clk`` and ``aclk`` pins earlier than the top's own registers by
 about the insertion of that corner. The block's port registers then switch
 with the top's registers that they talk to. A top that delivers the clock to
 the pin at the same time as to its own registers leaves every input short of
-hold by about the insertion, which the two-copy test top shows (see `Hand-off
-views`_). Timing the top with propagated clocks and the models shows what
+hold by about the insertion, which the two-copy test top shows (see `Test
+top`_). Timing the top with propagated clocks and the models shows what
 remains. Each path between a register of the top and a port register carries
 the 5% derate on both clock legs, about 10% of the insertion in all (31 ps for
 ``clk`` at SS).
@@ -412,43 +412,148 @@ the load of the SRAM clock pins on the ``clk`` tree.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into |views| and then
-checks them against the layout and against each other. Make builds the layout
-first where it is missing or out of date. All views describe one final
-database, so take them from one run.
+``make handoff`` writes the views of the ECO stage's database (``eco.odb``
+with its SPEF and netlist) into ``build/handoff`` and then runs four checks on
+them, each even when another fails. Make builds the layout first where it is
+missing or out of date. All views describe one database, so take them from one
+run. ``make views`` copies the abstract, both timing models and the pin order
+file into ``views/``, which is the released folder and is committed. The
+other views are rebuilt from the same commit with ``make handoff``.
 
-=============== ==================== ===============================================
-View            File                 Contents
-=============== ==================== ===============================================
-Layout          ``vpc_top.gds``      GDS of the final layout. The SRAMs are empty
-                                     cells, because the PDK has no layout for them
-Abstract        ``vpc_top.lef``      Size, every pin, and obstructions on M1 to M9
-                                     over the whole die
-Timing models   |models|             Functional mode with ``scan_en`` at 0, one
-                                     model for each corner (SS 0.63 V 100 C,
-                                     FF 0.77 V 0 C), with the clock insertion
-Netlist         ``vpc_top.v``        Verilog of the routed layout, scan chains
-                                     stitched
-Parasitics      ``vpc_top.spef``     Extracted from the final layout
-Pin order       ``vpc_top.pins``     See `Pin order file`_
-Constraints     |constraints|        One file for each mode, functional and scan
-                                     shift
-=============== ==================== ===============================================
+=============== ==================== ========= =====================================
+View            File                 In        Contents
+                                     ``views``
+=============== ==================== ========= =====================================
+Abstract        ``vpc_top.lef``      yes       Size, every pin, and obstructions on
+                                               M1 to M9 over the whole die
+Timing models   ``vpc_top_SS.lib``,  yes       One for each corner (SS 0.63 V
+                ``vpc_top_FF.lib``             100 C, FF 0.77 V 0 C), both modes
+Pin order       ``vpc_top.pins``     yes       See `Pin order file`_
+Layout          ``vpc_top.gds``      no        GDS of the final layout. The SRAMs
+                                               are empty cells, because the PDK
+                                               has no layout for them
+Netlist         ``vpc_top.v``        no        Verilog of the final layout, scan
+                                               chains stitched
+Parasitics      ``vpc_top.spef``     no        Extracted from the final layout
+Constraints     |constraints|        no        One file for each mode and corner
+=============== ==================== ========= =====================================
 
-Each timing model is written in a session with its one corner loaded, from
-the functional constraints without the driving cell of the ports. The
-constraints are the committed files of each mode. They source the sign-off
-command's SDC helper, which places each port budget at the mean clock
-arrival, so they can be read only where that command is installed.
+Constraints
+~~~~~~~~~~~
 
-The check fails unless the abstract's size and pins are those of the routed
-layout, the GDS has the one top cell ``vpc_top`` with the die as its outline,
-the layout's cells and a label on every pin, the netlist and both models have
-exactly the abstract's signal pins, and the FF model has the higher supply
-and the shorter clock-to-output on every triangle output. ``make
-handoff-damaged`` runs the check on damaged views and fails unless each
-damage is caught.
+The committed constraints (``constraints/vpc_top.func.sdc`` and
+``vpc_top.shift.sdc``) source the sign-off command's SDC helper, which places
+each port budget at the reference register of the database that it reads, so
+they can be read only where that command is installed. The hand-off files
+hold what the timer makes of them on the final database, one file for each
+mode and corner. Each budget counts from the clock pin of the reference
+register of the final netlist (``-reference_pin``), because the helper picks
+another register at SS than at FF, and because a plain number would lose the
+clock reconvergence credit that the timer gives an output path on the clock
+path that it shares with the reference register. Each file's header gives the
+reference pins and their arrivals (see `Clocks`_).
 
-.. |views| replace:: ``build/handoff/``
-.. |models| replace:: ``vpc_top_SS.lib``, ``vpc_top_FF.lib``
-.. |constraints| replace:: ``vpc_top.func.sdc``, ``vpc_top.shift.sdc``
+The written files carry no comments, so the reasons for their exceptions
+stand here:
+
+================================================= ====================== ====================================================
+Exception                                         Files                  Reason
+================================================= ====================== ====================================================
+``set_max_delay 938 -ignore_clock_latency``       all four               The clocks are asynchronous. Gray pointers,
+between ``clk`` and ``aclk``, both ways                                  synchronized levels and the FIFO words that a
+                                                                         synchronized pointer releases cross here. Each path
+                                                                         is bounded to one ``clk`` period, so that no word
+                                                                         arrives later than the pointer that announces it
+``set_false_path -hold`` between ``clk`` and      all four               Hold has no meaning between asynchronous clocks
+``aclk``, both ways
+``set_max_delay 938 -ignore_clock_latency`` from  ``func_SS``,           Both resets are asynchronous and reach only the
+``rst_n`` and ``aresetn``                         ``func_FF``            first stage of their synchronizers. The bound
+                                                                         ignores clock latency, so these inputs carry a
+                                                                         plain 420 ps input delay, not one from a reference
+                                                                         pin
+``set_false_path -hold`` from ``rst_n`` and       ``func_SS``,           Hold has no meaning for an asynchronous input
+``aresetn``                                       ``func_FF``
+``set_case_analysis`` on ``scan_en``              all four               0 in functional mode, 1 in scan shift
+================================================= ====================== ====================================================
+
+In scan shift both resets are ordinary inputs with the 2.5 ns budget (see
+`Resets`_).
+
+Timing models
+~~~~~~~~~~~~~
+
+One model for each corner serves both modes. It is written from the
+functional constraints of that corner without their driving cells and port
+budgets, with ``scan_en`` free and without the exceptions of ``rst_n`` and
+``aresetn``. The model therefore has setup and hold arcs from ``scan_en`` to
+both clocks, and ordinary setup and hold arcs on both resets. In functional
+mode, treat ``rst_n`` and ``aresetn`` as asynchronous in the top, as the
+block's own constraints do. ``axi_bresp[0]`` has no arc, because the block
+never reads it.
+
+The delay arcs (clock to output, and the insertion of each clock) are nominal,
+so that the top's derates apply to them. The setup and hold arcs carry the
+block's 5% derates. Each model is checked against flat timing of the final
+database at its corner, at zero slew and a 4 fF load. The router's models were
+short of flat timing on the setup of a few AXI inputs, whose worst paths run
+through an adder, so ``flow/pad_model.py`` moves every table that is
+optimistic beyond the tolerance onto flat timing and prints each move. On r8
+it moved two tables at each corner:
+
+=============== ================= ========== ==========
+Pin             Table             SS         FF
+=============== ================= ========== ==========
+``axi_awready`` setup, rising     +13.8 ps   +6.7 ps
+``axi_wready``  setup, falling    +13.4 ps   +6.6 ps
+=============== ================= ========== ==========
+
+Checks
+~~~~~~
+
+======================== ============================================================ ====================
+Target                   Passes when                                                  r8
+======================== ============================================================ ====================
+``handoff-views-check``  the abstract has the size and pins of the final layout, the  passed
+                         GDS has the one top cell ``vpc_top`` with the die as its
+                         outline, the layout's cells and a label on every pin, the
+                         netlist and both models have exactly the abstract's signal
+                         pins, and the FF model has the higher supply and the shorter
+                         clock-to-output on every triangle output
+``handoff-sdc-check``    every path group has the same worst setup and hold slack,    passed, 0.000 ps in
+                         within 0.1 ps, under each hand-off constraints file as       every group
+                         under the committed one
+``handoff-model-check``  every setup, hold, clock-to-output and insertion arc of      passed
+                         each model is within 1 ps or 1.5% of flat timing at its
+                         corner
+``handoff-top``          the two-copy test top links from the kit's views and the     passed, 1,003 pins
+                         block's views alone, and times every pin of both copies at   of each copy
+                         SS and FF
+======================== ============================================================ ====================
+
+The r8 figures come from ``make handoff`` on r8's ECO database. Its abstract,
+models and functional constraints files were equal, byte for byte, to those
+that r8 built and to the ones in ``views/``. The largest model differences that stayed within the
+tolerance were the early clock-to-output of ``tri_valid`` at SS, 3.9 ps below
+flat timing (0.9%), and the setup of ``axi_awready`` at FF, 2.2 ps below
+(1.4%). ``make handoff-damaged`` runs the checks on damaged views and fails
+unless each damage is caught. It was not run on r8's views.
+
+Test top
+~~~~~~~~
+
+``tests/top/vpc_pair.v`` holds two copies of the block, with a register of the
+top on every port of both, on the clock of the pin's arcs in the SS model.
+``make views`` writes it again from the released abstract and SS model, and
+``make handoff-top`` links it from the kit's technology and cell views and the
+block's abstract and model alone, and times it at SS and FF. The top's
+registers are on an ideal clock, so the slack that it prints shows the
+insertion that the GPU top's tree must make up, and is not judged (r8):
+
+====== ================== =================
+Corner Worst setup slack  Worst hold slack
+====== ================== =================
+SS     -225.1 ps          -209.8 ps
+FF     +332.0 ps          -129.5 ps
+====== ================== =================
+
+.. |constraints| replace:: ``vpc_top.func_SS.sdc``, ``vpc_top.func_FF.sdc``, ``vpc_top.shift_SS.sdc``, ``vpc_top.shift_FF.sdc``
