@@ -7,13 +7,12 @@ and has its own clock, reset, scan and supply pins. Nothing is shared between
 the copies.
 
 The release is run r8, a clean checkout of commit ``54369cc`` built with
-``make signoff``. Every figure from a layout in these notes names the run that
-made it. Those of r8 are read from the ECO stage's database (``eco.def`` and
-its SPEF), the pin order file, the chain record, the ECO stage's clock reports
-and the hand-off views. The static IR drop and the power are still those of
-run r7 (``runs/r7.rst``), read from the sign-off command's report, because
-r8's sign-off report was not yet written when these notes were refreshed.
-Limits and budgets are the specification's.
+``make signoff``, which ended in ``SIGNOFF PASS`` with every check of the
+project's own passed. Every figure from a layout in these notes names the run
+that made it. Those of r8 are read from the ECO stage's database (``eco.def``
+and its SPEF), the pin order file, the chain record, the ECO stage's clock
+reports, the hand-off views and the sign-off command's report. Limits and
+budgets are the specification's.
 
 Placing the copies
 ------------------
@@ -32,9 +31,9 @@ at least 1.08 um inside the die and its supply straps about 1 um. Its signal
 wires come closer on the south edge, where the router ran a few nets along the
 edge on M3 to M7, the nearest with its centre line 0.08 um from the edge. On
 the other edges they stay 0.6 um or more inside, apart from the wires that
-reach the pins (r8). Because the abstract's obstructions reach the
-die edge, a top router keeps its spacing from these wires, but no shape of the
-top may come closer to the south edge than the spacing rule of its layer.
+reach the pins (r8). Because the abstract's obstructions reach the die edge,
+a top router keeps its spacing from these wires, but no shape of the top may
+come closer to the south edge than the spacing rule of its layer.
 
 The abstract blocks M1 to M9 over the whole die apart from the pins, so none
 of the top's wires may cross a copy on these layers, and the top's signals are
@@ -74,17 +73,23 @@ rail, and in a hierarchy the drops of the levels add. Sign-off solved the
 block's grid with every point of its twenty M9 pins held at the ideal supply,
 not with bump positions, so the drop from the top's supply to any point of a
 pin, the drop along the pin itself included, belongs to the top. The analysis
-ran at 0.70 V with the power of the sustained workload at TT, 57.3 mW a copy
-(about 82 mA), and its drops are estimates (see `Estimates`_).
+ran at 0.70 V with the power of the sustained workload at TT, 56.9 mW a copy
+(about 81 mA), and its drops are estimates (see `Estimates`_).
 
 ======= ============================ ====================================== ====================
-Rail    Block's worst drop (r7)      At                                     Left for the top
+Rail    Block's worst drop (r8)      At                                     Left for the top
 ======= ============================ ====================================== ====================
-``VDD`` 11.5 mV, 1.64%               ``u_stream.u_idx_buf.u_ram0`` (95.6,   9.5 mV, 1.36%
-                                     22.3 um)
-``VSS`` 12.4 mV, 1.76%               ``u_stream.u_pos_buf.u_ram2`` (180.6,  8.6 mV, 1.24%
+``VDD`` 12.5 mV, 1.78%               ``sram_clock_buffer_4`` (181.5,        8.5 mV, 1.22%
+                                     126.6 um)
+``VSS`` 18.8 mV, 2.68%               ``sram_clock_buffer_4`` (181.5,        2.2 mV, 0.32%
                                      126.9 um)
 ======= ============================ ====================================== ====================
+
+Both worst points lie at one clock buffer of the SRAMs, just east of
+``u_stream.u_pos_buf.u_ram3`` and 6 um below the north edge. The ``VSS`` drop
+there leaves the top only 2.2 mV, so the top must hold the north ends of the
+``VSS`` pins around it (the straps at 178.48 and 200.08 um) within 2.2 mV of
+its ground.
 
 Pins
 ----
@@ -198,6 +203,11 @@ FF     ``clk``  ``u_stream.u_cdc.u_data_fifo.storage[12][122]$_DFFE_PP_/CLK``  1
 FF     ``aclk`` ``u_stream.u_axi.axi_wdata[74]$_DFF_P_/CLK``                   93.6, 112.9 ps  103.2 ps
 ====== ======== ============================================================== =============== =========
 
+These are the router's picks on its own extraction. Sign-off, on its
+extraction, picked other registers of r8, with arrivals of 307.8 ps (``clk``)
+and 187.3 ps (``aclk``) at SS and 173.5 ps and 103.3 ps at FF, all within 2 ps
+of the means above.
+
 Balance the top's trees against the insertion, so that the top's tree reaches
 each copy's ``clk`` and ``aclk`` pins earlier than the top's own registers by
 about the insertion of that corner. The block's port registers then switch
@@ -296,16 +306,14 @@ almost entirely on M6 (52.5 of 54.4 mm in r8).
 Path                                  Budget                  Setup slack, SS  Hold slack, FF
                                                               (r8)             (r8)
 ===================================== ======================= ================ ===============
-``pt_in_*`` pins to stage 0           470 ps input delay      +104.2 ps        +19.4 ps
-Stage 0 to stage 1, across the die    one ``clk`` period      +298.8 ps        +82.7 ps
-Stage 1 to the ``pt_out_*`` pins      470 ps output delay     +253.2 ps        +17.9 ps
+``pt_in_*`` pins to stage 0           470 ps input delay      +118.6 ps        +13.3 ps
+Stage 0 to stage 1, across the die    one ``clk`` period      +301.9 ps        +81.4 ps
+Stage 1 to the ``pt_out_*`` pins      470 ps output delay     +281.2 ps        +50.6 ps
 ===================================== ======================= ================ ===============
 
-The slacks were read outside sign-off with the router's timer on r8's
-extracted routes, under the committed functional constraints with one corner
-loaded and 5% OCV. The worst input path for setup is ``pt_in_valid`` to the
-enable of stage 0's clock gate, and for hold ``pt_in_valid`` to the valid
-register of stage 0.
+The slacks are sign-off's, with extracted parasitics and 5% OCV. The worst
+input path for setup is ``pt_in_valid`` to the enable of stage 0's clock gate,
+and for hold ``pt_in_valid`` to the valid register of stage 0.
 
 Scan
 ----
@@ -400,7 +408,7 @@ them. These figures rest on them and are estimates:
 
 - the timing of every path to or from an SRAM pin, at every corner, which the
   constraints derate by 10% rather than 5% to allow for the missing corners
-- the power of a copy, 57.3 mW at TT on the sustained workload (r7), of which
+- the power of a copy, 56.9 mW at TT on the sustained workload (r8), of which
   sign-off counts 6.5 mW for each 256x128 SRAM and 5.0 mW for each 256x64
   SRAM, 36.1 mW in all
 - the static IR drop and the share of the 3% left to the top (`Power`_)
@@ -445,13 +453,13 @@ The committed constraints (``constraints/vpc_top.func.sdc`` and
 ``vpc_top.shift.sdc``) source the sign-off command's SDC helper, which places
 each port budget at the reference register of the database that it reads, so
 they can be read only where that command is installed. The hand-off files
-hold what the timer makes of them on the final database, one file for each
-mode and corner. Each budget counts from the clock pin of the reference
-register of the final netlist (``-reference_pin``), because the helper picks
-another register at SS than at FF, and because a plain number would lose the
-clock reconvergence credit that the timer gives an output path on the clock
-path that it shares with the reference register. Each file's header gives the
-reference pins and their arrivals (see `Clocks`_).
+hold what the router's timer makes of them on the final database, one file
+for each mode and corner. Each budget counts from the clock pin of the
+reference register of the final netlist (``-reference_pin``), because the
+helper picks another register at SS than at FF, and because a plain number
+would lose the clock reconvergence credit that the timer gives an output path
+on the clock path that it shares with the reference register. Each file's
+header gives the reference pins and their arrivals (see `Clocks`_).
 
 The written files carry no comments, so the reasons for their exceptions
 stand here:
