@@ -351,7 +351,8 @@ signoff:
 
 # Hand-off views of the routed layout
 # Every view comes from one database with its parasitics and netlist, the ECO
-# stage's eco.* unless HANDOFF_DB, HANDOFF_SPEF and HANDOFF_NETLIST name others. Files that serve only the checks go to HANDOFF_WORK.
+# stage's eco.* unless HANDOFF_DB, HANDOFF_SPEF and HANDOFF_NETLIST name
+# others. Files that serve only the checks go to HANDOFF_WORK.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_DB ?= $(LAYOUT_DIR)/eco.odb
