@@ -24,15 +24,17 @@ e1    ``a60c262``       ECO, no change   32        +18.0 (fl) 0.0        +7.9 (f
 h1    ``a60c262``       routed           32        +17.1 (fl) 0.0        -1.9 (fl)   0        n/a   47,278    n/a
 h2    ``a60c262``       routed           32        +19.1 (fl) 0.0        -16.9 (fl)  0        n/a   46,192    n/a
 r8    ``a60c262``       sign-off         32        +30.9      0.0        +3.7        0        0     46,193    7,796
+r9    ``a60c262``       sign-off         32        +30.9      0.0        +3.7        0        0     46,193    7,796
 ===== ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 DRC and hold are not run before routing and the clock tree. For r1, r2 and
-r4 to r8 the timing, hold, DRC and router figures are sign-off's after extraction,
+r4 to r9 the timing, hold, DRC and router figures are sign-off's after extraction,
 and hold is the worst at any corner. (fl) marks the flow's own figure on
 extracted routes. e1 ran the ECO stage on r7's layout, which it kept. h1 and
 h2 restarted from r7's placement with the hold changes and stopped before the
-ECO stage. DRC
-counts the markers that sign-off judges, on its sample of windows. Overflow
+ECO stage. r9 is release 1.0. DRC
+counts the markers that sign-off judges, on its sample of windows; ``d1.rst``
+records further draws of the release layout. Overflow
 is from the last global route, which placement runs discard. Cells exclude
 taps and SRAMs.
 The s1 cell count is at depth 32.
