@@ -6,10 +6,11 @@ copy is a flat ASAP7 hard macro of 212.544 x 132.840 um with six SRAMs inside,
 and has its own clock, reset, scan and supply pins. Nothing is shared between
 the copies.
 
-The release is run r8, a clean checkout of commit ``54369cc`` built with
-``make signoff``, which ended in ``SIGNOFF PASS`` with every check of the
-project's own passed. Every figure from a layout in these notes names the run
-that made it. Those of r8 are read from the ECO stage's database (``eco.def``
+Release 1.0 is commit ``87326b7``, built and signed off by run r9 under the
+release bars. Run r8, a clean checkout of commit ``54369cc`` with the same
+flow and RTL, built the same final layout byte for byte, and ended in
+``SIGNOFF PASS`` with every check of the project's own passed. Every figure
+from a layout in these notes names the run that made it. Those of r8 are read from the ECO stage's database (``eco.def``
 and its SPEF), the pin order file, the chain record, the ECO stage's clock
 reports, the hand-off views and the sign-off command's report. Limits and
 budgets are the specification's.
