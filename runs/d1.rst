@@ -26,12 +26,22 @@ seed 4    PASS      0                       25,640
 seed 5    PASS      0                       24,445
 seed 6    PASS      0                       26,071
 seed 7    PASS      0                       24,483
+seed 8    PASS      0                       24,563
+seed 9    PASS      0                       24,874
+seed 10   PASS      0                       24,918
+seed 11   PASS      0                       24,699
+seed 12   PASS      0                       25,141
+seed 13   PASS      0                       23,568
+seed 14   PASS      0                       24,630
+seed 15   PASS      0                       26,671
+seed 16   PASS      0                       25,484
 ========= ========= ======================= ===============
 
 Which windows were drawn was read from the clipped layouts that the command
 leaves in its ``drc`` folder, one for each window, by the position of their
-cell shapes. By that reading the draws above covered 176 of the
-308 windows, so a little over half of the die has been judged, and no draw found a
-marker that sign-off judges. The rest of the die has not been judged by any
-run. At about 35 minutes a draw on 3 cores, and with draws that overlap,
-covering every window would take some 25 draws.
+cell shapes. By that reading the draws above covered 213 of the
+308 windows, and no draw found a marker that sign-off judges. The cover grew
+slowly: 155 windows after five draws, 176 after seven, 202 after eleven and
+213 after sixteen, because the draws overlap more than even draws would. The
+other 95 windows have not been judged by any run, and more seeds would reach
+them only slowly, at about 25 minutes a draw on 3 cores.
