@@ -159,6 +159,40 @@ $(LAYOUT_DIR)/eco.gds: $(LAYOUT_DIR)/eco.def $(call content,flow/gds.py)
 		|| (tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1)
 	@tail -2 $(LAYOUT_DIR)/logs/gds.log
 
+# Power-grid ECO of the released layout
+# Release 1.1 adds supply metal beside the SRAMs to release 1.0's final
+# layout and routes the nets that it blocks again, in a build folder of its
+# own, so that the stages above still build release 1.0 unchanged.
+GRID_DIR ?= $(BUILD)/grid_eco
+
+$(GRID_DIR)/grid_eco.odb: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.spef $(call content,flow/grid_eco.tcl $(POST_PLACE_SETTINGS) $(ECO_REPAIR_HOOK))
+	@mkdir -p $(GRID_DIR)/logs
+	@echo "layout: grid_eco, log in $(GRID_DIR)/logs/grid_eco.log"
+	GRID_START=$(LAYOUT_DIR)/eco.odb GRID_START_SPEF=$(LAYOUT_DIR)/eco.spef GRID_DIR=$(GRID_DIR) \
+		$(PNR_RUN) flow/grid_eco.tcl > $(GRID_DIR)/logs/grid_eco.log 2>&1 || (tail -30 $(GRID_DIR)/logs/grid_eco.log; exit 1)
+	@grep -h "straps, \|nets have wires\|largest loss\|router violations\|ECO of vpc_top" $(GRID_DIR)/reports/grid_eco.rpt
+
+$(GRID_DIR)/grid_eco.def $(GRID_DIR)/grid_eco.spef: $(GRID_DIR)/grid_eco.odb
+
+$(GRID_DIR)/grid_eco.gds: $(GRID_DIR)/grid_eco.def $(call content,flow/gds.py)
+	@echo "gds: $@, log in $(GRID_DIR)/logs/gds.log"
+	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --def $< --out $@ > $(GRID_DIR)/logs/gds.log 2>&1 \
+		|| (tail -20 $(GRID_DIR)/logs/gds.log; exit 1)
+	@tail -2 $(GRID_DIR)/logs/gds.log
+
+# Clock reports of the power-grid ECO's layout, such as reports/clock_grid_eco.SS.rpt
+$(GRID_DIR)/reports/clock_grid_eco.%.rpt: $(GRID_DIR)/grid_eco.odb $(GRID_DIR)/grid_eco.spef $(call content,flow/clock_report.tcl)
+	CLOCK_STAGE=grid_eco CLOCK_CORNER=$* RESULTS_DIR=$(GRID_DIR) REPORTS_DIR=$(GRID_DIR)/reports \
+		$(PNR_RUN) flow/clock_report.tcl > $(GRID_DIR)/logs/clock_grid_eco.$*.log 2>&1 \
+		|| (tail -20 $(GRID_DIR)/logs/clock_grid_eco.$*.log; exit 1)
+	@cat $@
+
+GRID_CLOCK_REPORTS = $(foreach corner,SS TT FF,$(GRID_DIR)/reports/clock_grid_eco.$(corner).rpt)
+
+grid-eco: $(GRID_DIR)/grid_eco.gds $(GRID_DIR)/grid_eco.v $(GRID_CLOCK_REPORTS)
+
+.PHONY: grid-eco
+
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 scan_insert: $(LAYOUT_DIR)/scan_insert.odb
@@ -184,6 +218,20 @@ $(PICTURE): $(LAYOUT_DIR)/$(PICTURE_STAGE).odb $(call content,flow/picture.tcl)
 	@echo "picture: $@"
 
 picture: $(PICTURE)
+
+# Picture of one SRAM edge that the power-grid ECO changed, beside the same place before it
+# The area is the north end of u_pos_buf.u_ram3's east side.
+GRID_PICTURE_AREA ?= 177 124 185 131.8
+
+grid-picture: $(GRID_DIR)/grid_eco.def $(LAYOUT_DIR)/eco.def $(call content,flow/picture.tcl)
+	@for stage in $(LAYOUT_DIR)/eco $(GRID_DIR)/grid_eco; do \
+		QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$stage.def PICTURE_PNG=$$stage.edge.png PICTURE_AREA="$(GRID_PICTURE_AREA)" \
+			taskset -c $(CPUS) openroad -exit -no_init flow/picture.tcl > $$stage.edge.log 2>&1 \
+			|| { tail -20 $$stage.edge.log; exit 1; }; \
+		echo "picture: $$stage.edge.png"; \
+	done
+
+.PHONY: grid-picture
 
 # Hold buffers of the final layout by class, with their area and leakage at TT
 HOLD_STAGE ?= eco
@@ -283,7 +331,15 @@ check-clock-damaged: $(LAYOUT_DIR)/reports/clock_eco.SS.rpt flow/check_clock.py
 	if [ -n "$$missed" ]; then echo "check-clock-damaged: the late tree was not caught:$$missed"; exit 1; fi; \
 	echo "check-clock-damaged: the damaged report failed the check, as it must"
 
-.PHONY: check-clock check-clock-damaged check-floorplan-final
+# Hold the power-grid ECO's layout to the same targets
+check-floorplan-grid: $(GRID_DIR)/grid_eco.def flow/check_floorplan.py
+	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) --layout $(GRID_DIR)/grid_eco.def \
+		--pin-order $(LAYOUT_DIR)/vpc_top.pins
+
+check-clock-grid: $(GRID_CLOCK_REPORTS) flow/check_clock.py
+	python3 flow/check_clock.py --stage grid_eco $(GRID_CLOCK_REPORTS)
+
+.PHONY: check-clock check-clock-damaged check-floorplan-final check-floorplan-grid check-clock-grid
 
 # Scan shift and four-state reset tests (check-scan, check-xprop and their damaged twins)
 include tools/checks.mk
@@ -309,57 +365,77 @@ check-slvt-damaged: $(LAYOUT_DIR)/detail_place.odb tests/slvt/slvt_share.py
 
 .PHONY: check-slvt check-slvt-damaged
 
-# Sign-off of the routed layout
-# The layout is built to GDS with the clock reports of the ECO stage, then
-# the sign-off command and the project's own checks run on the ECO stage's
-# layout. Every part runs even when another fails, and the target fails when
-# any part does. Only a last line of SIGNOFF PASS counts, since OPEN still
-# leaves pending items. SIGNOFF_FLAGS adds options to the command, such as
-# --record.
+# Sign-off of both releases
+# The layout is built to GDS with the clock reports of the ECO stages, then
+# the sign-off command and the project's own checks run on release 1.0's
+# layout (the timing ECO's) and on release 1.1's (the power-grid ECO's). Every
+# part runs even when another fails, and the target fails when any part does.
+# Only a last line of SIGNOFF PASS counts, since OPEN still leaves pending
+# items. SIGNOFF_FLAGS adds options to the command, such as --record.
 FINAL_DEF = $(LAYOUT_DIR)/eco.def
 FINAL_NETLIST = $(LAYOUT_DIR)/eco.v
+GRID_DEF = $(GRID_DIR)/grid_eco.def
+GRID_NETLIST = $(GRID_DIR)/grid_eco.v
 SIGNOFF_LOG = $(LAYOUT_DIR)/logs/signoff.log
-SIGNOFF_STEPS := signoff-run check-floorplan-final check-clock check-slvt check-scan check-xprop
+GRID_SIGNOFF_LOG = $(GRID_DIR)/logs/signoff.log
+SIGNOFF_STEPS := signoff-run check-floorplan-final check-clock check-slvt check-scan check-xprop \
+	signoff-run-grid check-floorplan-grid check-clock-grid check-slvt-grid check-scan-grid check-xprop-grid
 SIGNOFF_ARGS_check-slvt := SLVT_DEF=$(FINAL_DEF)
 SIGNOFF_ARGS_check-scan := SCAN_NETLIST=$(FINAL_NETLIST) SCAN_RECORD=$(LAYOUT_DIR)/scan_chains_cts.txt
 SIGNOFF_ARGS_check-xprop := XPROP_NETLIST=$(FINAL_NETLIST)
+SIGNOFF_ARGS_check-slvt-grid := SLVT_DEF=$(GRID_DEF)
+SIGNOFF_ARGS_check-scan-grid := SCAN_NETLIST=$(GRID_NETLIST) SCAN_RECORD=$(LAYOUT_DIR)/scan_chains_cts.txt
+SIGNOFF_ARGS_check-xprop-grid := XPROP_NETLIST=$(GRID_NETLIST)
 
-signoff-run:
-	@mkdir -p $(dir $(SIGNOFF_LOG))
-	@echo "signoff: signoff run $(SIGNOFF_CONFIG), log in $(SIGNOFF_LOG)"
-	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; \
+# Run the command on one configuration, keeping its log
+define signoff_command
+	@mkdir -p $(dir $(2))
+	@echo "signoff: signoff run $(1), log in $(2)"
+	@signoff run $(1) -D build=$(BUILD) $(SIGNOFF_FLAGS) > $(2) 2>&1; \
 	status=$$?; \
-	verdict=$$(grep -v '^[[:space:]]*$$' $(SIGNOFF_LOG) | tail -1); \
-	grep -E "FAIL|OPEN" $(SIGNOFF_LOG) | head -40; \
+	verdict=$$(grep -v '^[[:space:]]*$$' $(2) | tail -1); \
+	grep -E "FAIL|OPEN" $(2) | head -40; \
 	echo "signoff: exit $$status, $$verdict"; \
 	[ $$status -eq 0 ] && [ "$${verdict#SIGNOFF PASS }" != "$$verdict" ]
+endef
+
+signoff-run:
+	$(call signoff_command,$(SIGNOFF_CONFIG),$(SIGNOFF_LOG))
+
+signoff-run-grid:
+	$(call signoff_command,$(SIGNOFF_GRID_CONFIG),$(GRID_SIGNOFF_LOG))
+
+# Run a netlist or layout check again on the power-grid ECO's outputs
+check-slvt-grid check-scan-grid check-xprop-grid:
+	$(MAKE) --no-print-directory $(subst -grid,,$@) $(SIGNOFF_ARGS_$@)
 
 signoff:
 	@failed=""; \
-	echo "signoff: building the layout to GDS and the clock reports of the ECO stage"; \
-	if $(MAKE) -k gds eco; then \
+	echo "signoff: building both layouts to GDS and the clock reports of the ECO stages"; \
+	if $(MAKE) -k gds eco grid-eco; then \
 		$(foreach step,$(SIGNOFF_STEPS),echo "signoff: $(step) $(SIGNOFF_ARGS_$(step))"; \
 			$(MAKE) $(step) $(SIGNOFF_ARGS_$(step)) || failed="$$failed $(step)";) \
 	else \
 		failed=" the layout, so the own checks did not run"; \
 		$(MAKE) signoff-run || failed="$$failed, signoff-run"; \
+		$(MAKE) signoff-run-grid || failed="$$failed, signoff-run-grid"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS and every own check passed"
+	echo "signoff: SIGNOFF PASS in both configurations and every own check passed"
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-run-grid check-slvt-grid check-scan-grid check-xprop-grid
 
 # Hand-off views of the routed layout
-# Every view comes from one database with its parasitics and netlist, the ECO
-# stage's eco.* unless HANDOFF_DB, HANDOFF_SPEF and HANDOFF_NETLIST name
+# Every view comes from one database with its parasitics and netlist, release
+# 1.1's grid_eco.* unless HANDOFF_DB, HANDOFF_SPEF and HANDOFF_NETLIST name
 # others. Files that serve only the checks go to HANDOFF_WORK.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
-HANDOFF_DB ?= $(LAYOUT_DIR)/eco.odb
-HANDOFF_SPEF ?= $(LAYOUT_DIR)/eco.spef
-HANDOFF_NETLIST ?= $(LAYOUT_DIR)/eco.v
-HANDOFF_DEF ?= $(LAYOUT_DIR)/eco.def
-HANDOFF_GDS ?= $(LAYOUT_DIR)/eco.gds
+HANDOFF_DB ?= $(GRID_DIR)/grid_eco.odb
+HANDOFF_SPEF ?= $(GRID_DIR)/grid_eco.spef
+HANDOFF_NETLIST ?= $(GRID_DIR)/grid_eco.v
+HANDOFF_DEF ?= $(GRID_DIR)/grid_eco.def
+HANDOFF_GDS ?= $(GRID_DIR)/grid_eco.gds
 HANDOFF_PINS ?= $(LAYOUT_DIR)/vpc_top.pins
 HANDOFF_NAME = $(notdir $(HANDOFF_DB))
 HANDOFF_CORNERS := SS FF
@@ -517,10 +593,11 @@ views: $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) tests/top/make_pair.py
 	python3 tests/top/make_pair.py --lef views/vpc_top.lef --model views/vpc_top_SS.lib --out tests/top/vpc_pair.v
 	@echo "views: views/ and tests/top/vpc_pair.v refreshed from $(HANDOFF_DIR)"
 
-# Build the released views ahead of a sign-off run, which holds views/ equal to them
+# Build the released views ahead of release 1.1's sign-off run, which holds
+# views/ equal to them
 # A view that fails to build is left for the run to report, so that the rest of
 # the run still goes ahead.
-signoff-run: handoff-released
+signoff-run-grid: handoff-released
 
 handoff-released:
 	-$(MAKE) --no-print-directory $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS))
@@ -595,6 +672,7 @@ ci-layout: check-floorplan check-floorplan-damaged
 
 # Continuous integration
 SIGNOFF_CONFIG := signoff/vpc_top.toml
+SIGNOFF_GRID_CONFIG := signoff/vpc_top_grid.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
 
@@ -607,6 +685,7 @@ ci-model:
 ci-signoff:
 	@echo "ci: sign-off of the sources ($(CI_SIGNOFF_CHECKS))"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
+	signoff run $(SIGNOFF_GRID_CONFIG) --only lock
 
 # Prove the placed netlist equal to the RTL
 ci-equiv: $(PLACED_NETLIST)
