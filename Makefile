@@ -220,7 +220,8 @@ $(PICTURE): $(LAYOUT_DIR)/$(PICTURE_STAGE).odb $(call content,flow/picture.tcl)
 picture: $(PICTURE)
 
 # Picture of one SRAM edge that the power-grid ECO changed, beside the same place before it
-# The area is the north end of u_pos_buf.u_ram3's east side.
+# The area is the north end of u_pos_buf.u_ram3's east side, 8 x 7.8 um.
+# ImageMagick's montage puts the two side by side.
 GRID_PICTURE_AREA ?= 177 124 185 131.8
 
 grid-picture: $(GRID_DIR)/grid_eco.def $(LAYOUT_DIR)/eco.def $(call content,flow/picture.tcl)
@@ -230,6 +231,9 @@ grid-picture: $(GRID_DIR)/grid_eco.def $(LAYOUT_DIR)/eco.def $(call content,flow
 			|| { tail -20 $$stage.edge.log; exit 1; }; \
 		echo "picture: $$stage.edge.png"; \
 	done
+	montage -label "release 1.0" $(LAYOUT_DIR)/eco.edge.png -label "release 1.1" $(GRID_DIR)/grid_eco.edge.png \
+		-tile 2x1 -geometry 320x320+4+4 -font DejaVu-Sans -pointsize 14 $(GRID_DIR)/grid_eco_edge.png
+	@echo "picture: $(GRID_DIR)/grid_eco_edge.png, the two side by side"
 
 .PHONY: grid-picture
 
