@@ -149,6 +149,33 @@ check-eco-damaged: $(LAYOUT_DIR)/final.odb flow/eco.tcl $(ECO_REPAIR_HOOK) tests
 
 .PHONY: check-eco-damaged
 
+# Show that the power-grid ECO stops on a layout that misses timing
+# tests/eco/damage.tcl slows the three worst setup paths at SS of a copy of
+# the routed layout. The stage must draw its straps and route, then stop on
+# the setup miss, which it reports and does not repair, and write no database.
+GRID_CHECK_DIR = $(CHECK_DIR)/grid_eco
+
+check-grid-eco-damaged: $(LAYOUT_DIR)/final.odb flow/grid_eco.tcl $(ECO_REPAIR_HOOK) tests/eco/damage.tcl
+	rm -rf $(GRID_CHECK_DIR)
+	mkdir -p $(GRID_CHECK_DIR)/damaged/reports
+	cp $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(GRID_CHECK_DIR)/damaged/
+	@echo "check-grid-eco-damaged: damaging a copy of the routed layout, log in $(GRID_CHECK_DIR)/damaged/damage.log"
+	@RESULTS_DIR=$(GRID_CHECK_DIR)/damaged REPORTS_DIR=$(GRID_CHECK_DIR)/damaged/reports $(PNR_RUN) tests/eco/damage.tcl \
+		> $(GRID_CHECK_DIR)/damaged/damage.log 2>&1 || (tail -20 $(GRID_CHECK_DIR)/damaged/damage.log; exit 1)
+	@grep "^damage:" $(GRID_CHECK_DIR)/damaged/damage.log | grep -v "removed hold"
+	@echo "check-grid-eco-damaged: running the stage on it, log in $(GRID_CHECK_DIR)/damaged/grid_eco.log"
+	@if GRID_START=$(GRID_CHECK_DIR)/damaged/final.odb GRID_START_SPEF=$(GRID_CHECK_DIR)/damaged/final.spef \
+		GRID_DIR=$(GRID_CHECK_DIR)/damaged $(PNR_RUN) flow/grid_eco.tcl > $(GRID_CHECK_DIR)/damaged/grid_eco.log 2>&1; then \
+		echo "check-grid-eco-damaged: the stage passed the damaged copy"; exit 1; \
+	fi
+	@grep "^miss:\|^ECO\|straps, " $(GRID_CHECK_DIR)/damaged/reports/grid_eco.rpt
+	@grep -q "^miss: func ss setup of clk" $(GRID_CHECK_DIR)/damaged/reports/grid_eco.rpt \
+		|| (echo "check-grid-eco-damaged: the stage did not stop on the setup miss at SS"; tail -5 $(GRID_CHECK_DIR)/damaged/grid_eco.log; exit 1)
+	@test ! -e $(GRID_CHECK_DIR)/damaged/grid_eco.odb || (echo "check-grid-eco-damaged: the stage wrote grid_eco.odb"; exit 1)
+	@echo "check-grid-eco-damaged: the stage stopped on the damaged copy's setup miss, as it must"
+
+.PHONY: check-grid-eco-damaged
+
 # GDS of the final layout
 # KLayout merges it, since the router writes no GDS of its own here.
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -596,6 +623,19 @@ views: $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) tests/top/make_pair.py
 	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) views/
 	python3 tests/top/make_pair.py --lef views/vpc_top.lef --model views/vpc_top_SS.lib --out tests/top/vpc_pair.v
 	@echo "views: views/ and tests/top/vpc_pair.v refreshed from $(HANDOFF_DIR)"
+
+# Compare the committed timing models with those of an earlier release, such as release 1.0
+VIEWS_BEFORE ?= 87326b7
+
+compare-views: flow/compare_models.py flow/liberty.py
+	@mkdir -p $(HANDOFF_WORK)/before
+	@for corner in $(HANDOFF_CORNERS); do \
+		git show $(VIEWS_BEFORE):views/vpc_top_$$corner.lib > $(HANDOFF_WORK)/before/vpc_top_$$corner.lib || exit 1; \
+		echo "compare-views: $$corner, $(VIEWS_BEFORE) against views/"; \
+		python3 flow/compare_models.py $(HANDOFF_WORK)/before/vpc_top_$$corner.lib views/vpc_top_$$corner.lib || exit 1; \
+	done
+
+.PHONY: compare-views
 
 # Build the released views ahead of release 1.1's sign-off run, which holds
 # views/ equal to them

@@ -498,9 +498,12 @@ proc net_slacks {net} {
   return [list $setup $hold]
 }
 
-# Group the paths from the inputs and to the outputs apart, since the clock groups hide them
-group_path -name inputs -from [all_inputs]
-group_path -name outputs -to [all_outputs]
+# Group the paths from the inputs and to the outputs apart in each mode, since the clock groups hide them
+foreach mode {shift func} {
+  set_mode $mode
+  group_path -name inputs -from [all_inputs]
+  group_path -name outputs -to [all_outputs]
+}
 set slacks_before [all_group_slacks]
 step_done "timing the released layout"
 
