@@ -173,11 +173,17 @@ lines += ["", f"Covered: {len(judged)} of {columns * rows} windows by {len(args.
 if args.shapes:
     held = set()
     with open(args.shapes) as handle:
-        header = handle.readline().rstrip("\n").split("\t")
+        # Skip the generator's comment lines ahead of the header
+        header_number = 1
+        header_line = handle.readline()
+        while header_line.startswith("#"):
+            header_number += 1
+            header_line = handle.readline()
+        header = header_line.rstrip("\n").split("\t")
         if header != ["layer", "xmin", "ymin", "xmax", "ymax"]:
-            fail(f"{args.shapes}:1: header is not layer, xmin, ymin, xmax, ymax")
+            fail(f"{args.shapes}:{header_number}: header is not layer, xmin, ymin, xmax, ymax")
         count = 0
-        for line_number, line in enumerate(handle, 2):
+        for line_number, line in enumerate(handle, header_number + 1):
             if not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
