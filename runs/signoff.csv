@@ -14,3 +14,18 @@ vpc_top,setup_slack_ns,0.030937
 vpc_top,synth_cells,38147
 vpc_top,timed_endpoints,46168
 vpc_top,wire_length_um,419746
+vpc_top_grid,bench_triangle_rate_permille,1000
+vpc_top_grid,bench_vertex_rate_permille,1000
+vpc_top_grid,cell_area_um2,7796.13
+vpc_top_grid,core_area_um2,27493
+vpc_top_grid,die_area_um2,28234.3
+vpc_top_grid,excepted_endpoints,972
+vpc_top_grid,exceptions,12
+vpc_top_grid,hold_slack_ns,0.00541
+vpc_top_grid,max_delays_ns,0.938
+vpc_top_grid,period_ns,0.938
+vpc_top_grid,power_mw,56.9335
+vpc_top_grid,setup_slack_ns,0.030889
+vpc_top_grid,synth_cells,38147
+vpc_top_grid,timed_endpoints,46168
+vpc_top_grid,wire_length_um,419864
