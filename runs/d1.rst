@@ -37,11 +37,24 @@ seed 15   PASS      0                       26,671
 seed 16   PASS      0                       25,484
 ========= ========= ======================= ===============
 
-Which windows were drawn was read from the clipped layouts that the command
-leaves in its ``drc`` folder, one for each window, by the position of their
-cell shapes. By that reading the draws above covered 213 of the
-308 windows, and no draw found a marker that sign-off judges. The cover grew
-slowly: 155 windows after five draws, 176 after seven, 202 after eleven and
-213 after sixteen, because the draws overlap more than even draws would. The
-other 95 windows have not been judged by any run, and more seeds would reach
-them only slowly, at about 25 minutes a draw on 3 cores.
+Which windows were drawn is read from the clipped layouts that the command
+leaves in its ``drc`` folder, one for each window, with
+``flow/drc_windows.py``. It places each layout on the die's grid of 22 x 14
+windows of 9.661 x 9.489 um by the window that most of its shapes reach.
+By that reading the draws above covered 217 of the 308 windows (156 after
+five draws, 177 after seven, 205 after eleven), and no draw found a marker
+that sign-off judges. The other 91 windows have not been judged by any run.
+
+An earlier reading, by the centre of each layout's cell shapes, gave 213 (155,
+176 and 202 on the way). It put nine layouts over SRAMs in the column beside
+their own, because their only cell shape is a tap cell of the next row, and
+it placed two of r8's layouts on one window. The script was checked against
+the layout: at the column that it picks, the clipped routing shapes match
+``eco.gds`` within a few dozen, and at the neighbouring column they are off
+by thousands.
+
+The draws are not even: they favour windows dense with cells. Read with the
+six SRAMs' outlines given as the shapes, the sixteen draws judged 172 of the
+193 windows that no SRAM reaches, and 45 of the 115 that an SRAM reaches.
+More seeds therefore reach the windows over and beside the SRAMs only
+slowly, at about 25 minutes a draw on 3 cores.

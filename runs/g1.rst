@@ -30,6 +30,13 @@ the very database of release 1.0, with 8 threads. ``make grid-eco`` took
 the stage, most of that reading the constraints. The sign-off command then
 ran on its layout with ``signoff/vpc_top_grid.toml`` and ``--record``.
 
+.. image:: ../doc/images/grid_eco_edge.png
+   :alt: North end of u_pos_buf.u_ram3's east side before and after the ECO
+
+The picture (``make grid-picture``) shows the north end of
+``u_pos_buf.u_ram3``'s east side, 8 x 7.8 um, before and after: the SRAM's
+M4 stripes on the left, its halo, and the two new M5 straps over the row ends.
+
 Rail ends beside the SRAMs
 --------------------------
 
@@ -70,7 +77,8 @@ router took them from 179 violations in its first pass to none in its sixth,
 in 3 s, and the antenna check found none. The sign-off command's ``frozen``
 check, with release 1.0's DEF as its start, counts 0 cells added, removed,
 resized or moved and 967 nets whose wires changed; 21 of the rerouted nets are
-clock nets, 13 of them leaves of the ``clk`` tree. Its ports, netlist, clock
+clock nets: 11 leaves of the ``clk`` tree and 10 nets behind its clock
+gates. Its ports, netlist, clock
 tree cells, placement, cell layers, pins, pin order and outline are unchanged.
 
 The ``[frozen]`` table's ``layers`` key holds every layer that it names
@@ -112,6 +120,15 @@ than 1 ps of hold, at most 11.6 ps on ``net1222`` (128.5 to 116.9 ps). The
 lowest slack on any rerouted net afterwards is 68.6 ps of setup and 7.4 ps of
 hold, so no group's worst path runs through a net that lost much.
 
+The largest losses, from the report's table of every rerouted net::
+
+    net                                                 setup     after      hold     after
+    u_stream.u_pos_buf.u_ram0._007_                     303.9     257.9      28.9      41.6
+    clknet_leaf_103_clk                                 296.7     257.9      15.9      14.0
+    net2109                                             296.7     257.9     107.6     112.2
+    net1222                                             435.7     465.4     128.5     116.9
+    net1794                                             547.7     555.3      29.1      20.9
+
 The clock reports of the stage moved by at most 0.6 ps: ``clk`` at SS has a
 mean arrival of 306.3 ps (306.4 in release 1.0) and a skew of 41.9 ps (41.8),
 and the SRAM clock pins moved by 0.6 ps at most.
@@ -141,6 +158,7 @@ Setup, shift, SS             +228.7 ps          +228.7 ps
 ``clk`` mean arrival, SS     307.8 ps           307.7 ps
 Power at TT, workload        56.94 mW           56.93 mW
 Placed cells                 46,193             46,193
+Utilization after routing    54.5%              54.5%
 Standard-cell area           7,796.1 um2        7,796.1 um2
 Wire length                  419,746 um         419,864 um
 Vias                         501,082            501,797
@@ -155,7 +173,16 @@ timing saw the worst hold of the inputs and of ``clk`` at FF gain 0.6 and
 the command's own proof of one survivor gave an answer in this run and not in
 r8, as it did in r6. Its DRC draw judged 62 windows with no marker.
 
-Static drop, sign-off's ``ir`` check at the workload's power at TT:
+Static drop, sign-off's ``ir`` check at the workload's power at TT. The
+solver's report lines, release 1.0 (r9's run) and then release 1.1 (g1)::
+
+    VDD  Worstcase IR drop: 1.25e-02 V  Percentage drop  : 1.78 %
+    VSS  Worstcase IR drop: 1.88e-02 V  Percentage drop  : 2.68 %
+
+    VDD  Worstcase IR drop: 1.12e-02 V  Percentage drop  : 1.61 %
+    VSS  Worstcase IR drop: 1.18e-02 V  Percentage drop  : 1.69 %
+
+The worst points, read from the solver's voltage files:
 
 ======= ============================================ ==============================================
 Rail    Release 1.0 (r8)                             Release 1.1 (g1)
