@@ -725,11 +725,14 @@ ci-model:
 	@echo "ci: model tests"
 	PYTHONPYCACHEPREFIX=$(BUILD)/pycache python3 -m unittest discover -s model
 
-# Run sign-off on the sources: lock, design, bench and mutants
+# Run sign-off on the sources: lock, design, bench and mutants, and the lock
+# and design checks of release 1.1's configuration. The design check is run
+# with the lock so that the second run judges something where the locked
+# limits are not beside the checkout, as a run that judges nothing fails.
 ci-signoff:
 	@echo "ci: sign-off of the sources ($(CI_SIGNOFF_CHECKS))"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
-	signoff run $(SIGNOFF_GRID_CONFIG) --only lock
+	signoff run $(SIGNOFF_GRID_CONFIG) --only lock,design
 
 # Prove the placed netlist equal to the RTL
 ci-equiv: $(PLACED_NETLIST)
