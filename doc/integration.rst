@@ -6,14 +6,51 @@ copy is a flat ASAP7 hard macro of 212.544 x 132.840 um with six SRAMs inside,
 and has its own clock, reset, scan and supply pins. Nothing is shared between
 the copies.
 
-Release 1.0 is commit ``87326b7``, built and signed off by run r9 under the
-release bars. Run r8, a clean checkout of commit ``54369cc`` with the same
-flow and RTL, built the same final layout byte for byte, and ended in
-``SIGNOFF PASS`` with every check of the project's own passed. Every figure
-from a layout in these notes names the run that made it. Those of r8 are read from the ECO stage's database (``eco.def``
-and its SPEF), the pin order file, the chain record, the ECO stage's clock
-reports, the hand-off views and the sign-off command's report. Limits and
-budgets are the specification's.
+Release 1.1 is commit ``559e119``, built and signed off by run r11 under the
+release bars. It is release 1.0's layout after a metal-only ECO of the power
+grid beside the SRAMs, with the same cells in the same places and the same
+pins. Release 1.0 is commit ``87326b7``, signed off by run r9; run r8 built
+its final layout byte for byte and recorded its figures, and run g1 made
+release 1.1's layout from it and recorded release 1.1's. Every figure from a
+layout in these notes names the run that made it. Figures of r8 are release
+1.0's and hold for release 1.1 too unless `Changes from release 1.0`_ says
+otherwise. They are read from the ECO stage's database (``eco.def`` and its
+SPEF), the pin order file, the chain record, the ECO stage's clock reports,
+the hand-off views and the sign-off command's report, and those of g1 from
+the same files of the power-grid ECO. Limits and budgets are the
+specification's.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is a metal-only ECO of release 1.0's final layout. It keeps every
+cell in its place and adds ``VDD`` and ``VSS`` straps on M5, with via stacks
+down to the rails and up to M6, beside each side of each SRAM where the rows
+end, and routes again the signal nets that the new metal blocked (run g1). It
+changes nothing that the top connects to.
+
+================== ==========================================================
+View               Change from release 1.0
+================== ==========================================================
+Pins, pin order    none
+Abstract           none but its header line
+Timing models      the same pins and arcs. Read at zero slew and 4 fF, 74
+                   of the SS model's 6,444 tables and 25 of the FF model's
+                   moved by more than 1 ps, at most 7.3 ps on the setup and
+                   hold of ``scan_in[6]``, and 4.8 ps on the clock-to-output
+                   of ``pt_out_data[255]``, the most on a functional pin
+                   (``make compare-views``)
+Netlist            none but its header line
+Constraints        the same budgets, resolved to reference registers that
+                   the new database picks near the mean clock arrival
+GDS, SPEF          the new supply metal, and 967 signal nets routed again
+Clock arrivals     within 0.6 ps of release 1.0's at every corner
+Static IR drop     see `Power`_
+================== ==========================================================
+
+The grid script of the floorplan (``flow/pdn.tcl``) does not draw these
+straps. The next full layout should take them into it, so that the floorplan's
+grid feeds every rail beside an SRAM from both ends and the ECO is not needed.
 
 Placing the copies
 ------------------
@@ -69,28 +106,50 @@ the abstract blocks M9 in that margin. If you place the copies with their
 origins a multiple of 21.6 um apart in x, one grid of the top lands on the
 pins of both.
 
+Inside the block the current runs from the M9 pins down through M8 and M7
+straps every 21.6 um, M6 straps every 10.8 um and M5 straps every 10.8 um to
+the M2 and M1 rails of the rows, with a via stack at each place where an M5
+strap crosses a rail of its net. The SRAMs are fed by M5 straps of their own
+over their M4 supply stripes, joined to the M6 straps above them. Where a row
+ends at an SRAM's halo, release 1.0 left the rail fed from its other side
+only, up to 7.5 um away. Release 1.1 adds a ``VDD`` and a ``VSS`` strap on M5
+over the row ends beside each SRAM side, with the core grid's via stacks, so
+that every rail is fed from both ends (`Changes from release 1.0`_).
+
 The static IR drop limit of the specification is 3% of the supply on each
-rail, and in a hierarchy the drops of the levels add. Sign-off solved the
-block's grid with every point of its twenty M9 pins held at the ideal supply,
-not with bump positions, so the drop from the top's supply to any point of a
-pin, the drop along the pin itself included, belongs to the top. The analysis
-ran at 0.70 V with the power of the sustained workload at TT, 56.9 mW a copy
-(about 81 mA), and its drops are estimates (see `Estimates`_).
+rail, 21 mV at 0.70 V, and in a hierarchy the drops of the levels add.
+Sign-off solved the block's grid with every point of its twenty M9 pins held
+at the ideal supply, not with bump positions, so the drop from the top's
+supply to any point of a pin, the drop along the pin itself included, belongs
+to the top. The analysis ran at 0.70 V with the power of the sustained
+workload at TT, 56.9 mW a copy (about 81 mA), and its drops are estimates
+(see `Estimates`_).
 
-======= ============================ ====================================== ====================
-Rail    Block's worst drop (r8)      At                                     Left for the top
-======= ============================ ====================================== ====================
-``VDD`` 12.5 mV, 1.78%               ``sram_clock_buffer_4`` (181.5,        8.5 mV, 1.22%
-                                     126.6 um)
-``VSS`` 18.8 mV, 2.68%               ``sram_clock_buffer_4`` (181.5,        2.2 mV, 0.32%
-                                     126.9 um)
-======= ============================ ====================================== ====================
+The block's own share is 2.0% on each rail, which leaves the top 1.0%, 7 mV,
+for its bumps and grid down to the block's pins. The split follows the
+resistance of the paths. Inside the block the current reaches the cells
+through M1 and M2 rails 18 nm wide, while the top's share runs in M9 and the
+Pad layer, 1.6 um wide and wider. For 81 mA a copy, 7 mV is a lumped
+resistance of about 86 mOhm on each rail from the top's supply to a copy's
+pins, which the top's grid must not exceed. Release 1.1 meets the 2.0% as a
+goal of its sign-off configuration, and release 1.0 did not.
 
-Both worst points lie at one clock buffer of the SRAMs, just east of
-``u_stream.u_pos_buf.u_ram3`` and 6 um below the north edge. The ``VSS`` drop
-there leaves the top only 2.2 mV, so the top must hold the north ends of the
-``VSS`` pins around it (the straps at 178.48 and 200.08 um) within 2.2 mV of
-its ground.
+======= ======================= ======================= ======================================= ===================
+Rail    Release 1.0 (r8)        Release 1.1 (g1)        Worst point in release 1.1              Left for the top,
+                                                                                                release 1.1
+======= ======================= ======================= ======================================= ===================
+``VDD`` 12.5 mV, 1.78%          11.2 mV, 1.61%          ``u_stream.u_idx_buf.u_ram0``           9.8 mV, 1.39%
+                                                        (95.6, 22.3 um)
+``VSS`` 18.8 mV, 2.68%          11.8 mV, 1.69%          ``u_stream.u_idx_buf.u_ram1``           9.2 mV, 1.31%
+                                                        (120.7, 21.9 um)
+======= ======================= ======================= ======================================= ===================
+
+In release 1.0 both worst points lay at one clock buffer of the SRAMs, just
+east of ``u_stream.u_pos_buf.u_ram3`` and 6 um below the north edge, on rails
+fed from the east alone. In release 1.1 the worst points are the supply pins
+of the two index SRAMs, which their own M5 straps feed, and no row within
+reach of an SRAM is among them. Hold the top's drop to each copy's pins within
+the 7 mV above.
 
 Pins
 ----
@@ -421,7 +480,7 @@ the load of the SRAM clock pins on the ``clk`` tree.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the ECO stage's database (``eco.odb``
+``make handoff`` writes the views of release 1.1's database (``grid_eco.odb``
 with its SPEF and netlist) into ``build/handoff`` and then runs four checks on
 them, each even when another fails. Make builds the layout first where it is
 missing or out of date. All views describe one database, so take them from one

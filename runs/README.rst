@@ -25,6 +25,9 @@ h1    ``a60c262``       routed           32        +17.1 (fl) 0.0        -1.9 (f
 h2    ``a60c262``       routed           32        +19.1 (fl) 0.0        -16.9 (fl)  0        n/a   46,192    n/a
 r8    ``a60c262``       sign-off         32        +30.9      0.0        +3.7        0        0     46,193    7,796
 r9    ``a60c262``       sign-off         32        +30.9      0.0        +3.7        0        0     46,193    7,796
+g1    ``a60c262``       sign-off, 1.1    32        +30.9      0.0        +5.4        0        0     46,193    7,796
+r10   ``a60c262``       sign-off, both   32        +30.9      0.0        +5.4        0        0     46,193    7,796
+r11   ``a60c262``       sign-off, both   32        +30.9      0.0        +5.4        0        0     46,193    7,796
 ===== ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 DRC and hold are not run before routing and the clock tree. For r1, r2 and
@@ -32,13 +35,17 @@ r4 to r9 the timing, hold, DRC and router figures are sign-off's after extractio
 and hold is the worst at any corner. (fl) marks the flow's own figure on
 extracted routes. e1 ran the ECO stage on r7's layout, which it kept. h1 and
 h2 restarted from r7's placement with the hold changes and stopped before the
-ECO stage. r9 is release 1.0. DRC
+ECO stage. r9 is release 1.0. g1 ran the power-grid ECO on a copy of r9's
+build and signed off its layout, and r10 and r11 built release 1.1 from clean checkouts of commits
+``0a44858`` and ``559e119`` (r11 is the release run), whose rows give the
+figures of release 1.1's layout. DRC
 counts the markers that sign-off judges, on its sample of windows; ``d1.rst``
-records further draws of the release layout. Overflow
+and ``d2.rst`` record further draws of the layouts of releases 1.0 and 1.1. Overflow
 is from the last global route, which placement runs discard. Cells exclude
 taps and SRAMs.
 The s1 cell count is at depth 32.
 
 ``signoff.csv`` holds the main figures of run r8, written by ``signoff run
-signoff/vpc_top.toml --record``. The sign-off command compares every later
-run with it.
+signoff/vpc_top.toml --record``, and those of run g1 under ``vpc_top_grid``,
+written by ``signoff run signoff/vpc_top_grid.toml --record``. The sign-off
+command compares every later run of each configuration with its rows.
