@@ -15,6 +15,37 @@ $(CONTENT_DIR)/%.sha1: FORCE
 	@mkdir -p $(dir $@)
 	@sha1sum $* | cmp -s - $@ 2>/dev/null || sha1sum $* > $@
 
+# Speed grade
+# GRADE=1200 builds the 1.2 GHz grade in a folder of its own, from the same
+# synthesized netlist as the 1.066 GHz grade, with its own functional
+# constraints, SLVT cells for timing repair, and the straps beside the SRAMs
+# drawn by the grid stage.
+GRADE ?= 1066
+ifeq ($(GRADE),1200)
+GRADE_DIR := $(BUILD)/grade_1200
+LAYOUT_DIR ?= $(GRADE_DIR)/layout
+FUNC_SDC ?= constraints/vpc_top_1200.func.sdc
+LAYOUT_VTS ?= RVT LVT SLVT
+SRAM_STRAPS ?= 1
+CLK_PERIOD_PS ?= 833
+CHECK_DIR ?= $(GRADE_DIR)/checks
+HANDOFF_DIR ?= $(GRADE_DIR)/handoff
+HANDOFF_WORK ?= $(GRADE_DIR)/handoff_work
+HANDOFF_DB ?= $(LAYOUT_DIR)/eco.odb
+HANDOFF_SPEF ?= $(LAYOUT_DIR)/eco.spef
+HANDOFF_NETLIST ?= $(LAYOUT_DIR)/eco.v
+HANDOFF_DEF ?= $(LAYOUT_DIR)/eco.def
+HANDOFF_GDS ?= $(LAYOUT_DIR)/eco.gds
+VIEWS_DIR ?= views/grade_1200
+SIGNOFF_CONFIG ?= signoff/vpc_top_1200.toml
+else ifneq ($(GRADE),1066)
+$(error GRADE is 1066 or 1200, not $(GRADE))
+endif
+LAYOUT_VTS ?= RVT LVT
+SRAM_STRAPS ?= 0
+CLK_PERIOD_PS ?= 938
+export LAYOUT_VTS SRAM_STRAPS
+
 # Layout settings
 LAYOUT_DIR ?= $(BUILD)/layout
 FUNC_SDC ?= constraints/vpc_top.func.sdc
@@ -182,7 +213,7 @@ GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 $(LAYOUT_DIR)/eco.gds: $(LAYOUT_DIR)/eco.def $(call content,flow/gds.py)
 	@echo "gds: $@, log in $(LAYOUT_DIR)/logs/gds.log"
-	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --def $< --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --vts "$(LAYOUT_VTS)" --def $< --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 		|| (tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1)
 	@tail -2 $(LAYOUT_DIR)/logs/gds.log
 
@@ -203,7 +234,7 @@ $(GRID_DIR)/grid_eco.def $(GRID_DIR)/grid_eco.spef: $(GRID_DIR)/grid_eco.odb
 
 $(GRID_DIR)/grid_eco.gds: $(GRID_DIR)/grid_eco.def $(call content,flow/gds.py)
 	@echo "gds: $@, log in $(GRID_DIR)/logs/gds.log"
-	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --def $< --out $@ > $(GRID_DIR)/logs/gds.log 2>&1 \
+	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --vts "$(LAYOUT_VTS)" --def $< --out $@ > $(GRID_DIR)/logs/gds.log 2>&1 \
 		|| (tail -20 $(GRID_DIR)/logs/gds.log; exit 1)
 	@tail -2 $(GRID_DIR)/logs/gds.log
 
@@ -263,6 +294,21 @@ grid-picture: $(GRID_DIR)/grid_eco.def $(LAYOUT_DIR)/eco.def $(call content,flow
 	@echo "picture: $(GRID_DIR)/grid_eco_edge.png, the two side by side"
 
 .PHONY: grid-picture
+
+# Setup endpoints of a routed layout by slack, path group and unit, with the file read
+# ENDPOINT_DB names the layout, and its SPEF lies beside it. With GRADE=1200
+# and release 1.1's layout, it shows what the grade's constraints ask of it.
+ENDPOINT_DB ?= $(LAYOUT_DIR)/eco.odb
+ENDPOINT_REPORT ?= $(LAYOUT_DIR)/reports/endpoint_slack.rpt
+
+endpoint-slack: $(ENDPOINT_DB) flow/endpoint_slack.tcl flow/corners.tcl $(FUNC_SDC)
+	@mkdir -p $(dir $(ENDPOINT_REPORT))
+	@echo "endpoint-slack: $(ENDPOINT_DB) against $(FUNC_SDC), log in $(ENDPOINT_REPORT).log"
+	ENDPOINT_DB=$(ENDPOINT_DB) ENDPOINT_SPEF=$(basename $(ENDPOINT_DB)).spef ENDPOINT_REPORT=$(ENDPOINT_REPORT) \
+		$(PNR_RUN) flow/endpoint_slack.tcl > $(ENDPOINT_REPORT).log 2>&1 || (tail -20 $(ENDPOINT_REPORT).log; exit 1)
+	@sed -n '1,/^Worst five/p' $(ENDPOINT_REPORT)
+
+.PHONY: endpoint-slack
 
 # Hold buffers of the final layout by class, with their area and leakage at TT
 HOLD_STAGE ?= eco
@@ -340,7 +386,7 @@ check-floorplan-damaged: $(LAYOUT_DIR)/detail_place.odb flow/check_floorplan.py
 
 # Clock insertion, skew and port registers of the routed layout
 CLOCK_REPORTS ?= $(foreach corner,SS TT FF,$(LAYOUT_DIR)/reports/clock_eco.$(corner).rpt)
-CHECK_CLOCK = python3 flow/check_clock.py --stage eco
+CHECK_CLOCK = python3 flow/check_clock.py --stage eco --clk-period $(CLK_PERIOD_PS)
 
 check-clock: $(CLOCK_REPORTS) flow/check_clock.py
 	$(CHECK_CLOCK) $(CLOCK_REPORTS)
@@ -396,6 +442,57 @@ check-slvt-damaged: $(LAYOUT_DIR)/detail_place.odb tests/slvt/slvt_share.py
 
 .PHONY: check-slvt check-slvt-damaged
 
+# Limits of the 1.2 GHz grade against the locked ones of the 1.066 GHz grade
+COMPARE_LIMITS = python3 tests/grade/compare_limits.py signoff/vpc_top.limits.toml
+
+check-limits-1200: signoff/vpc_top.limits.toml signoff/vpc_top_1200.limits.toml tests/grade/compare_limits.py
+	$(COMPARE_LIMITS) signoff/vpc_top_1200.limits.toml
+
+# Show that the comparison fails on a copy of the grade's limits with more cells, a looser drop and a shorter AXI input budget
+check-limits-1200-damaged: signoff/vpc_top.limits.toml signoff/vpc_top_1200.limits.toml tests/grade/compare_limits.py
+	@mkdir -p $(CHECK_DIR)/limits
+	sed -e 's/^cells = 96000$$/cells = 120000/' -e 's/^ir_drop_pct = 3.0$$/ir_drop_pct = 4.0/' \
+		-e '/^name = "axi_\*"/,/^input_ns/s/^input_ns = .*/input_ns = [0.0, 0.400]/' \
+		signoff/vpc_top_1200.limits.toml > $(CHECK_DIR)/limits/damaged_1200.limits.toml
+	@missed=""; \
+	$(COMPARE_LIMITS) $(CHECK_DIR)/limits/damaged_1200.limits.toml > $(CHECK_DIR)/limits/damaged.rpt && missed=" the exit status"; \
+	for item in "FAIL  cells:" "FAIL  limits.ir_drop_pct:" "FAIL  timing.port[axi_* func].input_ns:" \
+		"PASS  timing.clock[clk func].period_ns:"; do \
+		grep -qF "$$item" $(CHECK_DIR)/limits/damaged.rpt || missed="$$missed, $$item"; \
+	done; \
+	grep -E "^FAIL|^compare_limits: (PASS|FAIL)" $(CHECK_DIR)/limits/damaged.rpt; \
+	if [ -n "$$missed" ]; then echo "check-limits-1200-damaged: the loosened copy was not caught:$$missed"; exit 1; fi; \
+	echo "check-limits-1200-damaged: the loosened copy failed the comparison, as it must"
+
+# Abstract of the 1.2 GHz grade against release 1.1's
+# Set LEF_1200 to views/grade_1200/vpc_top.lef to compare the committed view.
+LEF_1200 ?= $(BUILD)/grade_1200/handoff/vpc_top.lef
+COMPARE_LEF = python3 tests/grade/compare_lef.py views/vpc_top.lef
+
+check-lef-1200: $(LEF_1200) views/vpc_top.lef tests/grade/compare_lef.py
+	$(COMPARE_LEF) $(LEF_1200)
+
+# Show that the comparison passes on an identical copy of release 1.1's abstract
+# and fails on a copy with vtx_data[3] moved one M5 track (48 nm) east
+check-lef-1200-damaged: views/vpc_top.lef tests/grade/compare_lef.py
+	@mkdir -p $(CHECK_DIR)/lef
+	cp views/vpc_top.lef $(CHECK_DIR)/lef/same.lef
+	awk '/^  PIN / { pin = $$2 } pin == "vtx_data[3]" && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); \
+		$$4 = sprintf("%.3f", $$4 + 0.048) } { print }' views/vpc_top.lef > $(CHECK_DIR)/lef/pin_moved.lef
+	@$(COMPARE_LEF) $(CHECK_DIR)/lef/same.lef > $(CHECK_DIR)/lef/same.rpt \
+		|| (cat $(CHECK_DIR)/lef/same.rpt; echo "check-lef-1200-damaged: the identical copy failed the comparison"; exit 1)
+	@tail -1 $(CHECK_DIR)/lef/same.rpt
+	@missed=""; \
+	$(COMPARE_LEF) $(CHECK_DIR)/lef/pin_moved.lef > $(CHECK_DIR)/lef/pin_moved.rpt && missed=" the exit status"; \
+	for item in "FAIL  pin vtx_data[3] shapes:" "FAIL  pin shapes:" "PASS  pin order north:"; do \
+		grep -qF "$$item" $(CHECK_DIR)/lef/pin_moved.rpt || missed="$$missed, $$item"; \
+	done; \
+	grep -E "^FAIL|^compare_lef: (PASS|FAIL)" $(CHECK_DIR)/lef/pin_moved.rpt; \
+	if [ -n "$$missed" ]; then echo "check-lef-1200-damaged: the moved pin was not caught:$$missed"; exit 1; fi; \
+	echo "check-lef-1200-damaged: the moved pin failed the comparison, as it must"
+
+.PHONY: check-limits-1200 check-limits-1200-damaged check-lef-1200 check-lef-1200-damaged
+
 # Sign-off of both releases
 # The layout is built to GDS with the clock reports of the ECO stages, then
 # the sign-off command and the project's own checks run on release 1.0's
@@ -442,19 +539,39 @@ check-slvt-grid check-scan-grid check-xprop-grid:
 
 signoff:
 	@failed=""; \
-	echo "signoff: building both layouts to GDS and the clock reports of the ECO stages"; \
+	echo "signoff: building both layouts of the 1.066 GHz grade to GDS and the clock reports of the ECO stages"; \
 	if $(MAKE) -k gds eco grid-eco; then \
 		$(foreach step,$(SIGNOFF_STEPS),echo "signoff: $(step) $(SIGNOFF_ARGS_$(step))"; \
 			$(MAKE) $(step) $(SIGNOFF_ARGS_$(step)) || failed="$$failed $(step)";) \
 	else \
-		failed=" the layout, so the own checks did not run"; \
+		failed=" the 1.066 GHz layouts, so their own checks did not run"; \
 		$(MAKE) signoff-run || failed="$$failed, signoff-run"; \
 		$(MAKE) signoff-run-grid || failed="$$failed, signoff-run-grid"; \
 	fi; \
+	echo "signoff: building the 1.2 GHz grade to GDS and the clock reports of its ECO stage"; \
+	if $(MAKE) -k GRADE=1200 gds eco; then \
+		$(MAKE) GRADE=1200 signoff-grade || failed="$$failed the 1.2 GHz grade"; \
+	else \
+		failed="$$failed the 1.2 GHz layout, so its own checks did not run"; \
+		$(MAKE) GRADE=1200 signoff-run || failed="$$failed, its signoff-run"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS in both configurations and every own check passed"
+	echo "signoff: SIGNOFF PASS in all three configurations and every own check passed"
 
-.PHONY: signoff signoff-run signoff-run-grid check-slvt-grid check-scan-grid check-xprop-grid
+# Sign-off of one grade's routed layout and its own checks, each run even when another fails
+# The 1.2 GHz grade adds the comparison of its limits and of its abstract with
+# release 1.1's.
+GRADE_SIGNOFF_STEPS := signoff-run check-floorplan-final check-clock check-slvt check-scan check-xprop
+GRADE_CHECKS_1200 := check-limits-1200 check-lef-1200
+
+signoff-grade:
+	@failed=""; \
+	$(foreach step,$(GRADE_SIGNOFF_STEPS) $(GRADE_CHECKS_$(GRADE)),echo "signoff: $(step) $(SIGNOFF_ARGS_$(step))"; \
+		$(MAKE) $(step) $(SIGNOFF_ARGS_$(step)) || failed="$$failed $(step)";) \
+	if [ -n "$$failed" ]; then echo "signoff-grade: $(GRADE) failed:$$failed"; exit 1; fi; \
+	echo "signoff-grade: $(GRADE), SIGNOFF PASS and every own check passed"
+
+.PHONY: signoff signoff-grade signoff-run signoff-run-grid check-slvt-grid check-scan-grid check-xprop-grid
 
 # Hand-off views of the routed layout
 # Every view comes from one database with its parasitics and netlist, release
@@ -542,7 +659,7 @@ $(HANDOFF_WORK)/vpc_top_%.paths: $(HANDOFF_WORK)/vpc_top.model_%.sdc $(HANDOFF_D
 # miss a clock-to-output by about 1%.
 $(HANDOFF_DIR)/vpc_top_%.lib: $(HANDOFF_WORK)/vpc_top_%.raw.lib $(HANDOFF_WORK)/vpc_top_%.paths flow/pad_model.py flow/liberty.py
 	python3 flow/pad_model.py --model $< --paths $(HANDOFF_WORK)/vpc_top_$*.paths --out $@ $(MODEL_TOLERANCE) \
-		--header "/* Generated from $(HANDOFF_NAME) at $* by make handoff (flow/handoff.tcl, flow/pad_model.py), and copied to views/ by make views. Do not edit. */"
+		--header "/* Generated from $(HANDOFF_NAME) at $* by make handoff (flow/handoff.tcl, flow/pad_model.py), and copied to $(VIEWS_DIR)/ by make views. Do not edit. */"
 
 # Keep the files between the views and their checks
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_WORK)/vpc_top,.model_$(corner).sdc _$(corner).raw.lib _$(corner).paths)) \
@@ -562,7 +679,7 @@ handoff-model-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vpc_top_
 # Write the abstract with a header in place of the router's stamp
 $(HANDOFF_DIR)/vpc_top.lef: $(HANDOFF_DB) $(call content,flow/handoff.tcl)
 	$(call handoff_session,lef,flow/handoff.tcl,HANDOFF_VIEW=lef HANDOFF_OUT=$(HANDOFF_WORK)/vpc_top.lef)
-	{ echo "# Generated from $(HANDOFF_NAME) by make handoff (flow/handoff.tcl), and copied to views/ by make views. Do not edit."; \
+	{ echo "# Generated from $(HANDOFF_NAME) by make handoff (flow/handoff.tcl), and copied to $(VIEWS_DIR)/ by make views. Do not edit."; \
 		grep -v '^# generated-by' $(HANDOFF_WORK)/vpc_top.lef; } > $@
 
 # Copy the views that the layout flow writes
@@ -575,7 +692,7 @@ $(addprefix $(HANDOFF_DIR)/vpc_top,.gds .v .spef):
 
 $(HANDOFF_DIR)/vpc_top.pins: $(HANDOFF_PINS)
 	@mkdir -p $(HANDOFF_DIR)
-	{ echo "# Generated from the floorplan's pin order file by make handoff, and copied to views/ by make views. Do not edit."; \
+	{ echo "# Generated from the floorplan's pin order file by make handoff, and copied to $(VIEWS_DIR)/ by make views. Do not edit."; \
 		echo "# Edge, layer, offset along the edge in um, and pin name."; \
 		cat $<; } > $@
 
@@ -618,11 +735,19 @@ handoff: $(HANDOFF_VIEWS)
 # Refresh the released views in views/ and the test top that their pins give
 RELEASED_VIEWS := vpc_top.lef vpc_top_SS.lib vpc_top_FF.lib vpc_top.pins
 
+# The 1.2 GHz grade's views go to a folder of their own, and the test top stays
+# on the 1.066 GHz grade's, whose pins the grade shares.
+VIEWS_DIR ?= views
+
 views: $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) tests/top/make_pair.py
-	@mkdir -p views
-	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) $(VIEWS_DIR)/
+ifeq ($(GRADE),1066)
 	python3 tests/top/make_pair.py --lef views/vpc_top.lef --model views/vpc_top_SS.lib --out tests/top/vpc_pair.v
 	@echo "views: views/ and tests/top/vpc_pair.v refreshed from $(HANDOFF_DIR)"
+else
+	@echo "views: $(VIEWS_DIR)/ refreshed from $(HANDOFF_DIR)"
+endif
 
 # Compare the committed timing models with those of an earlier release, such as release 1.0
 VIEWS_BEFORE ?= 87326b7
@@ -642,6 +767,9 @@ compare-views: flow/compare_models.py flow/liberty.py
 # A view that fails to build is left for the run to report, so that the rest of
 # the run still goes ahead.
 signoff-run-grid: handoff-released
+ifeq ($(GRADE),1200)
+signoff-run: handoff-released
+endif
 
 handoff-released:
 	-$(MAKE) --no-print-directory $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS))
@@ -715,7 +843,7 @@ handoff-damaged: $(HANDOFF_VIEWS) flow/check_handoff.py $(HANDOFF_WORK)/vpc_top.
 ci-layout: check-floorplan check-floorplan-damaged
 
 # Continuous integration
-SIGNOFF_CONFIG := signoff/vpc_top.toml
+SIGNOFF_CONFIG ?= signoff/vpc_top.toml
 SIGNOFF_GRID_CONFIG := signoff/vpc_top_grid.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v

@@ -43,6 +43,49 @@ The ready and status outputs of the stream ports carry the 375 ps output
 budget of the triangle port, and ``tri_ready`` the 420 ps input budget, so
 that every stream port is timed in both directions.
 
+1.2 GHz grade
+-------------
+
+A second speed grade of the block runs ``clk`` at 1.2 GHz. It is built from
+the same RTL on the same die, and keeps the pins, pin shapes, pin order and
+M9 supply pins of release 1.1, so its abstract is the same and the floorplan
+of the GPU top serves either grade. Only the targets tied to the ``clk``
+period differ from the ones above.
+
+The port budgets on ``clk`` keep their share of the period. The 420, 375 and
+470 ps of the 1.066 GHz grade are 44.8%, 40.0% and 50.1% of 0.938 ns, which
+give 373, 333 and 417 ps at 0.833 ns. The sign-off limits of the grade hold
+the shares. A share counts of the period of the clock that times the port, so
+``aresetn`` and the scan ports of the ``aclk`` chains, which the functional
+constraints time on ``aclk``, take 560 ps in and 500 ps out.
+
+============================== ===============================================
+Item                           Target
+============================== ===============================================
+Compute clock ``clk``          1.2 GHz (0.833 ns)
+Fabric clock ``aclk``          800 MHz (1.25 ns), asynchronous to ``clk``
+Scan shift                     100 MHz on both clocks
+Corners                        SS 0.63 V 100 C with 5% OCV; hold also at FF
+Uncertainty                    3% of the period for setup (25 ps on ``clk``),
+                               8 ps for hold
+Vertex and index inputs        373 ps input delay (44.8%)
+Triangle and status outputs    333 ps output delay (40.0%)
+Pass-through                   417 ps input and output delay (50.1%)
+AXI port                       500 ps each way on ``aclk``
+Scan shift ports               2.5 ns input and output delay
+Crossings and reset inputs     bounded to 0.833 ns
+Outline                        the die of release 1.1, 212.544 x 132.840 um
+Pins and abstract              as in release 1.1, supply pins on M9
+Placed cells                   at most 96,000
+Signal layers                  M1 to M7; M8 and M9 carry power only
+SLVT share                     at most 25% of the cells
+Static IR drop                 3% of the supply on each rail, 2.0% as a goal
+Throughput                     one vertex and one triangle per ``clk`` cycle
+============================== ===============================================
+
+The 2.0% goal is the block's share of the drop, which leaves 1.0% to the GPU
+top, as the Power section of the integration notes derives.
+
 Units
 -----
 

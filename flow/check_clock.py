@@ -50,7 +50,9 @@ def read_report(path):
 parser = argparse.ArgumentParser(description="Holds the clock trees of vpc_top to their insertion, skew and port targets.")
 parser.add_argument("reports", nargs="+", help="clock reports of the layout flow, such as reports/clock_eco.SS.rpt")
 parser.add_argument("--stage", default="eco", help="stage that every report must come from")
+parser.add_argument("--clk-period", type=float, default=PERIODS["clk"], help="clk period of the grade in ps")
 arguments = parser.parse_args()
+PERIODS["clk"] = arguments.clk_period
 
 corners = set()
 for path in arguments.reports:

@@ -4,15 +4,15 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_CORES)
 
 # Read SS for setup and FF for hold, or the one corner that a report names
-# RVT and LVT cells come first, then the SRAMs. The SRAM views are typical
-# only, so the same view goes into every corner.
+# The cells of each Vt that the build uses come first, then the SRAMs. The
+# SRAM views are typical only, so the same view goes into every corner.
 if {![info exists timing_corners]} {
   set timing_corners {SS FF}
 }
 define_corners {*}[string tolower $timing_corners]
 foreach suffix $timing_corners {
   set corner [string tolower $suffix]
-  foreach vt {RVT LVT} {
+  foreach vt $::env(LAYOUT_VTS) {
     foreach library [list \
         asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz \
         asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz \

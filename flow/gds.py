@@ -7,11 +7,14 @@ import sys
 
 import klayout.db as db
 
+VT_SUFFIXES = {"RVT": "R", "LVT": "L", "SLVT": "SL"}
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--platform", required=True, type=pathlib.Path)
 parser.add_argument("--def", dest="def_file", required=True, type=pathlib.Path)
 parser.add_argument("--out", required=True, type=pathlib.Path)
 parser.add_argument("--top", default="vpc_top")
+parser.add_argument("--vts", default="RVT LVT", help="Vt flavors of the cells, such as 'RVT LVT SLVT'")
 args = parser.parse_args()
 
 # Take the layer map and reader settings from the platform's technology file
@@ -21,7 +24,8 @@ options = technology.load_layout_options
 config = options.lefdef_config
 
 # Read the cell layouts, which the DEF's cells are taken from by name
-cell_files = sorted((args.platform / "gds").glob("asap7sc7p5t_28_[LR]_*.gds"))
+flavors = [VT_SUFFIXES[vt] for vt in args.vts.split()]
+cell_files = sorted(path for flavor in flavors for path in (args.platform / "gds").glob(f"asap7sc7p5t_28_{flavor}_*.gds"))
 libraries = []
 for path in cell_files:
     library = db.Layout()
@@ -34,8 +38,7 @@ config.macro_layouts = libraries
 lef = args.platform / "lef"
 config.lef_files = [str(lef / name) for name in (
     "asap7_tech_1x_201209.lef",
-    "asap7sc7p5t_28_R_1x_220121a.lef",
-    "asap7sc7p5t_28_L_1x_220121a.lef",
+    *[f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in flavors],
     "fakeram_256x128.lef",
     "fakeram_256x64.lef",
 )]

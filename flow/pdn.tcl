@@ -90,6 +90,30 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# Feed each rail end beside an SRAM from its own strap where the grid reaches it from one side only
+# The grid's M5 straps stop short of the SRAMs, so a rail end beside one can
+# lie up to 7.5 um from its nearest feed. Release 1.1 added these straps to
+# the routed layout by ECO, and the 1.2 GHz grade draws them here.
+if {$::env(SRAM_STRAPS)} {
+  set tech [ord::get_db_tech]
+  set report [open $reports/sram_straps.rpt w]
+  proc say {line} {
+    puts $::report $line
+    puts "pdn: $line"
+  }
+  proc step_done {name} {
+    puts "pdn: $name done"
+  }
+  proc um {value} {
+    return [format %.3f [expr {$value / double($::dbu)}]]
+  }
+  set shapes_path $reports/sram_straps_shapes.tsv
+  set shapes_source flow/pdn.tcl
+  set strap_work "the straps"
+  source [file dirname [info script]]/sram_straps.tcl
+  close $report
+}
+
 # Check that each supply net is one connected grid
 check_power_grid -net VDD -floorplanning -error_file $reports/pdn_vdd.rpt
 check_power_grid -net VSS -floorplanning -error_file $reports/pdn_vss.rpt

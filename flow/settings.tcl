@@ -3,8 +3,8 @@
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_CORES)
 
-# Read the slow corner: RVT and LVT cells, then the SRAMs
-foreach vt {RVT LVT} {
+# Read the slow corner: the cells of each Vt that the build uses, then the SRAMs
+foreach vt $::env(LAYOUT_VTS) {
   foreach library [list \
       asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
       asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \

@@ -3,9 +3,11 @@
 design = "design.json"
 
 # Modes
+# Each configuration names its grade's functional constraints in func_sdc
+# under [vars], since an included file cannot be overridden.
 [[mode]]
 name = "func"
-sdc = ["constraints/vpc_top.func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
