@@ -28,7 +28,11 @@ r9    ``a60c262``       sign-off         32        +30.9      0.0        +3.7   
 g1    ``a60c262``       sign-off, 1.1    32        +30.9      0.0        +5.4        0        0     46,193    7,796
 r10   ``a60c262``       sign-off, both   32        +30.9      0.0        +5.4        0        0     46,193    7,796
 r11   ``a60c262``       sign-off, both   32        +30.9      0.0        +5.4        0        0     46,193    7,796
+t1    ``a60c262``       1.1 at 1.2 GHz   32        -82.7      -7,547.8   n/a         n/a      n/a   46,193    7,796
 ===== ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
+
+t1 timed release 1.1's layout against the 1.2 GHz grade's constraints, with
+the extraction of the layout and no change to it.
 
 DRC and hold are not run before routing and the clock tree. For r1, r2 and
 r4 to r9 the timing, hold, DRC and router figures are sign-off's after extraction,
