@@ -306,7 +306,12 @@ check_antennas -report_file $reports/eco_antenna.rpt
 step_done "routing the changed nets"
 
 # Fill the rows again and join the new cells to the supplies
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach vt $::env(LAYOUT_VTS) {
+  set flavor [dict get {RVT R LVT L SLVT SL} $vt]
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose -report_file_name $reports/check_placement_eco.rpt
 check_supply_pins

@@ -130,10 +130,15 @@ puts $report [format "placed cells %d, utilization %.2f%%, signal wire %.0f um" 
 close $report
 
 # Fill the rows and join the fill to the supplies
-# Each gap takes the fill of its neighbours' threshold, so both flavours are
-# offered. Decap cells are left out, because their first metal placed after
-# routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each gap takes the fill of its neighbours' threshold, so every flavour that
+# the build uses is offered. Decap cells are left out, because their first
+# metal placed after routing can break spacing to the wires.
+set fillers {}
+foreach vt $::env(LAYOUT_VTS) {
+  set flavor [dict get {RVT R LVT L SLVT SL} $vt]
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose -report_file_name $reports/check_placement_route.rpt
 check_supply_pins
