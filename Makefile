@@ -25,6 +25,7 @@ ifeq ($(GRADE),1200)
 GRADE_DIR := $(BUILD)/grade_1200
 LAYOUT_DIR ?= $(GRADE_DIR)/layout
 FUNC_SDC ?= constraints/vpc_top_1200.func.sdc
+SHIFT_SDC ?= constraints/vpc_top_1200.shift.sdc
 LAYOUT_VTS ?= RVT LVT SLVT
 SRAM_STRAPS ?= 1
 CLK_PERIOD_PS ?= 833
@@ -37,6 +38,7 @@ HANDOFF_NETLIST ?= $(LAYOUT_DIR)/eco.v
 HANDOFF_DEF ?= $(LAYOUT_DIR)/eco.def
 HANDOFF_GDS ?= $(LAYOUT_DIR)/eco.gds
 VIEWS_DIR ?= views/grade_1200
+TOP_SDC ?= tests/top/vpc_pair_1200.sdc
 SIGNOFF_CONFIG ?= signoff/vpc_top_1200.toml
 else ifneq ($(GRADE),1066)
 $(error GRADE is 1066 or 1200, not $(GRADE))
@@ -705,7 +707,7 @@ handoff-views-check: $(HANDOFF_VIEWS) flow/check_handoff.py
 
 # Time two copies of the block in a test top from the views and the kit alone
 TOP_NETLIST ?= tests/top/vpc_pair.v
-TOP_SDC = tests/top/vpc_pair.sdc
+TOP_SDC ?= tests/top/vpc_pair.sdc
 
 # Run the top at one corner with a netlist and a model, and name its report
 define top_run
@@ -854,13 +856,14 @@ ci-model:
 	PYTHONPYCACHEPREFIX=$(BUILD)/pycache python3 -m unittest discover -s model
 
 # Run sign-off on the sources: lock, design, bench and mutants, and the lock
-# and design checks of release 1.1's configuration. The design check is run
+# and design checks of release 1.1's configuration and of the 1.2 GHz grade's. The design check is run
 # with the lock so that the second run judges something where the locked
 # limits are not beside the checkout, as a run that judges nothing fails.
 ci-signoff:
 	@echo "ci: sign-off of the sources ($(CI_SIGNOFF_CHECKS))"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
 	signoff run $(SIGNOFF_GRID_CONFIG) --only lock,design
+	signoff run signoff/vpc_top_1200.toml --only lock,design
 
 # Prove the placed netlist equal to the RTL
 ci-equiv: $(PLACED_NETLIST)
@@ -878,11 +881,15 @@ ci-checks: check-scan check-scan-damaged check-xprop check-xprop-damaged check-s
 # Run the workload at the other register-file depths and the 2^20 limit case in the simulator
 ci-sim: sim-depths sim-limit
 
-ci: ci-model ci-signoff ci-sim ci-layout ci-checks ci-equiv ci-early
+# Hold the 1.2 GHz grade's limits and committed abstract to the 1.066 GHz grade's
+ci-grade: check-limits-1200 check-limits-1200-damaged check-lef-1200-damaged
+	$(MAKE) check-lef-1200 LEF_1200=views/grade_1200/vpc_top.lef
+
+ci: ci-model ci-signoff ci-sim ci-layout ci-checks ci-grade ci-equiv ci-early
 	@echo "ci: all steps passed"
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 .PHONY: floorplan pdn scan_insert place scan_stitch detail_place report layout cts route eco gds picture \
-	check-floorplan check-floorplan-damaged ci ci-layout ci-model ci-signoff ci-sim ci-checks ci-equiv ci-early clean-layout
+	check-floorplan check-floorplan-damaged ci ci-layout ci-model ci-signoff ci-sim ci-checks ci-grade ci-equiv ci-early clean-layout

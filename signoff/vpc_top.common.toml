@@ -3,7 +3,7 @@
 design = "design.json"
 
 # Modes
-# Each configuration names its grade's functional constraints in func_sdc
+# Each configuration names its grade's constraints in func_sdc and shift_sdc
 # under [vars], since an included file cannot be overridden.
 [[mode]]
 name = "func"
@@ -11,7 +11,7 @@ sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/vpc_top.shift.sdc"]
+sdc = ["$shift_sdc"]
 
 # SRAMs of the kit
 [[macro]]

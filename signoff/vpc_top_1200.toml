@@ -1,10 +1,11 @@
 include = ["signoff/vpc_top_1200.limits.toml", "signoff/vpc_top.common.toml"]
 
 # The build folder of the make run that made the layout (-D build=FOLDER)
-# and the functional constraints of the 1.2 GHz grade
+# and the constraints of the 1.2 GHz grade
 [vars]
 build = "build"
 func_sdc = "constraints/vpc_top_1200.func.sdc"
+shift_sdc = "constraints/vpc_top_1200.shift.sdc"
 
 # 1.2 GHz grade: the synthesized netlist of the 1.066 GHz grade, and the
 # grade's own routed layout after its timing ECO
@@ -12,6 +13,10 @@ func_sdc = "constraints/vpc_top_1200.func.sdc"
 synth = "$build/synth/vpc_top.synth.v"
 def = "$build/grade_1200/layout/eco.def"
 gds = "$build/grade_1200/layout/eco.gds"
+
+# Run the workload for power at the grade's clk period
+[power]
+workload = "test=workload +period_ns=0.833"
 
 # Views of the grade, refreshed from its build
 [[rebuilt]]

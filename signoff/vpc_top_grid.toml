@@ -1,10 +1,11 @@
 include = ["signoff/vpc_top.limits.toml", "signoff/vpc_top.common.toml"]
 
 # The build folder of the make run that made the layout (-D build=FOLDER)
-# and the functional constraints of the 1.066 GHz grade
+# and the constraints of the 1.066 GHz grade
 [vars]
 build = "build"
 func_sdc = "constraints/vpc_top.func.sdc"
+shift_sdc = "constraints/vpc_top.shift.sdc"
 
 # Release 1.1: release 1.0's layout after the power-grid ECO
 [files]
