@@ -52,6 +52,44 @@ The grid script of the floorplan (``flow/pdn.tcl``) does not draw these
 straps. The next full layout should take them into it, so that the floorplan's
 grid feeds every rail beside an SRAM from both ends and the ECO is not needed.
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade of ``vpc_top`` runs ``clk`` at 0.833 ns and fits the slot
+of release 1.1 unchanged. It is a full layout of the same RTL and the same
+synthesized netlist on the same die, whose timing repair may use SLVT cells
+and whose grid draws release 1.1's straps beside the SRAMs from the start
+(run q2). Its views are in ``views/grade_1200/`` and its sign-off
+configuration is ``signoff/vpc_top_1200.toml``. Build its other views with
+``make handoff GRADE=1200``.
+
+================== ==========================================================
+View               Grade against release 1.1
+================== ==========================================================
+Pins, pin order    none, shown by ``make check-lef-1200``
+Abstract           the same size, pins, pin shapes and M9 supply pins. The
+                   obstructions add the two SLVT implant layers over the die
+Timing models      the same pins and arcs, with the grade's delays and
+                   insertion. Use the grade's own models
+Constraints        ``clk`` at 0.833 ns, setup uncertainty 25 ps, port
+                   budgets at the same share of the period (373 ps in,
+                   333 ps out, 417 ps on the pass-through), crossings
+                   bounded to 0.833 ns. ``aclk`` and scan shift as before
+Netlist, GDS, SPEF a different layout, with its own cells and wires
+Power at TT        61.9 mW for the workload at 0.833 ns, against 56.9 mW
+Static IR drop     1.73% on ``VDD`` and 1.81% on ``VSS``, against 1.61%
+                   and 1.69%, at the same worst points (see `Power`_)
+Clock arrivals     ``clk`` at SS 296.5 ps mean, skew 41.4 ps, against
+                   306.3 ps and 41.9 ps (release 1.1, r10)
+================== ==========================================================
+
+The top's own budgets must follow the grade. Each port budget of the block is
+the same share of the ``clk`` period as in release 1.1, so the top's share of
+each cycle shrinks with the period too. The grade's drop stays within the
+block's share of 2.0%, and at 88 mA a copy the 7 mV left to the top is a
+lumped resistance of about 79 mOhm on each rail from the top's supply to a
+copy's pins, against 86 mOhm for release 1.1.
+
 Placing the copies
 ------------------
 

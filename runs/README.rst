@@ -29,10 +29,15 @@ g1    ``a60c262``       sign-off, 1.1    32        +30.9      0.0        +5.4   
 r10   ``a60c262``       sign-off, both   32        +30.9      0.0        +5.4        0        0     46,193    7,796
 r11   ``a60c262``       sign-off, both   32        +30.9      0.0        +5.4        0        0     46,193    7,796
 t1    ``a60c262``       1.1 at 1.2 GHz   32        -82.7      -7,547.8   n/a         n/a      n/a   46,193    7,796
+q1    ``a60c262``       sign-off, 1.2    32        +25.8      0.0        +5.9        0        0     46,760    7,819
+q2    ``a60c262``       sign-off, 1.2    32        +25.8      0.0        +5.9        0        0     46,760    7,819
 ===== ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 t1 timed release 1.1's layout against the 1.2 GHz grade's constraints, with
-the extraction of the layout and no change to it.
+the extraction of the layout and no change to it. q1 and q2 built the 1.2 GHz
+grade (``GRADE=1200``). q1's sign-off failed on two faults of the grade's
+configuration, and q2 passed with the same layout; their timing is at 0.833
+ns.
 
 DRC and hold are not run before routing and the clock tree. For r1, r2 and
 r4 to r9 the timing, hold, DRC and router figures are sign-off's after extraction,
@@ -50,6 +55,8 @@ taps and SRAMs.
 The s1 cell count is at depth 32.
 
 ``signoff.csv`` holds the main figures of run r8, written by ``signoff run
-signoff/vpc_top.toml --record``, and those of run g1 under ``vpc_top_grid``,
-written by ``signoff run signoff/vpc_top_grid.toml --record``. The sign-off
+signoff/vpc_top.toml --record``, those of run g1 under ``vpc_top_grid``,
+written by ``signoff run signoff/vpc_top_grid.toml --record``, and those of
+run q2 under ``vpc_top_1200``, written by ``signoff run
+signoff/vpc_top_1200.toml --record``. The sign-off
 command compares every later run of each configuration with its rows.
