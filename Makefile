@@ -19,15 +19,17 @@ $(CONTENT_DIR)/%.sha1: FORCE
 # GRADE=1200 builds the 1.2 GHz grade in a folder of its own, from the same
 # synthesized netlist as the 1.066 GHz grade, with its own functional
 # constraints, SLVT cells for timing repair, and the straps beside the SRAMs
-# drawn by the grid stage.
+# drawn by the grid stage. The Vt list and the straps are set here, not
+# taken from the environment, because a make of one grade exports them to
+# the make of the other that it calls.
 GRADE ?= 1066
 ifeq ($(GRADE),1200)
 GRADE_DIR := $(BUILD)/grade_1200
 LAYOUT_DIR ?= $(GRADE_DIR)/layout
 FUNC_SDC ?= constraints/vpc_top_1200.func.sdc
 SHIFT_SDC ?= constraints/vpc_top_1200.shift.sdc
-LAYOUT_VTS ?= RVT LVT SLVT
-SRAM_STRAPS ?= 1
+LAYOUT_VTS := RVT LVT SLVT
+SRAM_STRAPS := 1
 CLK_PERIOD_PS ?= 833
 CHECK_DIR ?= $(GRADE_DIR)/checks
 HANDOFF_DIR ?= $(GRADE_DIR)/handoff
@@ -40,11 +42,12 @@ HANDOFF_GDS ?= $(LAYOUT_DIR)/eco.gds
 VIEWS_DIR ?= views/grade_1200
 TOP_SDC ?= tests/top/vpc_pair_1200.sdc
 SIGNOFF_CONFIG ?= signoff/vpc_top_1200.toml
-else ifneq ($(GRADE),1066)
+else ifeq ($(GRADE),1066)
+LAYOUT_VTS := RVT LVT
+SRAM_STRAPS := 0
+else
 $(error GRADE is 1066 or 1200, not $(GRADE))
 endif
-LAYOUT_VTS ?= RVT LVT
-SRAM_STRAPS ?= 0
 CLK_PERIOD_PS ?= 938
 export LAYOUT_VTS SRAM_STRAPS
 
