@@ -20,6 +20,11 @@ the hand-off views and the sign-off command's report, and those of g1 from
 the same files of the power-grid ECO. Limits and budgets are the
 specification's.
 
+Release 1.2 is commit ``ea03c85``, signed off by run r13. It keeps releases 1.0
+and 1.1 byte for byte and adds a 1.2 GHz grade of the block for the same
+slot, which `The 1.2 GHz grade`_ describes. Its figures are those of run q2,
+which r13 built again byte for byte.
+
 Changes from release 1.0
 ------------------------
 

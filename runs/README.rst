@@ -31,13 +31,18 @@ r11   ``a60c262``       sign-off, both   32        +30.9      0.0        +5.4   
 t1    ``a60c262``       1.1 at 1.2 GHz   32        -82.7      -7,547.8   n/a         n/a      n/a   46,193    7,796
 q1    ``a60c262``       sign-off, 1.2    32        +25.8      0.0        +5.9        0        0     46,760    7,819
 q2    ``a60c262``       sign-off, 1.2    32        +25.8      0.0        +5.9        0        0     46,760    7,819
+r12   ``a60c262``       stopped          32        +30.9      0.0        +5.4        0        0     46,193    7,796
+r13   ``a60c262``       sign-off, all 3  32        +25.8      0.0        +5.9        0        0     46,760    7,819
 ===== ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 t1 timed release 1.1's layout against the 1.2 GHz grade's constraints, with
 the extraction of the layout and no change to it. q1 and q2 built the 1.2 GHz
 grade (``GRADE=1200``). q1's sign-off failed on two faults of the grade's
 configuration, and q2 passed with the same layout; their timing is at 0.833
-ns.
+ns. r12 and r13 built all three layouts from clean checkouts. r12's row is
+its 1.066 GHz layouts, which passed; it built the grade wrongly and was
+stopped. r13 is release 1.2's run, and its row is the grade's; its 1.066 GHz
+rows are r11's. ``d3.rst`` records DRC draws of the grade's layout.
 
 DRC and hold are not run before routing and the clock tree. For r1, r2 and
 r4 to r9 the timing, hold, DRC and router figures are sign-off's after extraction,
