@@ -51,6 +51,25 @@ Both hand-offs built every view and passed their four checks::
 
 and the same lines for ``build/grade_1200/handoff``, whose test top ran at
 0.833 ns. The sign-off runs held the committed views of both grades equal to
-the rebuilt ones (``rebuilt``). ``make handoff-damaged``,
-``check-eco-damaged``, ``check-grid-eco-damaged`` and ``compare-views``
-were not run again.
+the rebuilt ones (``rebuilt``).
+
+Checks on damaged inputs
+------------------------
+
+In r13's build after the release run, ``make handoff-damaged`` for both
+grades, ``make check-grid-eco-damaged`` and ``make compare-views`` passed::
+
+    handoff-damaged: all five damaged sets failed their checks, as they must
+    check-grid-eco-damaged: the stage stopped on the damaged copy's setup miss, as it must
+
+``make check-eco-damaged GRADE=1200`` failed, and stays listed as a miss.
+It first stopped in ``tests/eco/damage.tcl`` on ``DPL-0050 No fillers found
+for SLVTN``, because the script refilled with RVT and LVT fill cells only.
+With every Vt's fill cells, the damaged copy (15 cells made RVT on three
+paths, ten hold buffers taken off, -111.2 ps setup and -31.8 ps hold at SS)
+was repaired as it must be. The slower copy then passed the stage, because
+``tests/eco/slower.tcl`` found no LVT cell, nor, once it took SLVT cells too,
+an SLVT cell, on the grade's worst FF setup path, an input path with 213.5 ps
+of slack, and so changed nothing. ``make check-eco-damaged`` was not run
+again on the 1.066 GHz grade after the two scripts changed; its damaged copy
+takes the same fill cells as before.

@@ -109,7 +109,12 @@ foreach net [dict keys $touched] {
 }
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach vt $::env(LAYOUT_VTS) {
+  set flavor [dict get {RVT R LVT L SLVT SL} $vt]
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 global_connect
 check_placement
 
