@@ -324,7 +324,26 @@ hold-report: $(LAYOUT_DIR)/$(HOLD_STAGE).odb flow/hold_report.tcl flow/corners.t
 		|| (tail -20 $(LAYOUT_DIR)/logs/hold_report.log; exit 1)
 	@cat $(LAYOUT_DIR)/reports/hold_buffers.rpt
 
-.PHONY: hold-report
+# Worst hold path into each padded end, with the clocks, the pin's hold time
+# and the arrival without the buffers, and the counts by SRAM and pin group
+hold-paths: $(LAYOUT_DIR)/$(HOLD_STAGE).odb flow/hold_paths.tcl flow/corners.tcl
+	@echo "hold-paths: $(HOLD_STAGE).odb, log in $(LAYOUT_DIR)/logs/hold_paths.log"
+	HOLD_STAGE=$(HOLD_STAGE) $(PNR_RUN) flow/hold_paths.tcl > $(LAYOUT_DIR)/logs/hold_paths.log 2>&1 \
+		|| (tail -20 $(LAYOUT_DIR)/logs/hold_paths.log; exit 1)
+
+# Clock arrival of each SRAM with the worst slack into its inputs and out of
+# its read port, such as reports/sram_timing.eco.SS.rpt
+SRAM_STAGE ?= eco
+
+sram-timing: $(LAYOUT_DIR)/$(SRAM_STAGE).odb flow/sram_timing.tcl flow/corners.tcl
+	@for corner in SS FF; do \
+		echo "sram-timing: $(SRAM_STAGE).odb at $$corner, log in $(LAYOUT_DIR)/logs/sram_timing.$$corner.log"; \
+		SRAM_STAGE=$(SRAM_STAGE) SRAM_CORNER=$$corner $(PNR_RUN) flow/sram_timing.tcl > $(LAYOUT_DIR)/logs/sram_timing.$$corner.log 2>&1 \
+			|| { tail -20 $(LAYOUT_DIR)/logs/sram_timing.$$corner.log; exit 1; }; \
+		cat $(LAYOUT_DIR)/reports/sram_timing.$(SRAM_STAGE).$$corner.rpt; \
+	done
+
+.PHONY: hold-report hold-paths sram-timing
 
 # Floorplan, pin and scan targets
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py --platform $(PLATFORM_DIR) --settings flow
