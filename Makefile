@@ -18,18 +18,21 @@ $(CONTENT_DIR)/%.sha1: FORCE
 # Speed grade
 # GRADE=1200 builds the 1.2 GHz grade in a folder of its own, from the same
 # synthesized netlist as the 1.066 GHz grade, with its own functional
-# constraints, SLVT cells for timing repair, and the straps beside the SRAMs
-# drawn by the grid stage. The Vt list and the straps are set here, not
-# taken from the environment, because a make of one grade exports them to
-# the make of the other that it calls.
+# constraints and the straps beside the SRAMs drawn by the grid stage. It
+# uses RVT and LVT cells alone, clocks its SRAMs 40 ps before the registers'
+# mean at SS, and lets hold repair use the kit's delay cells (runs/h3.rst).
+# These settings are set here, not taken from the environment, because a
+# make of one grade exports them to the make of the other that it calls.
 GRADE ?= 1066
 ifeq ($(GRADE),1200)
 GRADE_DIR := $(BUILD)/grade_1200
 LAYOUT_DIR ?= $(GRADE_DIR)/layout
 FUNC_SDC ?= constraints/vpc_top_1200.func.sdc
 SHIFT_SDC ?= constraints/vpc_top_1200.shift.sdc
-LAYOUT_VTS := RVT LVT SLVT
+LAYOUT_VTS := RVT LVT
 SRAM_STRAPS := 1
+SRAM_CLOCK_OFFSET := -40
+HOLD_CELLS := $(foreach size,1 2 3 4,$(foreach flavor,R L,HB$(size)xp67_ASAP7_75t_$(flavor)))
 CLK_PERIOD_PS ?= 833
 CHECK_DIR ?= $(GRADE_DIR)/checks
 HANDOFF_DIR ?= $(GRADE_DIR)/handoff
@@ -45,11 +48,13 @@ SIGNOFF_CONFIG ?= signoff/vpc_top_1200.toml
 else ifeq ($(GRADE),1066)
 LAYOUT_VTS := RVT LVT
 SRAM_STRAPS := 0
+SRAM_CLOCK_OFFSET :=
+HOLD_CELLS :=
 else
 $(error GRADE is 1066 or 1200, not $(GRADE))
 endif
 CLK_PERIOD_PS ?= 938
-export LAYOUT_VTS SRAM_STRAPS
+export LAYOUT_VTS SRAM_STRAPS SRAM_CLOCK_OFFSET HOLD_CELLS
 
 # Layout settings
 LAYOUT_DIR ?= $(BUILD)/layout

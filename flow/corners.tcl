@@ -29,6 +29,19 @@ foreach suffix $timing_corners {
 # Keep repair to the cells that placement used
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDFL* ICG* DHL* DLL*}
 
+# Offer the delay cells that HOLD_CELLS names to hold repair alone
+# The bar above keeps them out of every other repair.
+proc with_hold_cells {script} {
+  set cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : ""}]
+  if {$cells ne ""} {
+    unset_dont_use $cells
+  }
+  uplevel 1 $script
+  if {$cells ne ""} {
+    set_dont_use $cells
+  }
+}
+
 # Estimate wires with the kit's layer values, and clock wires as M5
 # The kit's clock value assumes thin layers, about 51 ohm/um against 19 on
 # M5, where the trunks are routed.

@@ -109,7 +109,25 @@ foreach inst [$block getInsts] {
 # straight on a leaf net, with its 25 fF pin and up to 50 um of wire, an SRAM
 # came 50 to 80 ps after the mean. A buffer at the pin or halfway, or one fed
 # from higher in the tree, came as late or made the registers late.
+#
+# Where SRAM_CLOCK_OFFSET gives an arrival against the registers' mean at SS
+# instead, the buffer stands at the SRAM's clock pin and hangs on the input net
+# of the leaf's ancestor whose arrival suits that offset. The wire then runs
+# to the buffer's small input pin, not to the SRAM's 25 fF pin.
 set tree_master [[ord::get_db] findMaster $tree_buffer]
+set sram_offset [expr {[info exists ::env(SRAM_CLOCK_OFFSET)] ? $::env(SRAM_CLOCK_OFFSET) : ""}]
+if {$sram_offset ne ""} {
+  estimate_parasitics -placement
+  set arrivals [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    expr {[string match ICG* [get_property [get_property $pin instance] ref_name]] ? [continue] : [get_property $pin arrival_max_rise]}
+  }]
+  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  # Buffer and wire from the tap to the SRAM pin, about 30 ps at SS
+  set tap_target [expr {$register_mean + $sram_offset - 30.0}]
+  puts [format "SRAM clock taps aim at %.1f ps, the registers' mean %.1f ps and %+.1f ps" \
+    $tap_target $register_mean $sram_offset]
+}
 set index 0
 dict for {inst net} $sram_clocks {
   set clock [[lindex [$net getBTerms] 0] getName]
@@ -129,19 +147,56 @@ dict for {inst net} $sram_clocks {
     error "no leaf buffer of the $clock tree found for [$inst getName]"
   }
   set parent [[$nearest findITerm A] getNet]
+  set location [$nearest getLocation]
+
+  # Walk up from the leaf to the net whose arrival is nearest the target
+  if {$sram_offset ne ""} {
+    set ancestor $nearest
+    set tap_arrival [get_property [get_pins [$ancestor getName]/A] arrival_max_rise]
+    while {1} {
+      set driver ""
+      foreach iterm [[[$ancestor findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
+      if {abs($arrival - $tap_target) >= abs($tap_arrival - $tap_target)} {
+        break
+      }
+      set ancestor $driver
+      set tap_arrival $arrival
+    }
+    set parent [[$ancestor findITerm A] getNet]
+    set box [$inst getBBox]
+    set location [list [expr {[$box xMin] - round(3.0 * $dbu)}] $y]
+  }
+
   set buffer [odb::dbInst_create $block $tree_master "sram_clock_buffer_$index"]
   set sram_net [odb::dbNet_create $block "sram_clock_$index"]
   $sram_net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $sram_net
   $pin connect $sram_net
-  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   puts [format "%s on %s beside %s, %.1f um away" [$inst getName] [$parent getName] [$nearest getName] [expr {$best / double($dbu)}]]
   incr index
 }
 global_connect
 detailed_placement
+
+# Report each SRAM's estimated arrival against the registers' mean at SS
+if {$sram_offset ne ""} {
+  estimate_parasitics -placement
+  dict for {inst net} $sram_clocks {
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    puts [format "SRAM clock of %s at %.1f ps, %+.1f ps from the registers' mean" [$inst getName] $arrival [expr {$arrival - $register_mean}]]
+  }
+}
 
 # Order the scan chains along the built trees
 source [file dirname [info script]]/scan_order.tcl
@@ -158,7 +213,7 @@ estimate_parasitics -placement
 # hand. A margin just under 0 pads only paths that miss. Global routing
 # repairs again, and the ECO stage mends what the extracted routes miss.
 repair_timing -setup
-repair_timing -hold -hold_margin -0.5
+with_hold_cells {repair_timing -hold -hold_margin -0.5}
 
 # Legalize and check
 detailed_placement

@@ -200,7 +200,7 @@ if {[llength $setup_failing] > 0} {
 
 # Repair hold
 if {[llength [lsearch -all -inline [misses] hold*]] > 0} {
-  eco_repair_hold $hold_margin
+  with_hold_cells {eco_repair_hold $hold_margin}
 }
 report_scenes $timing "after repair, changed nets estimated"
 step_done "repair"

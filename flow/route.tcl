@@ -82,7 +82,7 @@ estimate_parasitics -global_routing
 report_slack $timing "global route, before repair"
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin -0.5
+with_hold_cells {repair_timing -hold -hold_margin -0.5}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
