@@ -111,9 +111,10 @@ foreach inst [$block getInsts] {
 # from higher in the tree, came as late or made the registers late.
 #
 # Where SRAM_CLOCK_OFFSET gives an arrival against the registers' mean at SS
-# instead, the buffer stands at the SRAM's clock pin and hangs on the input net
-# of the leaf's ancestor whose arrival suits that offset. The wire then runs
-# to the buffer's small input pin, not to the SRAM's 25 fF pin.
+# instead, the buffer stands at the SRAM's clock pin and hangs on the input
+# net of the leaf buffer or of one of its ancestors, whichever brings the
+# SRAM nearest that offset on placement estimates. The wire then runs to the
+# buffer's small input pin, not to the SRAM's 25 fF pin.
 set tree_master [[ord::get_db] findMaster $tree_buffer]
 set sram_offset [expr {[info exists ::env(SRAM_CLOCK_OFFSET)] ? $::env(SRAM_CLOCK_OFFSET) : ""}]
 if {$sram_offset ne ""} {
@@ -122,11 +123,8 @@ if {$sram_offset ne ""} {
     expr {[string match ICG* [get_property [get_property $pin instance] ref_name]] ? [continue] : [get_property $pin arrival_max_rise]}
   }]
   set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-
-  # Buffer and wire from the tap to the SRAM pin, about 30 ps at SS
-  set tap_target [expr {$register_mean + $sram_offset - 30.0}]
-  puts [format "SRAM clock taps aim at %.1f ps, the registers' mean %.1f ps and %+.1f ps" \
-    $tap_target $register_mean $sram_offset]
+  set sram_target [expr {$register_mean + $sram_offset}]
+  puts [format "SRAM clocks aim at %.1f ps, the registers' mean %.1f ps and %+.1f ps" $sram_target $register_mean $sram_offset]
 }
 set index 0
 dict for {inst net} $sram_clocks {
@@ -147,42 +145,48 @@ dict for {inst net} $sram_clocks {
     error "no leaf buffer of the $clock tree found for [$inst getName]"
   }
   set parent [[$nearest findITerm A] getNet]
-  set location [$nearest getLocation]
-
-  # Walk up from the leaf to the net whose arrival is nearest the target
-  if {$sram_offset ne ""} {
-    set ancestor $nearest
-    set tap_arrival [get_property [get_pins [$ancestor getName]/A] arrival_max_rise]
-    while {1} {
-      set driver ""
-      foreach iterm [[[$ancestor findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        break
-      }
-      set arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
-      if {abs($arrival - $tap_target) >= abs($tap_arrival - $tap_target)} {
-        break
-      }
-      set ancestor $driver
-      set tap_arrival $arrival
-    }
-    set parent [[$ancestor findITerm A] getNet]
-    set box [$inst getBBox]
-    set location [list [expr {[$box xMin] - round(3.0 * $dbu)}] $y]
-  }
-
   set buffer [odb::dbInst_create $block $tree_master "sram_clock_buffer_$index"]
   set sram_net [odb::dbNet_create $block "sram_clock_$index"]
   $sram_net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $sram_net
   $pin connect $sram_net
-  $buffer setLocation {*}$location
+  if {$sram_offset eq ""} {
+    $buffer setLocation {*}[$nearest getLocation]
+  } else {
+    set box [$inst getBBox]
+    $buffer setLocation [expr {[$box xMin] - round(3.0 * $dbu)}] $y
+  }
   $buffer setPlacementStatus PLACED
+
+  # Try the input nets of the leaf and of its ancestors, and keep the nearest
+  if {$sram_offset ne ""} {
+    set tap $nearest
+    set chosen $parent
+    set chosen_error ""
+    while {$tap ne ""} {
+      set tap_net [[$tap findITerm A] getNet]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $tap_net
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      puts [format "  %s on %s: %.1f ps, %+.1f ps from the mean" [$inst getName] [$tap_net getName] $arrival [expr {$arrival - $register_mean}]]
+      if {$chosen_error eq "" || abs($arrival - $sram_target) < $chosen_error} {
+        set chosen $tap_net
+        set chosen_error [expr {abs($arrival - $sram_target)}]
+      }
+      set driver ""
+      foreach iterm [$tap_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set tap $driver
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $chosen
+    set parent $chosen
+  }
   puts [format "%s on %s beside %s, %.1f um away" [$inst getName] [$parent getName] [$nearest getName] [expr {$best / double($dbu)}]]
   incr index
 }
