@@ -20,7 +20,9 @@ $(CONTENT_DIR)/%.sha1: FORCE
 # synthesized netlist as the 1.066 GHz grade, with its own functional
 # constraints and the straps beside the SRAMs drawn by the grid stage. It
 # uses RVT and LVT cells alone, clocks its SRAMs 40 ps before the registers'
-# mean at SS, and lets hold repair use the kit's delay cells (runs/h3.rst).
+# mean at SS, lets hold repair use the kit's delay cells (runs/h3.rst), and
+# repairs hold in its ECO stage to 9 ps, because sign-off read the port
+# inputs' hold up to 4.1 ps below that stage in run u1 (runs/u1.rst).
 # These settings are set here, not taken from the environment, because a
 # make of one grade exports them to the make of the other that it calls.
 GRADE ?= 1066
@@ -33,6 +35,7 @@ LAYOUT_VTS := RVT LVT
 SRAM_STRAPS := 1
 SRAM_CLOCK_OFFSET := -40
 HOLD_CELLS := $(foreach size,1 2 3 4,$(foreach flavor,R L,HB$(size)xp67_ASAP7_75t_$(flavor)))
+ECO_HOLD_MARGIN := 9.0
 CLK_PERIOD_PS ?= 833
 CHECK_DIR ?= $(GRADE_DIR)/checks
 HANDOFF_DIR ?= $(GRADE_DIR)/handoff
@@ -50,11 +53,12 @@ LAYOUT_VTS := RVT LVT
 SRAM_STRAPS := 0
 SRAM_CLOCK_OFFSET :=
 HOLD_CELLS :=
+ECO_HOLD_MARGIN := 3.0
 else
 $(error GRADE is 1066 or 1200, not $(GRADE))
 endif
 CLK_PERIOD_PS ?= 938
-export LAYOUT_VTS SRAM_STRAPS SRAM_CLOCK_OFFSET HOLD_CELLS
+export LAYOUT_VTS SRAM_STRAPS SRAM_CLOCK_OFFSET HOLD_CELLS ECO_HOLD_MARGIN
 
 # Layout settings
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -78,8 +82,18 @@ define stage
 	$(PNR_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || (tail -30 $(LAYOUT_DIR)/logs/$(1).log; exit 1)
 endef
 
+# Record the grade's settings, so that a change of one builds the layout again
+LAYOUT_SETTINGS := $(LAYOUT_DIR)/settings.txt
+
+$(LAYOUT_SETTINGS): FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' "LAYOUT_VTS=$(LAYOUT_VTS)" "SRAM_STRAPS=$(SRAM_STRAPS)" "SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET)" \
+		"HOLD_CELLS=$(HOLD_CELLS)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" | cmp -s - $@ \
+		|| printf '%s\n' "LAYOUT_VTS=$(LAYOUT_VTS)" "SRAM_STRAPS=$(SRAM_STRAPS)" "SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET)" \
+		"HOLD_CELLS=$(HOLD_CELLS)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" > $@
+
 # Layout stages, each with its checkpoint
-$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(call content,flow/floorplan.tcl)
+$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(LAYOUT_SETTINGS) $(call content,flow/floorplan.tcl)
 	$(call stage,floorplan)
 	@cat $(LAYOUT_DIR)/reports/floorplan.rpt
 
@@ -914,6 +928,23 @@ ci-grade: check-limits-1200 check-limits-1200-damaged check-lef-1200-damaged
 
 ci: ci-model ci-signoff ci-sim ci-layout ci-checks ci-grade ci-equiv ci-early
 	@echo "ci: all steps passed"
+
+# Place and route chains of the kit's delay cells, with BUFx2 as the control,
+# in a small full core, and fail on a pin without access or a router violation
+CELL_TRIAL_DIR = $(BUILD)/cell_trial
+CELL_TRIAL_UTILIZATION ?= 70
+CELL_TRIAL_ARGS ?=
+
+cell-trial: flow/cell_trial.py flow/cell_trial.tcl
+	@mkdir -p $(CELL_TRIAL_DIR)
+	python3 flow/cell_trial.py $(CELL_TRIAL_ARGS) --out $(CELL_TRIAL_DIR)/cell_trial.v
+	@echo "cell-trial: log in $(CELL_TRIAL_DIR)/cell_trial.log"
+	CELL_TRIAL_DIR=$(CELL_TRIAL_DIR) CELL_TRIAL_UTILIZATION=$(CELL_TRIAL_UTILIZATION) \
+		$(PNR_RUN) flow/cell_trial.tcl > $(CELL_TRIAL_DIR)/cell_trial.log 2>&1 \
+		|| (grep "^cell_trial:\|ERROR\|^Error:" $(CELL_TRIAL_DIR)/cell_trial.log; exit 1)
+	@grep "^cell_trial:" $(CELL_TRIAL_DIR)/cell_trial.log
+
+.PHONY: cell-trial
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

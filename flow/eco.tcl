@@ -34,9 +34,11 @@ source $::env(ECO_REPAIR_HOOK)
 # A miss is counted against these and repaired to them. They are small,
 # because this session reads setup 10 to 13 ps and hold about 2 ps below
 # sign-off on extracted routes (runs r4 and r6), and the repair's estimates of
-# the nets that it changes came within 0.4 ps of their extraction.
+# the nets that it changes came within 0.4 ps of their extraction. A grade
+# whose port inputs sign-off reads lower sets its own hold margin in
+# ECO_HOLD_MARGIN.
 set setup_margin 1.0
-set hold_margin 3.0
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? $::env(ECO_HOLD_MARGIN) : 3.0}]
 
 # Name a timing scene by its mode and corner, such as "shift ff"
 proc scene_label {scene} {
