@@ -19,10 +19,18 @@ $(CONTENT_DIR)/%.sha1: FORCE
 # GRADE=1200 builds the 1.2 GHz grade in a folder of its own, from the same
 # synthesized netlist as the 1.066 GHz grade, with its own functional
 # constraints and the straps beside the SRAMs drawn by the grid stage. It
-# uses RVT and LVT cells alone, clocks its SRAMs 40 ps before the registers'
-# mean at SS, lets hold repair use the kit's delay cells (runs/h3.rst), and
-# repairs hold in its ECO stage to 9 ps, because sign-off read the port
-# inputs' hold up to 4.1 ps below that stage in run u1 (runs/u1.rst).
+# uses RVT and LVT cells alone, since it meets setup without SLVT, and clocks
+# its SRAMs 40 ps before the registers' mean at SS, so that their inputs meet
+# the SRAM views' 50 ps of hold with little padding (runs/h3.rst).
+#
+# Its hold repair may also use the kit's delay cells HB1xp67 to HB4xp67, in
+# RVT and LVT, which pad 13 to 37 ps at FF each. The flow bars every
+# fractional-drive cell, as the kit's platform does for pin access, and the
+# placed and routed trial of run c1 found every pin of these eight reachable
+# and no violation left (make cell-trial, runs/c1.rst). The other
+# fractional-drive cells stay barred. Its ECO stage repairs hold to 9 ps,
+# because sign-off read the port inputs' hold up to 4.1 ps below that stage
+# in run u1 (runs/u1.rst).
 # These settings are set here, not taken from the environment, because a
 # make of one grade exports them to the make of the other that it calls.
 GRADE ?= 1066
