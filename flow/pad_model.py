@@ -7,8 +7,8 @@ import sys
 
 from liberty import Model, model_arc, read_paths, within
 
-parser = argparse.ArgumentParser(description="Moves the arcs of a timing model that are more optimistic than flat "
-                                 "timing by more than the tolerance onto the flat value, and writes the hand-off model.")
+parser = argparse.ArgumentParser(description="Moves the arcs of a timing model that differ from flat timing by more "
+                                 "than the tolerance onto the flat value, and writes the hand-off model.")
 parser.add_argument("--model", required=True, help="Liberty model as the router wrote it")
 parser.add_argument("--paths", required=True, help="flat timing of the same corner, from flow/model_paths.tcl")
 parser.add_argument("--out", required=True, help="hand-off model")
@@ -31,17 +31,19 @@ if model.cell is None or unread or not flat:
     print(f"pad_model: cannot read the model or the flat timing (unread lines {unread[:5]})")
     sys.exit(1)
 
-# Find the optimistic arcs and the shift of each
+# Find the arcs outside the tolerance and the shift of each
 # A model is optimistic where its checks or late delays lie below flat timing,
-# or its early delays above.
+# or its early delays above, and pessimistic the other way. Optimistic arcs
+# came from the router on paths through an adder. A pessimistic one came
+# with release 1.3 of the 1.2 GHz grade, the hold check of vtx_cfg, 3.85 ps
+# above flat timing at SS.
 shifts = {}
 for (pin, clock, kind), value in sorted(flat.items()):
     arc = model_arc(pin, clock, kind)
     modelled = model.arc(*arc)
     if modelled is None or kind.startswith("insert"):
         continue
-    excess = value - modelled if not kind.startswith("early") else modelled - value
-    if excess > 0 and not within(excess, value, arguments.tolerance_ps, arguments.tolerance_pct):
+    if not within(value - modelled, value, arguments.tolerance_ps, arguments.tolerance_pct):
         shifts[arc] = value - modelled
         print(f"pad_model: {pin} {kind} on {clock}: model {modelled:.2f} ps, flat {value:.2f} ps, shifted by {value - modelled:+.2f} ps")
 
