@@ -806,9 +806,9 @@ VIEWS_BEFORE ?= 87326b7
 compare-views: flow/compare_models.py flow/liberty.py
 	@mkdir -p $(HANDOFF_WORK)/before
 	@for corner in $(HANDOFF_CORNERS); do \
-		git show $(VIEWS_BEFORE):views/vpc_top_$$corner.lib > $(HANDOFF_WORK)/before/vpc_top_$$corner.lib || exit 1; \
-		echo "compare-views: $$corner, $(VIEWS_BEFORE) against views/"; \
-		python3 flow/compare_models.py $(HANDOFF_WORK)/before/vpc_top_$$corner.lib views/vpc_top_$$corner.lib || exit 1; \
+		git show $(VIEWS_BEFORE):$(VIEWS_DIR)/vpc_top_$$corner.lib > $(HANDOFF_WORK)/before/vpc_top_$$corner.lib || exit 1; \
+		echo "compare-views: $$corner, $(VIEWS_BEFORE) against $(VIEWS_DIR)/"; \
+		python3 flow/compare_models.py $(HANDOFF_WORK)/before/vpc_top_$$corner.lib $(VIEWS_DIR)/vpc_top_$$corner.lib || exit 1; \
 	done
 
 .PHONY: compare-views

@@ -25,6 +25,10 @@ and 1.1 byte for byte and adds a 1.2 GHz grade of the block for the same
 slot, which `The 1.2 GHz grade`_ describes. Its figures are those of run q2,
 which r13 built again byte for byte.
 
+Release 1.3 is a new layout of the 1.2 GHz grade with less power and area,
+and keeps the 1.066 GHz builds byte for byte. `Release 1.3 of the grade`_
+gives what the top sees move. Its figures are those of run u2.
+
 Changes from release 1.0
 ------------------------
 
@@ -94,6 +98,45 @@ each cycle shrinks with the period too. The grade's drop stays within the
 block's share of 2.0%, and at 88 mA a copy the 7 mV left to the top is a
 lumped resistance of about 79 mOhm on each rail from the top's supply to a
 copy's pins, against 86 mOhm for release 1.1.
+
+Release 1.3 of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 lays the grade out again from RVT and LVT cells alone, clocks its
+SRAMs 35 to 68 ps before the registers' mean at SS, and pads hold with the
+kit's delay cells (run u2). Pins, pin shapes, pin order and the M9 supply
+pins are those of release 1.1 (``make check-lef-1200``). Replace the grade's
+views with those in ``views/grade_1200/``.
+
+================== ==========================================================
+View               Release 1.3 against release 1.2 of the grade
+================== ==========================================================
+Pins, pin order    none
+Abstract           none but the obstructions, which no longer carry the two
+                   SLVT implant layers, as in release 1.1
+Timing models      the same pins and arcs. Read at zero slew and 4 fF, 4,489
+                   of the 6,444 SS tables and 4,149 of the FF tables moved
+                   by more than 1 ps (``make compare-views GRADE=1200
+                   VIEWS_BEFORE=ea03c85``)
+Constraints        the same budgets, resolved to reference registers of the
+                   new netlist
+Power at TT        61.0 mW for the workload, against 61.9 mW
+Static IR drop     1.76% on ``VDD`` at a clock buffer (183.0, 44.6 um) and
+                   1.81% on ``VSS`` at ``u_idx_buf.u_ram1``, against 1.73%
+                   and 1.81%
+Clock arrivals     ``clk`` at SS 304.4 ps mean, skew 41.5 ps, against
+                   296.5 ps and 41.4 ps
+================== ==========================================================
+
+The largest moves of the SS model are the ``scan_en`` setup checks, 786.8
+to 1,116.6 ps, because the ``scan_en`` tree is RVT and LVT again as in
+release 1.1 (1,050.0 ps there), and the ``aclk`` minimum period, 876.9 to
+1,009.5 ps, still 240 ps inside the 1.25 ns period. At FF the largest move on
+a functional pin is the clock-to-output of ``idx_ready``, 275.0 to 331.0 ps
+(late, rising). Every arc is within 1 ps or 1.5% of flat timing. The hold
+check of ``vtx_cfg`` was moved 3.85 ps at SS and 2.18 ps at FF onto flat
+timing, where the router's model was pessimistic. Time the top again with
+the new models. The drop left to the top is unchanged at 2.0% on each rail.
 
 Placing the copies
 ------------------
@@ -608,8 +651,8 @@ block's 5% derates. Each model is checked against flat timing of the final
 database at its corner, at zero slew and a 4 fF load. The router's models were
 short of flat timing on the setup of a few AXI inputs, whose worst paths run
 through an adder, so ``flow/pad_model.py`` moves every table that is
-optimistic beyond the tolerance onto flat timing and prints each move. On r8
-it moved two tables at each corner:
+outside the tolerance onto flat timing and prints each move. On r8 it moved
+two tables at each corner:
 
 =============== ================= ========== ==========
 Pin             Table             SS         FF

@@ -310,6 +310,19 @@ path. It keeps the tree balanced enough that the one insertion figure in the
 Liberty describes every register. The SRAM clock pins are reported apart and
 are not part of the skew.
 
+SRAM clocks. The SRAM views ask 50 ps of hold at every input, and with the
+8 ps uncertainty a write datum must reach its SRAM 58 ps after the SRAM's
+clock. From a register clocked at the mean it arrives 40 to 60 ps after the
+mean at FF, so an SRAM clocked at the mean needs padding on nearly every
+input. The 1.2 GHz grade therefore clocks its SRAMs early, in a window of 25
+to 75 ps before the registers' mean at SS (about 10 to 40 ps at FF). Each
+SRAM has a buffer of its own at its clock pin, hung on the tree net that
+brings it nearest 40 ps early, and the steps between tree levels, about 60
+ps, set the width of the window. The early clock costs setup into the SRAM
+inputs, which keep more than 150 ps at SS, and gives it to the read paths
+from the SRAMs. The 1.066 GHz grade keeps release 1.0's SRAM clocks, which
+hang beside the nearest leaf buffer and arrive near the mean.
+
 Scan
 ----
 
@@ -358,5 +371,8 @@ Static IR drop is at most 3% of the supply on each rail. The block is one
 level, so the limit is not shared with a level below it, but the GPU top's own
 drop adds to it.
 
-Flops and clock buffers are RVT. Logic is RVT and LVT. SLVT comes only from
-slack-driven swaps and stays under 25% of the cells.
+Flops and clock buffers are RVT. Logic is RVT and LVT. SLVT may come only from
+slack-driven swaps and must stay under 25% of the cells. Neither grade uses it
+from release 1.3 on. Hold repair in the 1.2 GHz grade may also use the kit's
+delay cells HB1xp67 to HB4xp67 in RVT and LVT, which pad 13 to 37 ps at FF
+each where a BUFx2 pads 11 to 15.

@@ -33,6 +33,10 @@ q1    ``a60c262``       sign-off, 1.2    32        +25.8      0.0        +5.9   
 q2    ``a60c262``       sign-off, 1.2    32        +25.8      0.0        +5.9        0        0     46,760    7,819
 r12   ``a60c262``       stopped          32        +30.9      0.0        +5.4        0        0     46,193    7,796
 r13   ``a60c262``       sign-off, all 3  32        +25.8      0.0        +5.9        0        0     46,760    7,819
+h3    ``a60c262``       hold traced, 1.2 32        +16.5 (fl) 0.0        +5.9        0        0     46,760    7,819
+c1    n/a               routed trial     n/a       n/a        n/a        n/a         0        0     2,700     n/a
+u1    ``a60c262``       sign-off, 1.3    32        +30.0      0.0        +3.1        0        0     44,623    7,656
+u2    ``a60c262``       sign-off, 1.3    32        +30.0      0.0        +5.0        0        0     44,627    7,656
 ===== ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 t1 timed release 1.1's layout against the 1.2 GHz grade's constraints, with
@@ -43,6 +47,13 @@ ns. r12 and r13 built all three layouts from clean checkouts. r12's row is
 its 1.066 GHz layouts, which passed; it built the grade wrongly and was
 stopped. r13 is release 1.2's run, and its row is the grade's; its 1.066 GHz
 rows are r11's. ``d3.rst`` records DRC draws of the grade's layout.
+
+h3 traced the hold repair of release 1.2's grade layout, rebuilt, and
+changed nothing. c1 is a small layout of the kit's delay cells alone, whose
+DRC column is the router's. u1 and u2 built the grade of release 1.3;
+u1's sign-off failed on hold at FF, and u2 raised the grade's ECO hold
+margin. Both sign-offs failed ``rebuilt`` only, before the views were
+refreshed.
 
 DRC and hold are not run before routing and the clock tree. For r1, r2 and
 r4 to r9 the timing, hold, DRC and router figures are sign-off's after extraction,
@@ -62,6 +73,7 @@ The s1 cell count is at depth 32.
 ``signoff.csv`` holds the main figures of run r8, written by ``signoff run
 signoff/vpc_top.toml --record``, those of run g1 under ``vpc_top_grid``,
 written by ``signoff run signoff/vpc_top_grid.toml --record``, and those of
-run q2 under ``vpc_top_1200``, written by ``signoff run
+run u2 under ``vpc_top_1200`` (release 1.3's grade, in place of run q2's
+rows of release 1.2), written by ``signoff run
 signoff/vpc_top_1200.toml --record``. The sign-off
 command compares every later run of each configuration with its rows.

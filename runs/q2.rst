@@ -75,6 +75,16 @@ specification's assumed figure and does not follow the clock. The drop rose
 with it at the same points, the supply pins of the index SRAMs, and stays
 under the 2.0% goal.
 
+Correction, written with release 1.3: the 38.3 mW is not the
+specification's assumed figure alone. Sign-off's power counts each SRAM from
+its timing view at the workload's activity, and adds to each the
+specification's 3.5 mW for a 256x128 and 2 mW for a 256x64 SRAM, which the
+limits give as ``macro_mw``. In run u1 the views gave 3.36 to 3.39 mW for
+each SRAM, 20.2 mW for the six, and the added figures 18.0 mW, together the
+38.2 mW of ``macro_power_mw`` (``power/instances.tsv`` of that run). The
+static drop is computed at the same total power. Only the views' part can
+follow the clock, and it barely moved here.
+
 Hold
 ----
 

@@ -16,19 +16,19 @@ vpc_top,timed_endpoints,46168
 vpc_top,wire_length_um,419746
 vpc_top_1200,bench_triangle_rate_permille,1000
 vpc_top_1200,bench_vertex_rate_permille,1000
-vpc_top_1200,cell_area_um2,7819.05
+vpc_top_1200,cell_area_um2,7656.05
 vpc_top_1200,core_area_um2,27493
 vpc_top_1200,die_area_um2,28234.3
 vpc_top_1200,excepted_endpoints,972
 vpc_top_1200,exceptions,12
-vpc_top_1200,hold_slack_ns,0.005867
+vpc_top_1200,hold_slack_ns,0.00498
 vpc_top_1200,max_delays_ns,0.833
 vpc_top_1200,period_ns,0.833
-vpc_top_1200,power_mw,61.9104
-vpc_top_1200,setup_slack_ns,0.025807
+vpc_top_1200,power_mw,61.0095
+vpc_top_1200,setup_slack_ns,0.029996
 vpc_top_1200,synth_cells,38147
 vpc_top_1200,timed_endpoints,46168
-vpc_top_1200,wire_length_um,434276
+vpc_top_1200,wire_length_um,416881
 vpc_top_grid,bench_triangle_rate_permille,1000
 vpc_top_grid,bench_vertex_rate_permille,1000
 vpc_top_grid,cell_area_um2,7796.13
