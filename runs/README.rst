@@ -37,6 +37,7 @@ h3    ``a60c262``       hold traced, 1.2 32        +16.5 (fl) 0.0        +5.9   
 c1    n/a               routed trial     n/a       n/a        n/a        n/a         0        0     2,700     n/a
 u1    ``a60c262``       sign-off, 1.3    32        +30.0      0.0        +3.1        0        0     44,623    7,656
 u2    ``a60c262``       sign-off, 1.3    32        +30.0      0.0        +5.0        0        0     44,627    7,656
+r14   ``a60c262``       sign-off, all 3  32        +30.0      0.0        +5.0        0        0     44,627    7,656
 ===== ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 t1 timed release 1.1's layout against the 1.2 GHz grade's constraints, with
@@ -53,7 +54,9 @@ changed nothing. c1 is a small layout of the kit's delay cells alone, whose
 DRC column is the router's. u1 and u2 built the grade of release 1.3;
 u1's sign-off failed on hold at FF, and u2 raised the grade's ECO hold
 margin. Both sign-offs failed ``rebuilt`` only, before the views were
-refreshed.
+refreshed. r14 is release 1.3's run, and its row is the grade's; its 1.066
+GHz layouts are r11's byte for byte. ``d4.rst`` records DRC draws of
+release 1.3's grade.
 
 DRC and hold are not run before routing and the clock tree. For r1, r2 and
 r4 to r9 the timing, hold, DRC and router figures are sign-off's after extraction,

@@ -1,0 +1,273 @@
+Release notes
+=============
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``8cb8e02``, built and judged by run r14. It is
+a new layout of the 1.2 GHz grade with the same RTL, pins and limits, and
+recovers the power and area that release 1.2 spent on hold padding and SLVT
+cells. The 1.066 GHz builds of releases 1.0 and 1.1 stay byte for byte as
+released, and release 1.2 stays buildable from its commit.
+
+.. image:: images/vpc_top_1200_routed_1_3.png
+   :alt: Routed layout of the 1.2 GHz grade in release 1.3
+
+The picture shows the grade's routed layout of release 1.3 (run u2, ``make
+picture GRADE=1200 PICTURE_STAGE=eco``), on release 1.1's floorplan.
+
+Changes
+~~~~~~~
+
+Each change answers a cause traced in release 1.2's layout (run h3,
+``runs/h3.rst``), which padded 673 SRAM inputs with 1,855 buffers that
+then met hold by 46 ps on average.
+
+- The SRAMs are clocked early by design. Each SRAM's clock buffer stands at
+  its clock pin and hangs on the tree net that brings it nearest 40 ps before
+  the registers' mean at SS. Routed, the SRAMs arrive 34.5 to 68.4 ps early
+  at SS, against 4.4 ps early to 25.8 ps late in release 1.2, and their
+  inputs keep at least 201 ps of setup. The specification's clocking section
+  gives the window.
+- Hold repair may use the kit's delay cells HB1xp67 to HB4xp67 in RVT and
+  LVT. The flow bars every fractional-drive cell, as the kit's platform does
+  for pin access. A placed and routed trial of the eight cells found every
+  pin reachable and no violation left (``make cell-trial``, run c1), and the
+  rest of the fractional drives stay barred.
+- The grade is built from RVT and LVT cells alone. It met setup without
+  SLVT at +30.0 ps.
+- The grade's ECO stage repairs hold to 9 ps on its own extraction, because
+  sign-off read the stream inputs' hold 3.1 to 4.1 ps lower (run u1).
+- The ECO check's slower copy now slows the worst setup path at FF with a
+  buffer, which works in any Vt mix (``make check-eco-damaged GRADE=1200``
+  failed in run r13 for want of an LVT cell to slow).
+- ``make handoff`` moves a timing-model table that is pessimistic beyond
+  the tolerance onto flat timing too (the hold check of ``vtx_cfg``).
+
+Figures
+~~~~~~~
+
+Release 1.2's figures are run q2's, release 1.3's run u2's, which r14 built
+again byte for byte. ``runs/u2.rst`` gives the full table, with the path
+groups, the SRAM arrivals and the drop points.
+
+================================ ====================== ====================== ==========
+Figure                           Release 1.2            Release 1.3            Target
+================================ ====================== ====================== ==========
+Hold buffers at SRAM inputs      1,855                  127                    900
+Hold buffers, all classes        3,505                  1,357                  2,400
+SLVT share                       4.61% (13.30% LVT)     0% (17.04% LVT)        0%
+Standard-cell area               7,819 um2              7,656 um2              below 1.2
+Leakage at TT                    0.814 mW               0.789 mW               below 1.2
+Power at TT, workload            61.91 mW               61.01 mW               below 1.2
+Hold, sign-off, FF and SS        +5.9 ps, +6.8 ps       +5.0 ps, +14.9 ps      +4.9 ps
+Setup, sign-off, func SS         +25.8 ps               +30.0 ps               0
+One-cycle file read (flow)       +100.2 ps              +109.2 ps
+Placed cells                     46,760                 44,627
+Static drop, VDD and VSS         1.73%, 1.81%           1.76%, 1.81%           2.0%
+``clk`` insertion, skew at SS    296.5 ps, 41.4 ps      304.4 ps, 41.5 ps      about 300
+================================ ====================== ====================== ==========
+
+Power is the workload's at TT, SRAMs included as estimates: each SRAM's
+view at the workload's activity plus the specification's 3.5 or 2 mW.
+``doc/integration.rst`` says what the GPU top sees move.
+
+Open for release 1.3: hold at FF has 0.1 ps over its target and rests on
+the ECO stage's 9 ps margin; the 731 port-input hold buffers pad about 45 ps
+where about 38 are needed; the DRC draws of run d4 leave some windows
+unjudged.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``ea03c85``, built and judged by run r13. It adds the
+1.2 GHz grade of ``vpc_top`` for the GPU's faster bin, which pairs with
+LPDDR5X-9600: ``clk`` at 0.833 ns with the port budgets at the same share of
+the period, everything else as release 1.1. The grade is pin-compatible with
+release 1.1 and is a full layout of its own. ``make GRADE=1200`` builds it in
+``build/grade_1200`` from the RTL and the synthesized netlist of the 1.066
+GHz grade, which releases 1.0 and 1.1 keep byte for byte. Run q2 signed off
+the grade first and recorded its figures (``runs/q2.rst``).
+
+.. image:: images/vpc_top_1200_routed.png
+   :alt: Routed layout of the 1.2 GHz grade
+
+The picture shows the grade's routed layout (run q2, ``make picture
+GRADE=1200 PICTURE_STAGE=eco``), with the floorplan, the file region and the
+SRAM columns of release 1.1.
+
+Changes
+~~~~~~~
+
+Each change answers a cause found in release 1.1's layout timed at 0.833 ns
+(run t1, ``runs/t1.rst``):
+
+- Timing repair may use the kit's SLVT cells beside RVT and LVT. The 308
+  failing endpoints of release 1.1's layout, worst -82.7 ps, lay on short
+  paths of RVT full adders and complex gates in the cull unit's Booth rows,
+  the compressor, the quantizer and the index port, where the wire was
+  under 32 um. Repair swapped 7,539 cells to a faster Vt, and 4.61% of the
+  cells are SLVT.
+- The grid stage draws release 1.1's straps beside the SRAMs
+  (``flow/sram_straps.tcl``, shared with the power-grid ECO), so every rail
+  beside an SRAM is fed from both ends without an ECO.
+- The grade has its own functional and shift constraints, and its sign-off
+  configuration ``signoff/vpc_top_1200.toml`` with its limits
+  ``signoff/vpc_top_1200.limits.toml``, which differ from the locked limits
+  only where ``make check-limits-1200`` allows.
+
+The floorplan, the file region, the cull operand registers, the clock tree
+settings and the RTL are those of release 1.1. The abstract equals release
+1.1's in its size, pins, pin shapes, pin order and M9 supply pins (``make
+check-lef-1200``), and its views are committed in ``views/grade_1200/``.
+``doc/integration.rst`` says what the GPU top sees differ.
+
+Figures
+~~~~~~~
+
+Figures of the 1.2 GHz grade come from run q2, whose layout runs q1 and r13
+made byte for byte, beside release 1.1's. Timing is sign-off's on extracted
+parasitics with 5% OCV unless marked (flow).
+
+================================ ===================== ======================== ======================== ========
+Target                           Limit                 1.2 GHz grade            Release 1.1              Run
+================================ ===================== ======================== ======================== ========
+Compute clock at SS, 5% OCV      0.833 ns (0.938)      +25.8 ps, TNS 0          +30.9 ps                 q2
+Fabric clock at SS, 5% OCV       1.25 ns               met                      met                      q2
+One-cycle file read at SS        0.833 ns (0.938)      +100.2 ps (flow)         +116.3 ps (flow, r8)     q2
+Hold at FF, SS                   8 ps uncertainty      +5.9 ps, +6.8 ps         +5.4 ps, +12.1 ps        q2
+Scan shift at SS                 100 MHz               +238.0 ps; all 16        +228.7 ps; all 16        q2, q1
+                                                       chains shift             chains shift
+Triangle and vertex rates        1000 per mille        1000 and 1000            1000 and 1000            q2
+Placed cells                     at most 96,000        46,760                   46,193                   q2
+Standard-cell area                                     7,819 um2                7,796 um2                q2
+Hold buffers                                           3,505                    2,905                    q2
+SLVT share                       at most 25%           4.61% (13.30% LVT)       0% (7.17% LVT)           q2
+Static IR drop                   3% per rail, 2.0%     1.73% VDD, 1.81% VSS     1.61% VDD, 1.69% VSS     q2
+                                 goal
+Power at TT, workload            none                  61.9 mW, 38.3 of it the  56.9 mW                  q2
+                                                       SRAMs (estimate)
+``clk`` insertion at SS          about 300 ps          296.5 ps, skew 41.4 ps   306.3 ps, skew 41.9 ps   q2
+Pins, pin shapes, pin order      equal to release 1.1  equal                    (reference)              q2
+Router violations, DRC           none                  0, 0                     0, 0                     q2
+LVS, equivalence                 match                 match                    match                    q2
+================================ ===================== ======================== ======================== ========
+
+``runs/q1.rst`` and ``runs/q2.rst`` give the before and after table in full,
+with the path groups, the power parts and the worst drop points.
+
+Open for the grade
+~~~~~~~~~~~~~~~~~~
+
+27 of the 83 DRC windows that hold the grade's straps were never judged in
+26 draws (``runs/d3.rst``). Hold at FF is +5.9 ps with 600 more hold buffers
+than release 1.1, most at the SRAM inputs. The grade's SLVT cells turned out
+not to be needed (run r12). ``make check-eco-damaged GRADE=1200`` fails,
+because its slower copy finds no LVT or SLVT cell to slow on the grade's
+worst FF path (``runs/r13.rst``). Release 1.3 answers the hold buffers, the
+SLVT cells and the ECO check.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``559e119``, built and judged by run r11 (and commit
+``0a44858``, the same but for ``make ci``, by run r10). It is release 1.0's
+final layout with new supply metal beside the SRAMs: a ``VDD`` and a ``VSS``
+strap on M5 over the row ends at each SRAM side whose rails were fed from one
+end, 23 straps with 2,960 via stacks to the rails and 144 vias to M6, and 967
+signal nets routed again around them. No cell was added, removed, resized or
+moved. ``make grid-eco`` builds it from release 1.0's database
+(``flow/grid_eco.tcl``), and ``make signoff`` builds both releases and signs
+off both. Run g1 made release 1.1's layout from run r9's build and wrote its
+recorded figures (``runs/g1.rst``).
+
+.. image:: images/grid_eco_edge.png
+   :alt: North end of u_pos_buf.u_ram3's east side before and after the ECO
+
+The picture shows the north end of ``u_pos_buf.u_ram3``'s east side, 8 x 7.8
+um, in release 1.0 and in release 1.1, with the two new straps over the row
+ends (``make grid-picture``).
+
+======================= ==================== ====================
+Figure                  Release 1.0 (r8)     Release 1.1 (g1)
+======================= ==================== ====================
+Static drop, ``VDD``    1.78%                1.61%
+Static drop, ``VSS``    2.68%                1.69%
+Setup, func, SS         +30.9 ps             +30.9 ps
+Hold, FF                +3.7 ps              +5.4 ps
+Placed cells            46,193               46,193
+Power at TT             56.94 mW             56.93 mW
+======================= ==================== ====================
+
+For the integration team the pins, the pin order and the abstract are
+unchanged. The timing models keep every pin and arc, and 74 of the 6,444
+tables of the SS model moved by more than 1 ps, at most 7.3 ps
+(``doc/integration.rst``). Release 1.1's sign-off configuration holds the
+layout to release 1.0's with a ``[frozen]`` table and to a drop of at most
+2.0% on each rail, which leaves the GPU top 1.0% of the specification's 3%.
+The table's items other than ``layers`` (cells, placement, netlist, clock
+tree, pins, pin order, outline) hold the rest of release 1.0 unchanged. What
+stays open is listed in the README under What is open.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``87326b7``, built and judged by run r9. It holds:
+
+- the GDS, the netlist, the SPEF and the constraints of both modes at SS and
+  FF, built by ``make handoff`` into ``build/handoff`` (build outputs, not
+  committed), with every port budget resolved against a register of the
+  final netlist, so that they read without the sign-off command;
+- the LEF, the Liberty timing models at SS and FF and the pin order, committed
+  in ``views/`` and held equal to the built ones by every sign-off run;
+- the integration notes, ``doc/integration.rst``.
+
+.. image:: images/vpc_top_routed.png
+   :alt: Routed layout of vpc_top
+
+The picture shows the routed design of release 1.0 (run r9): the
+register-file fence on the west, the four position SRAMs in columns with the
+two index SRAMs below them, and the east strip of drain, crossing and AXI
+manager. Release 1.1 has the same cells in the same places. The picture is
+drawn by ``make picture PICTURE_STAGE=eco`` and reduced to 640 pixels.
+
+Run r9 built the release from a clean checkout of that commit. ``make
+signoff SIGNOFF_FLAGS=--release`` ended in ``SIGNOFF PASS`` under the release
+bars, with nothing open, and every own check passed. ``make handoff`` then
+built the views and its four checks passed: the views agree with the final
+DEF and with each other, the hand-off constraints give the committed
+constraints' worst slack in every path group of both modes at SS and FF, each
+timing model is within 1 ps or 1.5% of flat timing on every setup, hold,
+clock-to-output and insertion arc, and a top with two copies of the block
+links from the views and the kit alone and times every pin of both copies at
+SS and FF. ``make handoff-damaged`` and ``make check-eco-damaged`` failed or
+refused on their damaged inputs, as they must (``runs/r9.rst``).
+
+Hold buffers
+~~~~~~~~~~~~
+
+The 46,193 placed cells hold 38,147 synthesized cells, the clock trees, 2,905
+hold buffers and the repair buffers of placement and routing. The scan chains
+follow the built clock trees, so that chain neighbours share a leaf buffer,
+and hold is padded only where a path misses. Run r7 had 7,655 hold buffers,
+most on scan links. ``runs/h1.rst`` gives the cause and ``runs/r8.rst`` the
+figures before and after.
+
+================ ======= =======
+Hold buffers     r7      r8
+================ ======= =======
+Scan links       3,734   8
+Port inputs      1,914   1,386
+SRAM inputs      1,479   1,160
+Functional       528     351
+Total            7,655   2,905
+================ ======= =======
+
+Estimates
+~~~~~~~~~
+
+Estimated, not measured: every path through an SRAM and the SRAMs' power,
+since their views are typical only, and the IR drop, which is fed over the
+block's M9 pins. Sign-off's SRAM power is each SRAM's view at the workload's
+activity plus the specification's 3.5 mW for each 256x128 and 2 mW for each
+256x64 SRAM (``runs/q2.rst``).
