@@ -34,8 +34,10 @@ Byte for byte
 -------------
 
 The 1.066 GHz layout is release 1.1's build: ``cts.def``, ``final.def``,
-``eco.def`` and ``eco.spef`` equal those of the build of commit ``ad4aa79``
-(release 1.2's 1.066 GHz layout) made at the start of this work, and release
+``eco.def`` and ``eco.spef``, and the power-grid ECO's ``grid_eco.def``,
+``grid_eco.spef`` and ``grid_eco.v``, equal those of the build of commit
+``ad4aa79`` (release 1.2's 1.066 GHz layouts) made at the start of this
+work, and release
 1.0's and 1.1's setup, hold, power, area and wire figures equal their rows of
 ``runs/signoff.csv`` (runs r8 and g1). The grade's ``cts.def``,
 ``final.def``, ``eco.def`` and ``eco.spef`` equal run u2's, and its GDS
