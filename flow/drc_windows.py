@@ -169,6 +169,13 @@ for number, folder in enumerate(args.draws, 1):
 lines += ["", f"Covered: {len(judged)} of {columns * rows} windows by {len(args.draws)} draws",
           f"Lowest share of a layout's shapes that reach its window: {lowest_share:.3f}"]
 
+# List the windows that no draw judged, row by row
+lines += ["", f"Never judged: {columns * rows - len(judged)} windows, by row (columns)"]
+for row in range(rows):
+    missed = [str(column) for column in range(columns) if (column, row) not in judged]
+    if missed:
+        lines.append(f"{row:>4}  {', '.join(missed)}")
+
 # Find the windows that hold a new shape
 if args.shapes:
     held = set()
