@@ -74,8 +74,8 @@ view at the workload's activity plus the specification's 3.5 or 2 mW.
 
 Open for release 1.3: hold at FF has 0.1 ps over its target and rests on
 the ECO stage's 9 ps margin; the 731 port-input hold buffers pad about 45 ps
-where about 38 are needed; the DRC draws of run d4 leave some windows
-unjudged.
+where about 38 are needed; 31 DRC draws covered 239 of the 308 windows and
+56 of the 83 that hold the straps, and 69 windows were never judged (run d4).
 
 Release 1.2
 -----------
