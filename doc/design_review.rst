@@ -61,3 +61,38 @@ R17  Vertex numbers wrapped after 2^20 vertices while  moderate A stream holds 2
                                                                                                                  above culled with ``stat_error[3]``, and a
                                                                                                                  new stream after POS_BASE
 ==== ================================================= ======== ================================================ ==========================================
+
+Small-triangle cull (release 1.4)
+---------------------------------
+
+The plan of the small-triangle cull ECO (``eco/small_cull/README.rst``) was
+reviewed before its RTL was written, by a reviewer who had only the
+specification and that plan. The findings and what was done:
+
+==== ================================================= ======== ================================================ ==========================================
+ID   Failing case                                      Severity Fix                                              Covered by
+==== ================================================= ======== ================================================ ==========================================
+S1   x = 0x180, 0x1C0, 0x1A0 with ``small`` = 1: the   serious  The released layouts were read: bits 7:0 of the  Case ``small`` (``+test=cull``): boxes
+     released layouts may hold only bits 23:8 of the            bounds are not there. T3 now compares the full   inside one pixel column with a center on
+     T3 bounds, whose select may then take 0x1C0 as             24-bit operands in the bounds' select and        an edge, in x and in y, with the vertex
+     the minimum, read ``f`` = 192 and cull a                   registers two flags an axis, the ends against    order drawn at random; equivalence of
+     triangle whose box holds the center at 384.                their pixel centers.                             each ECO netlist with the patched RTL
+S2   ``t5_miss <= t4_miss | t4_empty`` and the new     minor    Outputs of the ECO logic take their pins off     Equivalence with the patched RTL and the
+     chain positions need pins taken off their nets;            their nets (``taps.tsv``), and the stitching     scan shift simulation of the new chains
+     joining alone leaves two drivers on a net.                 moves the next flop's scan input.                (``make check-scan`` on each ECO netlist)
+S3   The plan named ``u_batch_ctrl``, which holds no   minor    The plan and the ECO tables use ``u_batch``;     The ECO stage stops on a register that
+     register; the descriptors are in ``u_batch``.              the stage finds every register by its RTL name.  the layout lacks
+S4   Sliver (0, 5), (1024, 1029), (1024, 1030) holds   minor    The RASTER row and rule 6 say the bounding box.  Interface page, Configuration packets
+     no center, but its box does: the packet table              The rule never culls a triangle whose box holds  and Cull rules
+     said "triangles", rule 6 "bounding box".                   a center.
+S5   Scissor xmin = 1, x in [100, 300]: the box        minor    Rule 6 takes the box of the quantized vertices,  Case ``small``: boxes cut by the scissor
+     clamped to the scissor holds no center, the                not clamped to the scissor.
+     unclamped box holds 128.
+S6   A slot freed at T2 could be written by the next   minor    The specification states that a slot is freed    Case ``small``: ``small`` changes every
+     batch while the old triangle reads RASTER at T7.           when the batch's last triangle reaches T8.       two batches as the four slots are reused.
+                                                                                                                 Whether a reuse meets a triangle of the
+                                                                                                                 older batch in T4 to T7 is not measured
+S7   Nothing at the ports tells which build runs, so   minor    The interface page and the integration notes     Bench runs on the patched copy only;
+     a bench cannot know what ``small`` = 1 expects.            say which releases honor the field. The patched  released runs with bit 3 cleared on each
+                                                                model and cases serve the patched copy alone.    ECO netlist
+==== ================================================= ======== ================================================ ==========================================

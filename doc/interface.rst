@@ -186,7 +186,9 @@ Opcode   Name       Fields
 1        SCISSOR    ``xmin[15:0]``, ``ymin[31:16]``, ``xmax[47:32]``,
                     ``ymax[63:48]``, unsigned pixels, maxima exclusive
 2        RASTER     ``mode[1:0]``: 0 cull none, 1 cull front, 2 cull back,
-                    3 cull both. ``ccw[2]``: 1 if counter-clockwise is front
+                    3 cull both. ``ccw[2]``: 1 if counter-clockwise is front.
+                    ``small[3]``: 1 culls triangles whose bounding box
+                    holds no pixel center (release 1.4, see `Cull rules`_)
 3        POS_BASE   ``base[39:0]``: byte address of the position stream,
                     bits 3:0 ignored (taken as 0)
 4        IDX_BASE   ``base[39:0]``: byte address of the index stream,
@@ -212,7 +214,7 @@ vertex number rounds up to a multiple of 16. The next survivor of the index
 stream takes the next record address.
 
 After reset, the scissor is (0, 0, 32768, 32768), the cull mode is none with
-counter-clockwise front, and both bases are 0.
+counter-clockwise front, ``small`` is 0, and both bases are 0.
 
 Quantizer
 ---------
@@ -256,9 +258,20 @@ bits). A triangle is culled when any of these holds:
 #. its bounding box misses the scissor: with ``X0 = 256 * xmin``,
    ``X1 = 256 * xmax``, and the same in y, the box misses when
    ``max(x) < X0``, ``min(x) >= X1``, ``max(y) < Y0`` or ``min(y) >= Y1``.
-   A scissor with ``xmin >= xmax`` or ``ymin >= ymax`` culls every triangle.
+   A scissor with ``xmin >= xmax`` or ``ymin >= ymax`` culls every triangle;
+#. ``small`` = 1 and its bounding box, taken from the quantized vertices
+   and not clamped to the scissor, holds no pixel center: there is no
+   integer ``i`` with ``min(x) <= 256 * i + 128 <= max(x)``, or no integer
+   ``j`` with ``min(y) <= 256 * j + 128 <= max(y)``. A center on an edge of the
+   box counts as held, so the rule never removes a triangle that covers a
+   pixel center under any fill rule.
 
-The rules use the batch's own SCISSOR and RASTER state.
+The rules use the batch's own SCISSOR and RASTER state. Only the first two
+set an error flag.
+
+Builds. The ``small`` field is honored by the layouts of release 1.4, which add
+the rule to releases 1.1 and 1.3 by an ECO. Releases 1.0 to 1.3 ignore bit 3 of
+RASTER, and behave as release 1.4 does with ``small`` = 0.
 
 Tiler record
 ------------

@@ -149,7 +149,9 @@ first vertex, and its index stream state. The physical entry of an index is
 ``(base + index) mod VRF_DEPTH``, computed at T1 ahead of the address
 registers. A batch retires when the operands of its last triangle are
 registered at T2. An entry is reclaimed when its batch has retired and the
-packer has read it.
+packer has read it. The descriptor itself is freed only when the batch's last
+triangle has reached T8, so the SCISSOR and RASTER state that T4 and T7 read
+stays unchanged while any triangle of the batch is in the pipeline.
 
 A batch that reaches ``VRF_DEPTH`` vertices without ``vtx_last`` is closed at
 that count. Its further vertices are taken and dropped whether the ring has
@@ -170,11 +172,14 @@ Stage        Work
 T0           indices registered at the port
 T1           presence and range check, physical address registered
 T2           file read, operands registered
-T3           25-bit edge differences, bounding box, z minimum and maximum
+T3           25-bit edge differences, bounding box, z minimum and maximum;
+             in release 1.4 also each end of the box against the center of
+             its pixel
 T4           radix-4 Booth partial products of the two 25 x 25 signed
              products, reduced to three rows each; scissor compare and tile
-             clamp
-T5           last carry-save level of both products
+             clamp; in release 1.4 also the pixel-center test of the box
+T5           last carry-save level of both products; in release 1.4 the
+             pixel-center result joins the scissor miss
 T6           51-bit signed area, its sign and zero
 T7           cull decision, tile range clamped to the scissor, record address
 T8           tiler record registered at the port, index record to the stream
