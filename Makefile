@@ -544,11 +544,13 @@ check-lef-1200-damaged: views/vpc_top.lef tests/grade/compare_lef.py
 
 .PHONY: check-limits-1200 check-limits-1200-damaged check-lef-1200 check-lef-1200-damaged
 
-# Sign-off of both releases
+# Sign-off of every release
 # The layout is built to GDS with the clock reports of the ECO stages, then
 # the sign-off command and the project's own checks run on release 1.0's
-# layout (the timing ECO's) and on release 1.1's (the power-grid ECO's). Every
-# part runs even when another fails, and the target fails when any part does.
+# layout (the timing ECO's) and on release 1.1's (the power-grid ECO's), on
+# the 1.2 GHz grade's (release 1.3), and on the small-triangle cull ECO of
+# each grade (release 1.4). Every part runs even when another fails, and the
+# target fails when any part does.
 # Only a last line of SIGNOFF PASS counts, since OPEN still leaves pending
 # items. SIGNOFF_FLAGS adds options to the command, such as --record.
 FINAL_DEF = $(LAYOUT_DIR)/eco.def
@@ -606,8 +608,11 @@ signoff:
 		failed="$$failed the 1.2 GHz layout, so its own checks did not run"; \
 		$(MAKE) GRADE=1200 signoff-run || failed="$$failed, its signoff-run"; \
 	fi; \
+	echo "signoff: the small-triangle cull ECO of both grades"; \
+	$(MAKE) signoff-small-cull || failed="$$failed the 1.066 GHz grade's ECO"; \
+	$(MAKE) GRADE=1200 signoff-small-cull || failed="$$failed the 1.2 GHz grade's ECO"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS in all three configurations and every own check passed"
+	echo "signoff: SIGNOFF PASS in all five configurations and every own check passed"
 
 # Sign-off of one grade's routed layout and its own checks, each run even when another fails
 # The 1.2 GHz grade adds the comparison of its limits and of its abstract with
@@ -889,6 +894,177 @@ handoff-damaged: $(HANDOFF_VIEWS) flow/check_handoff.py $(HANDOFF_WORK)/vpc_top.
 
 .PHONY: handoff handoff-damaged handoff-views-check handoff-sdc-check handoff-model-check handoff-top handoff-released views
 
+# Small-triangle cull ECO of both grades (release 1.4)
+# The change lives in eco/small_cull/. Its patches are applied to a copy of
+# rtl/, model/ and tb/ under the build folder, whose case generator then
+# writes the cases again, so that the checkout still builds releases 1.0 to
+# 1.3. The ECO stage adds the logic of eco/small_cull/logic.sv, synthesized
+# alone, to the released routed database of the grade: release 1.1's layout
+# (the power-grid ECO's) for the 1.066 GHz grade, release 1.3's for the
+# 1.2 GHz grade.
+SMALL_CULL_DIR := $(BUILD)/small_cull
+SMALL_CULL_SRC := $(SMALL_CULL_DIR)/src
+SMALL_CULL_PATCHES := $(sort $(wildcard eco/small_cull/*.patch))
+SMALL_CULL_RELEASED_RTL := rtl/vpc_pkg.sv $(filter-out rtl/vpc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SMALL_CULL_SOURCES := $(SMALL_CULL_RELEASED_RTL) $(sort $(wildcard model/*.py)) tb/vpc_tb.sv tb/vpc_tb_axi_memory.sv
+SMALL_CULL_RTL := $(addprefix $(SMALL_CULL_SRC)/,$(SMALL_CULL_RELEASED_RTL))
+SMALL_CULL_SYNTH := $(SMALL_CULL_DIR)/synth/vpc_top.synth.v
+SMALL_CULL_CASES := $(SMALL_CULL_SRC)/tests/cases
+ifeq ($(GRADE),1200)
+SMALL_CULL_START := $(LAYOUT_DIR)/eco
+SMALL_CULL_ECO_DIR := $(GRADE_DIR)/small_cull
+SMALL_CULL_CONFIG := signoff/vpc_top_1200_small_cull.toml
+else
+SMALL_CULL_START := $(GRID_DIR)/grid_eco
+SMALL_CULL_ECO_DIR := $(SMALL_CULL_DIR)/layout
+SMALL_CULL_CONFIG := signoff/vpc_top_small_cull.toml
+endif
+
+# Copy the sources, apply the patches and write the cases with the patched generator
+$(SMALL_CULL_SRC)/applied: $(call content,$(SMALL_CULL_PATCHES) $(SMALL_CULL_SOURCES))
+	@rm -rf $(SMALL_CULL_SRC)
+	@mkdir -p $(SMALL_CULL_SRC)/tests
+	cp -r rtl model tb $(SMALL_CULL_SRC)/
+	cp -r tests/cases $(SMALL_CULL_SRC)/tests/
+	@for patch in $(SMALL_CULL_PATCHES); do \
+		echo "small-cull: applying $$patch"; \
+		patch -s -p1 -d $(SMALL_CULL_SRC) < $$patch || exit 1; \
+	done
+	cd $(SMALL_CULL_SRC) && PYTHONPYCACHEPREFIX=$(abspath $(SMALL_CULL_DIR))/pycache python3 model/gen_cases.py > ../gen_cases.log 2>&1 \
+		|| (tail -20 $(SMALL_CULL_DIR)/gen_cases.log; exit 1)
+	@echo "$(SMALL_CULL_PATCHES)" > $@
+
+# Describe the patched design for sign-off
+$(SMALL_CULL_DIR)/design.json: $(call content,design.json eco/small_cull/design_json.py)
+	@mkdir -p $(dir $@)
+	python3 eco/small_cull/design_json.py --design design.json --source $(SMALL_CULL_SRC) --out $@
+
+small-cull-sources: $(SMALL_CULL_SRC)/applied $(SMALL_CULL_DIR)/design.json
+
+# Run the patched model's tests
+small-cull-model: $(SMALL_CULL_SRC)/applied
+	@echo "small-cull: tests of the patched model"
+	cd $(SMALL_CULL_SRC) && PYTHONPYCACHEPREFIX=$(abspath $(SMALL_CULL_DIR))/pycache python3 -m unittest discover -s model
+
+# Synthesize the patched RTL, the netlist that equivalence proves the ECO layouts against
+# A make of its own runs the synthesis target with the patched files, and
+# synthesizes again only when their content has changed.
+small-cull-synth: $(SMALL_CULL_SRC)/applied
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(SMALL_CULL_DIR)/synth RTL_FILES="$(SMALL_CULL_RTL)"
+
+# ECO stage on the grade's released layout
+# It depends on the content of the built netlists, each built first.
+$(call content,$(SMALL_CULL_LOGIC)): $(SMALL_CULL_LOGIC)
+$(call content,$(SMALL_CULL_SYNTH)): small-cull-synth
+
+SMALL_CULL_TABLES := eco/small_cull/taps.tsv eco/small_cull/registers.tsv
+SMALL_CULL_DAMAGE ?=
+
+$(SMALL_CULL_ECO_DIR)/small_cull.odb: $(SMALL_CULL_START).odb $(SMALL_CULL_START).spef $(LAYOUT_DIR)/scan_chains_cts.txt \
+		$(call content,$(SMALL_CULL_LOGIC) $(SMALL_CULL_SYNTH) flow/small_cull_eco.tcl $(SMALL_CULL_TABLES) $(POST_PLACE_SETTINGS) $(ECO_REPAIR_HOOK))
+	@mkdir -p $(SMALL_CULL_ECO_DIR)/logs
+	@echo "layout: small_cull ECO of $(SMALL_CULL_START).odb, log in $(SMALL_CULL_ECO_DIR)/logs/small_cull.log"
+	ECO_START=$(SMALL_CULL_START).odb ECO_START_SPEF=$(SMALL_CULL_START).spef ECO_START_CHAINS=$(LAYOUT_DIR)/scan_chains_cts.txt \
+		ECO_DIR=$(SMALL_CULL_ECO_DIR) ECO_LOGIC=$(SMALL_CULL_LOGIC) ECO_SYNTH=$(SMALL_CULL_SYNTH) \
+		ECO_TAPS=eco/small_cull/taps.tsv ECO_REGISTERS=eco/small_cull/registers.tsv \
+		$(PNR_RUN) flow/small_cull_eco.tcl > $(SMALL_CULL_ECO_DIR)/logs/small_cull.log 2>&1 \
+		|| (tail -30 $(SMALL_CULL_ECO_DIR)/logs/small_cull.log; exit 1)
+	@grep -h "^ECO of\|registers added\|logic cells added\|stitched\|^worst\|slack, func" $(SMALL_CULL_ECO_DIR)/reports/small_cull.rpt
+
+$(SMALL_CULL_ECO_DIR)/small_cull.def $(SMALL_CULL_ECO_DIR)/small_cull.spef $(SMALL_CULL_ECO_DIR)/scan_chains.txt: $(SMALL_CULL_ECO_DIR)/small_cull.odb
+
+$(SMALL_CULL_ECO_DIR)/small_cull.gds: $(SMALL_CULL_ECO_DIR)/small_cull.def $(call content,flow/gds.py)
+	@echo "gds: $@, log in $(SMALL_CULL_ECO_DIR)/logs/gds.log"
+	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --vts "$(LAYOUT_VTS)" --def $< --out $@ > $(SMALL_CULL_ECO_DIR)/logs/gds.log 2>&1 \
+		|| (tail -20 $(SMALL_CULL_ECO_DIR)/logs/gds.log; exit 1)
+	@tail -2 $(SMALL_CULL_ECO_DIR)/logs/gds.log
+
+# Clock reports of the ECO's layout, such as reports/clock_small_cull.SS.rpt
+$(SMALL_CULL_ECO_DIR)/reports/clock_small_cull.%.rpt: $(SMALL_CULL_ECO_DIR)/small_cull.odb $(SMALL_CULL_ECO_DIR)/small_cull.spef $(call content,flow/clock_report.tcl)
+	CLOCK_STAGE=small_cull CLOCK_CORNER=$* RESULTS_DIR=$(SMALL_CULL_ECO_DIR) REPORTS_DIR=$(SMALL_CULL_ECO_DIR)/reports \
+		$(PNR_RUN) flow/clock_report.tcl > $(SMALL_CULL_ECO_DIR)/logs/clock_small_cull.$*.log 2>&1 \
+		|| (tail -20 $(SMALL_CULL_ECO_DIR)/logs/clock_small_cull.$*.log; exit 1)
+	@cat $@
+
+SMALL_CULL_CLOCK_REPORTS = $(foreach corner,SS TT FF,$(SMALL_CULL_ECO_DIR)/reports/clock_small_cull.$(corner).rpt)
+
+small-cull-eco: $(SMALL_CULL_ECO_DIR)/small_cull.gds $(SMALL_CULL_ECO_DIR)/small_cull.v $(SMALL_CULL_CLOCK_REPORTS)
+
+# Show that the stage stops on its own rules
+# tests/eco/small_cull_damage.tcl moves a released cell, puts a buffer on a
+# clock net and takes a new register out of its chain, after the new cells are
+# placed. The stage must name all three faults and write no database.
+SMALL_CULL_CHECK_DIR = $(CHECK_DIR)/small_cull
+
+check-small-cull-damaged: $(SMALL_CULL_START).odb $(SMALL_CULL_START).spef $(LAYOUT_DIR)/scan_chains_cts.txt $(SMALL_CULL_LOGIC) \
+		small-cull-synth flow/small_cull_eco.tcl $(SMALL_CULL_TABLES) tests/eco/small_cull_damage.tcl
+	rm -rf $(SMALL_CULL_CHECK_DIR)
+	mkdir -p $(SMALL_CULL_CHECK_DIR)
+	@echo "check-small-cull-damaged: running the stage with damage, log in $(SMALL_CULL_CHECK_DIR)/small_cull.log"
+	@if ECO_START=$(SMALL_CULL_START).odb ECO_START_SPEF=$(SMALL_CULL_START).spef ECO_START_CHAINS=$(LAYOUT_DIR)/scan_chains_cts.txt \
+		ECO_DIR=$(SMALL_CULL_CHECK_DIR) ECO_LOGIC=$(SMALL_CULL_LOGIC) ECO_SYNTH=$(SMALL_CULL_SYNTH) \
+		ECO_TAPS=eco/small_cull/taps.tsv ECO_REGISTERS=eco/small_cull/registers.tsv ECO_DAMAGE=tests/eco/small_cull_damage.tcl \
+		$(PNR_RUN) flow/small_cull_eco.tcl > $(SMALL_CULL_CHECK_DIR)/small_cull.log 2>&1; then \
+		echo "check-small-cull-damaged: the stage passed the damaged layout"; exit 1; \
+	fi
+	@grep "^damage:" $(SMALL_CULL_CHECK_DIR)/small_cull.log
+	@grep "^fault:" $(SMALL_CULL_CHECK_DIR)/reports/small_cull.rpt
+	@missed=""; \
+	for fault in "released cell .* moved" "clock net .* gained" "new cell .* on clock net" "is in no chain\|is not stitched"; do \
+		grep -q "^fault: .*\($$fault\)" $(SMALL_CULL_CHECK_DIR)/reports/small_cull.rpt || missed="$$missed, $$fault"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "check-small-cull-damaged: not caught$$missed"; exit 1; fi
+	@test ! -e $(SMALL_CULL_CHECK_DIR)/small_cull.odb || (echo "check-small-cull-damaged: the stage wrote small_cull.odb"; exit 1)
+	@echo "check-small-cull-damaged: the stage stopped on the moved cell, the clock buffer and the unstitched register, as it must"
+
+.PHONY: small-cull-sources small-cull-model small-cull-synth small-cull-eco check-small-cull-damaged
+
+# Hold the ECO's layout to the floorplan and clock targets
+SMALL_CULL_DEF = $(SMALL_CULL_ECO_DIR)/small_cull.def
+SMALL_CULL_NETLIST = $(SMALL_CULL_ECO_DIR)/small_cull.v
+
+check-floorplan-small-cull: $(SMALL_CULL_DEF) flow/check_floorplan.py
+	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) --layout $(SMALL_CULL_DEF) --pin-order $(LAYOUT_DIR)/vpc_top.pins
+
+check-clock-small-cull: $(SMALL_CULL_CLOCK_REPORTS) flow/check_clock.py
+	python3 flow/check_clock.py --stage small_cull --clk-period $(CLK_PERIOD_PS) $(SMALL_CULL_CLOCK_REPORTS)
+
+# Hand-off views of the ECO's layout, in a folder of their own
+SMALL_CULL_VIEWS_1066 := views/small_cull
+SMALL_CULL_VIEWS_1200 := views/grade_1200_small_cull
+SMALL_CULL_HANDOFF_ARGS = HANDOFF_DB=$(SMALL_CULL_ECO_DIR)/small_cull.odb HANDOFF_SPEF=$(SMALL_CULL_ECO_DIR)/small_cull.spef \
+	HANDOFF_NETLIST=$(SMALL_CULL_NETLIST) HANDOFF_DEF=$(SMALL_CULL_DEF) HANDOFF_GDS=$(SMALL_CULL_ECO_DIR)/small_cull.gds \
+	HANDOFF_DIR=$(SMALL_CULL_ECO_DIR)/handoff HANDOFF_WORK=$(SMALL_CULL_ECO_DIR)/handoff_work VIEWS_DIR=$(SMALL_CULL_VIEWS_$(GRADE))
+
+small-cull-handoff: small-cull-eco
+	$(MAKE) --no-print-directory handoff $(SMALL_CULL_HANDOFF_ARGS)
+
+small-cull-views: small-cull-eco
+	$(MAKE) --no-print-directory views $(SMALL_CULL_HANDOFF_ARGS)
+
+# Sign-off of the grade's ECO layout and its own checks, each run even when another fails
+SMALL_CULL_STEPS := signoff-run check-floorplan-small-cull check-clock-small-cull check-slvt check-scan check-xprop \
+	check-small-cull-released check-small-cull-released-damaged check-small-cull-damaged
+SMALL_CULL_ARGS_signoff-run = SIGNOFF_CONFIG=$(SMALL_CULL_CONFIG) SIGNOFF_LOG=$(SMALL_CULL_ECO_DIR)/logs/signoff.log
+SMALL_CULL_ARGS_check-slvt = SLVT_DEF=$(SMALL_CULL_DEF)
+SMALL_CULL_ARGS_check-scan = SCAN_NETLIST=$(SMALL_CULL_NETLIST) SCAN_RECORD=$(SMALL_CULL_ECO_DIR)/scan_chains.txt \
+	CHECK_DIR=$(SMALL_CULL_ECO_DIR)/checks
+SMALL_CULL_ARGS_check-xprop = XPROP_NETLIST=$(SMALL_CULL_NETLIST) SIM_RTL="$(SMALL_CULL_RTL)" CHECK_DIR=$(SMALL_CULL_ECO_DIR)/checks
+SMALL_CULL_ARGS_check-small-cull-released = RELEASED_NETLIST=$(SMALL_CULL_NETLIST) CHECK_DIR=$(SMALL_CULL_ECO_DIR)/checks
+SMALL_CULL_ARGS_check-small-cull-released-damaged = $(SMALL_CULL_ARGS_check-small-cull-released)
+
+signoff-small-cull:
+	@failed=""; \
+	echo "signoff: building the $(GRADE) grade's small-triangle cull ECO and its views"; \
+	$(MAKE) small-cull-sources small-cull-eco || failed=" the ECO layout"; \
+	$(MAKE) -k $(addprefix $(SMALL_CULL_ECO_DIR)/handoff/,$(RELEASED_VIEWS)) $(SMALL_CULL_HANDOFF_ARGS) || true; \
+	$(foreach step,$(SMALL_CULL_STEPS),echo "signoff: $(step) $(SMALL_CULL_ARGS_$(step))"; \
+		$(MAKE) $(step) $(SMALL_CULL_ARGS_$(step)) || failed="$$failed $(step)";) \
+	if [ -n "$$failed" ]; then echo "signoff-small-cull: $(GRADE) failed:$$failed"; exit 1; fi; \
+	echo "signoff-small-cull: $(GRADE), SIGNOFF PASS and every own check passed"
+
+.PHONY: check-floorplan-small-cull check-clock-small-cull small-cull-handoff small-cull-views signoff-small-cull
+
 # Layout part of continuous integration: the flow through detailed placement,
 # then the floorplan, pin and scan check and its failures on damaged copies
 ci-layout: check-floorplan check-floorplan-damaged
@@ -903,6 +1079,13 @@ PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
 ci-model:
 	@echo "ci: model tests"
 	PYTHONPYCACHEPREFIX=$(BUILD)/pycache python3 -m unittest discover -s model
+
+# Apply the small-triangle cull patches, test the patched model and run
+# sign-off on the patched sources (lock, design and bench)
+ci-small-cull: small-cull-sources
+	$(MAKE) small-cull-model
+	@echo "ci: sign-off of the patched sources (lock,design,bench)"
+	signoff run $(SMALL_CULL_CONFIG) --only lock,design,bench
 
 # Run sign-off on the sources: lock, design, bench and mutants, and the lock
 # and design checks of release 1.1's configuration and of the 1.2 GHz grade's. The design check is run
@@ -934,7 +1117,7 @@ ci-sim: sim-depths sim-limit
 ci-grade: check-limits-1200 check-limits-1200-damaged check-lef-1200-damaged
 	$(MAKE) check-lef-1200 LEF_1200=views/grade_1200/vpc_top.lef
 
-ci: ci-model ci-signoff ci-sim ci-layout ci-checks ci-grade ci-equiv ci-early
+ci: ci-model ci-signoff ci-small-cull ci-sim ci-layout ci-checks ci-grade ci-equiv ci-early
 	@echo "ci: all steps passed"
 
 # Place and route chains of the kit's delay cells, with BUFx2 as the control,
@@ -958,4 +1141,4 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 .PHONY: floorplan pdn scan_insert place scan_stitch detail_place report layout cts route eco gds picture \
-	check-floorplan check-floorplan-damaged ci ci-layout ci-model ci-signoff ci-sim ci-checks ci-grade ci-equiv ci-early clean-layout
+	check-floorplan check-floorplan-damaged ci ci-layout ci-model ci-signoff ci-small-cull ci-sim ci-checks ci-grade ci-equiv ci-early clean-layout

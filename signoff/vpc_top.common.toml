@@ -1,7 +1,5 @@
 # Sablefish-VPC sign-off settings shared by the release configurations
 
-design = "design.json"
-
 # Modes
 # Each configuration names its grade's constraints in func_sdc and shift_sdc
 # under [vars], since an included file cannot be overridden.

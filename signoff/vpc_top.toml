@@ -1,4 +1,5 @@
 include = ["signoff/vpc_top.limits.toml", "signoff/vpc_top.common.toml"]
+design = "design.json"
 
 # The build folder of the make run that made the layout (-D build=FOLDER)
 # and the constraints of the 1.066 GHz grade
