@@ -1019,6 +1019,24 @@ check-small-cull-damaged: $(SMALL_CULL_START).odb $(SMALL_CULL_START).spef $(LAY
 
 .PHONY: small-cull-sources small-cull-model small-cull-synth small-cull-eco check-small-cull-damaged
 
+# Power of the ECO's layout with small = 0
+# The sign-off command's power check runs the released workload, from a copy
+# of the released cases with bit 3 of RASTER cleared, in a folder of its own.
+SMALL_CULL_RELEASED_CASES := $(SMALL_CULL_DIR)/released_cases
+
+$(SMALL_CULL_RELEASED_CASES)/README.rst: $(call content,eco/small_cull/clear_small.py)
+	@rm -rf $(SMALL_CULL_RELEASED_CASES)
+	python3 eco/small_cull/clear_small.py --source tests/cases $(SMALL_CULL_RELEASED_CASES) | tail -1
+
+small-cull-power-off: $(SMALL_CULL_RELEASED_CASES)/README.rst
+	@echo "signoff: power of $(SMALL_CULL_DEF) with small = 0, log in $(SMALL_CULL_ECO_DIR)/logs/power_off.log"
+	signoff run $(SMALL_CULL_CONFIG) -D build=$(BUILD) -D power_cases=small_cull/released_cases --only power \
+		--out $(SMALL_CULL_ECO_DIR)/power_off > $(SMALL_CULL_ECO_DIR)/logs/power_off.log 2>&1 \
+		|| (tail -20 $(SMALL_CULL_ECO_DIR)/logs/power_off.log; exit 1)
+	@grep "^figures:" $(SMALL_CULL_ECO_DIR)/logs/power_off.log | tr ' ' '\n' | grep "power_mw"
+
+.PHONY: small-cull-power-off
+
 # Hold the ECO's layout to the floorplan and clock targets
 SMALL_CULL_DEF = $(SMALL_CULL_ECO_DIR)/small_cull.def
 SMALL_CULL_NETLIST = $(SMALL_CULL_ECO_DIR)/small_cull.v
@@ -1056,7 +1074,7 @@ SMALL_CULL_ARGS_check-small-cull-released-damaged = $(SMALL_CULL_ARGS_check-smal
 signoff-small-cull:
 	@failed=""; \
 	echo "signoff: building the $(GRADE) grade's small-triangle cull ECO and its views"; \
-	$(MAKE) small-cull-sources small-cull-eco || failed=" the ECO layout"; \
+	$(MAKE) small-cull-sources small-cull-eco || { echo "signoff-small-cull: $(GRADE) failed: the ECO layout, so nothing was judged"; exit 1; }; \
 	$(MAKE) -k $(addprefix $(SMALL_CULL_ECO_DIR)/handoff/,$(RELEASED_VIEWS)) $(SMALL_CULL_HANDOFF_ARGS) || true; \
 	$(foreach step,$(SMALL_CULL_STEPS),echo "signoff: $(step) $(SMALL_CULL_ARGS_$(step))"; \
 		$(MAKE) $(step) $(SMALL_CULL_ARGS_$(step)) || failed="$$failed $(step)";) \

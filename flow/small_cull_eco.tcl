@@ -30,6 +30,7 @@ proc say {line} {
 
 read_db $start
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 read_constraints
@@ -308,35 +309,7 @@ foreach cell $logic_cells {
 say [format "%d logic cells added, %d inner nets" [llength $new_cells] [dict size $inner_nets]]
 step_done "adding the registers and the logic"
 
-# Stitch each new register into its neighbour's chain, directly after it
-# Where the neighbour ends its chain, the new register goes in front of it.
-proc chain_sink {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return $iterm
-    }
-  }
-  return ""
-}
-set chain_inserts {}
-foreach item $new_flops {
-  lassign $item name flop neighbour
-  set neighbour_out [[$neighbour findITerm QN] getNet]
-  set next [chain_sink $neighbour_out]
-  if {$next ne ""} {
-    join_pin [$flop findITerm SI] $neighbour_out
-    join_pin $next [[$flop findITerm QN] getNet]
-    lappend chain_inserts [list [$flop getName] after [$neighbour getName]]
-  } else {
-    set neighbour_in [$neighbour findITerm SI]
-    join_pin [$flop findITerm SI] [$neighbour_in getNet]
-    join_pin $neighbour_in [[$flop findITerm QN] getNet]
-    lappend chain_inserts [list [$flop getName] before [$neighbour getName]]
-  }
-}
-
-# Write the chains of the released layout again with the new registers in place
-# Every flop inverts, so a position's polarity follows its parity.
+# Read the chains of the released layout
 set chains {}
 set file [open $start_chains]
 foreach line [split [read $file] \n] {
@@ -351,25 +324,145 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-foreach insert $chain_inserts {
-  lassign $insert name where neighbour
-  set name [string map {\\ {}} $name]
-  set neighbour [string map {\\ {}} $neighbour]
-  set placed 0
-  dict for {chain fields} $chains {
-    set flops [dict get $fields flops]
-    set position [lsearch -exact $flops $neighbour]
-    if {$position >= 0} {
-      set position [expr {$where eq "after" ? $position + 1 : $position}]
-      dict set chains $chain flops [linsert $flops $position $name]
-      set placed 1
-      break
+
+# Tell whether a cell drives a scan_out port
+proc scan_out_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach bterm [[$iterm getNet] getBTerms] {
+        if {[string match "scan_out*" [$bterm getName]]} {
+          return 1
+        }
+      }
     }
   }
-  if {!$placed} {
-    error "$neighbour is in no chain of $start_chains"
-  }
+  return 0
 }
+
+# Find the next stage of a chain on a flop's output: a scan input, or the
+# input of a cell that drives scan_out or of a polarity inverter. With
+# through set, it follows the hold buffers that repair put on the link.
+proc chain_next {net {through 0}} {
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set inst [[$iterm getInst] getName]
+    if {$pin eq "SI" || ($pin eq "A" && [regexp {^(scan_out_driver|small_cull_scan_inverter)_} $inst])
+        || ($pin eq "A" && [scan_out_cell [$iterm getInst]])} {
+      return $iterm
+    }
+  }
+  if {$through} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set found [chain_next [[$inst findITerm Y] getNet] 1]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Stitch the new registers, one a chain, into the shortest chains of their clock
+# Each goes after the flop of its chain nearest to it, where that flop feeds
+# the next stage directly. Chains then stay balanced within one flop.
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc chain_clock {name} {
+  set name [string map {\\ {}} $name]
+  dict for {chain fields} $::chains {
+    if {$name in [dict get $fields flops]} {
+      return [dict get $fields clock]
+    }
+  }
+  error "$name is in no chain of the record"
+}
+set chain_inserts {}
+set chosen {}
+foreach item $new_flops {
+  lassign $item name flop neighbour
+  set clock [chain_clock [$neighbour getName]]
+  set shortest ""
+  dict for {chain fields} $chains {
+    if {[dict get $fields clock] eq $clock && $chain ni $chosen} {
+      set length [llength [dict get $fields flops]]
+      if {$shortest eq "" || $length < $shortest} {
+        set shortest $length
+      }
+    }
+  }
+  set best ""
+  dict for {chain fields} $chains {
+    if {[dict get $fields clock] ne $clock || $chain in $chosen || [llength [dict get $fields flops]] != $shortest} {
+      continue
+    }
+    foreach member [dict get $fields flops] {
+      set inst [$block findInst [string map {[ {\[} ] {\]}} $member]]
+      if {$inst eq "NULL" || [chain_next [[$inst findITerm QN] getNet]] eq ""} {
+        continue
+      }
+      set gap [distance [$inst getLocation] [$flop getLocation]]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $chain $inst]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no chain of $clock has a flop that feeds its next stage directly for $name"
+  }
+  lassign $best gap chain previous
+  lappend chosen $chain
+  set previous_out [[$previous findITerm QN] getNet]
+  set next [chain_next $previous_out]
+  join_pin [$flop findITerm SI] $previous_out
+  join_pin $next [[$flop findITerm QN] getNet]
+  set flops [dict get $chains $chain flops]
+  set position [expr {[lsearch -exact $flops [string map {\\ {}} [$previous getName]]] + 1}]
+  dict set chains $chain flops [linsert $flops $position [string map {\\ {}} [$flop getName]]]
+  lappend chain_inserts [list [$flop getName] $chain [$previous getName] [expr {$gap / double($dbu)}]]
+}
+
+# Keep scan_in's polarity at scan_out of each chain that gained a flop
+# Every flop inverts, so each such chain gets an inverter in front of the
+# cell that drives its scan_out port. Repair took some chains' own scan_out
+# drivers out, so that cell is the port's buffer there.
+proc scan_out_driver {chain} {
+  foreach bterm [$::block getBTerms] {
+    if {[string map {\\ {}} [$bterm getName]] ne "scan_out\[$chain\]"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  error "no cell drives scan_out\[$chain\]"
+}
+set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
+foreach chain $chosen {
+  set driver [scan_out_driver $chain]
+  set inverter [odb::dbInst_create $block $inverter_master "small_cull_scan_inverter_$chain"]
+  $inverter setLocation {*}[$driver getLocation]
+  $inverter setPlacementStatus PLACED
+  set driver_in [$driver findITerm A]
+  join_pin [$inverter findITerm A] [$driver_in getNet]
+  set inverted [odb::dbNet_create $block "small_cull_scan_inverted_$chain"]
+  join_pin [$inverter findITerm Y] $inverted
+  join_pin $driver_in $inverted
+  lappend new_cells $inverter
+}
+foreach insert $chain_inserts {
+  lassign $insert name chain previous gap
+  say [format "%s stitched into chain %d after %s, %.1f um away" $name $chain $previous $gap]
+}
+
+# Write the chains again with the new registers in place
+# The inverters stand after the last flop, so a position's polarity still
+# follows its parity.
 set file [open $results/scan_chains.txt w]
 dict for {chain fields} $chains {
   set flops [dict get $fields flops]
@@ -381,7 +474,7 @@ dict for {chain fields} $chains {
   }
 }
 close $file
-say [format "%d registers stitched into their neighbours' chains" [llength $chain_inserts]]
+say [format "%d registers stitched into %d chains, %d polarity inverters added" [llength $chain_inserts] [llength $chosen] [llength $chosen]]
 
 # Place each new cell at the middle of the cells that it connects to
 # The logic cells start at the middle of the register pins that they tap,
@@ -526,11 +619,8 @@ proc own_faults {} {
   foreach item $::new_flops {
     set flop [lindex $item 1]
     set si [[$flop findITerm SI] getNet]
-    if {$si eq "NULL" || [chain_sink [[$flop findITerm QN] getNet]] eq ""} {
-      set scan_out [expr {$si ne "NULL" ? [[[$flop findITerm QN] getNet] getBTerms] : ""}]
-      if {$si eq "NULL" || [llength $scan_out] == 0} {
-        lappend faults "flop [$flop getName] is not stitched"
-      }
+    if {$si eq "NULL" || [chain_next [[$flop findITerm QN] getNet] 1] eq ""} {
+      lappend faults "flop [$flop getName] is not stitched, its output reaches [net_pins [[$flop findITerm QN] getNet]]"
     }
   }
   return $faults
@@ -566,6 +656,7 @@ proc route_changed {pins_before} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      dict set ::routed_nets $name 1
       incr count
     }
   }
@@ -624,6 +715,7 @@ proc misses {} {
   return $failing
 }
 
+set routed_nets {}
 set rerouted [route_changed $start_pins]
 extract
 step_done "routing and extraction of the new cells"
@@ -730,10 +822,40 @@ if {[llength $failing] > 0 || $violations > 0 || $antennas > 0} {
   error "the ECO stopped: [llength $failing] misses, $violations router and $antennas antenna violations, see $reports/small_cull.rpt"
 }
 
+# List the new cells and the wires of the routed nets, for the DRC windows that hold them
+set file [open $reports/small_cull_shapes.tsv w]
+puts $file "# Generated by flow/small_cull_eco.tcl: the new cells and the wires of the nets that the ECO routed, in um"
+puts $file "layer\txmin\tymin\txmax\tymax"
+proc box_line {layer box} {
+  return [format "%s\t%.3f\t%.3f\t%.3f\t%.3f" $layer [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
+    [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    puts $file [box_line cell [$inst getBBox]]
+  }
+}
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+foreach name [dict keys $routed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    set layer [expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}]
+    puts $file [format "%s\t%.3f\t%.3f\t%.3f\t%.3f" $layer [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
+      [expr {[$shape xMax] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
+  }
+}
+close $file
+
 write_db $results/small_cull.odb
 write_def $results/small_cull.def
-say [format "ECO of vpc_top: small-triangle cull, %d cells added (%d registers, %d logic, %d by repair), %d nets routed, no released cell moved, resized or removed" \
-  $added [llength $new_flops] [llength $new_cells] [expr {$added - [llength $new_flops] - [llength $new_cells]}] $rerouted]
+say [format "ECO of vpc_top: small-triangle cull, %d cells added (%d registers, %d logic, %d scan inverters, %d by repair), %d nets routed, no released cell moved, resized or removed" \
+  $added [llength $new_flops] [llength $logic_cells] [llength $chosen] [expr {$added - [llength $new_flops] - [llength $new_cells]}] \
+  [dict size $routed_nets]]
 foreach {step seconds} $step_times {
   puts $report [format "%-60s %7.1f s" $step $seconds]
 }

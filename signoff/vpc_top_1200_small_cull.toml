@@ -61,7 +61,7 @@ min = 1000
 # folder) takes the workload of another copy of the cases, such as the
 # released one with bit 3 cleared.
 [power]
-workload = "test=workload +cases=$build/$power_cases +period_ns=0.833"
+workload = "+test=workload +cases=$build/$power_cases +period_ns=0.833"
 
 # Views of the ECO layout, refreshed from its build by make small-cull-views
 [[rebuilt]]

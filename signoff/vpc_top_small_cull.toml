@@ -36,7 +36,7 @@ max = 2.0
 # folder) takes the workload of another copy of the cases, such as the
 # released one with bit 3 cleared.
 [power]
-workload = "test=workload +cases=$build/$power_cases"
+workload = "+test=workload +cases=$build/$power_cases"
 
 # Targets of the ECO
 [[goal]]

@@ -83,11 +83,12 @@ gates. Both run from registers to a register. The existing paths out of the
 operand and bound registers see only the added load. The merge in T5 adds one
 gate in front of ``t5_miss``.
 
-Scan. Each new register is a scan flop of the kit, like every other, and is
-stitched into the chain of the register whose clock net it shares, directly
-after it: ``raster[2]`` of the state or of the same slot, bit 8 of the bound,
-and ``t4_miss``. Every chain stays on one clock, and its length grows by the
-registers added to it.
+Scan. Each new register is a scan flop of the kit, like every other. The
+registers go one a chain into the shortest chains of their clock, after the
+flop of that chain nearest to them, so that the chains stay balanced within
+one flop. Every flop inverts, so each chain that gains one gets an inverter
+in front of its ``scan_out`` driver and keeps ``scan_in``'s polarity at
+``scan_out``. Every chain stays on one clock.
 
 ECO
 ---
@@ -103,8 +104,8 @@ input joins the net as it is before the ECO. An output takes its pins off
 their nets and drives them, as at ``t5_miss``. The script:
 
 #. adds each register beside its neighbour, on the neighbour's clock net and
-   scan enable, and stitches it into the chain after it (before it, where the
-   neighbour ends its chain);
+   scan enable, and stitches it into a chain as above, writing the chain
+   record of the new layout;
 #. adds the logic's cells at the middle of the pins that they connect to, and
    legalizes them on free sites with every released cell locked;
 #. routes the changed nets, extracts, and repairs setup and hold with every

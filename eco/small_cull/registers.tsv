@@ -1,5 +1,5 @@
-# Registers that the ECO adds, each beside a register of the released layout
-# whose clock net, scan enable and chain it joins, directly after it
+# Registers that the ECO adds, each placed beside a register of the released
+# layout whose clock net and scan enable it joins
 # register                      beside
 u_vtx_in.small_cull             u_vtx_in.raster[2]
 u_batch.small_cull[0]           u_batch.raster[2]

@@ -24,7 +24,7 @@ puts "damage: buffered the clock pin of [$flop getName] on [$clock_net getName]"
 set flop [lindex $new_flops 1 1]
 set scan_in [[$flop findITerm SI] getNet]
 set scan_out [[$flop findITerm QN] getNet]
-set next [chain_sink $scan_out]
+set next [chain_next $scan_out]
 join_pin $next $scan_in
 join_pin [$flop findITerm SI] ""
 puts "damage: took [$flop getName] out of its chain"
