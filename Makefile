@@ -973,9 +973,11 @@ $(SMALL_CULL_ECO_DIR)/small_cull.odb: $(SMALL_CULL_START).odb $(SMALL_CULL_START
 
 $(SMALL_CULL_ECO_DIR)/small_cull.def $(SMALL_CULL_ECO_DIR)/small_cull.spef $(SMALL_CULL_ECO_DIR)/scan_chains.txt: $(SMALL_CULL_ECO_DIR)/small_cull.odb
 
-$(SMALL_CULL_ECO_DIR)/small_cull.gds: $(SMALL_CULL_ECO_DIR)/small_cull.def $(call content,flow/gds.py)
+# The GDS depends on the database too, whose recipe writes the DEF, because
+# make does not read the DEF's date again once it has read it.
+$(SMALL_CULL_ECO_DIR)/small_cull.gds: $(SMALL_CULL_ECO_DIR)/small_cull.odb $(SMALL_CULL_ECO_DIR)/small_cull.def $(call content,flow/gds.py)
 	@echo "gds: $@, log in $(SMALL_CULL_ECO_DIR)/logs/gds.log"
-	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --vts "$(LAYOUT_VTS)" --def $< --out $@ > $(SMALL_CULL_ECO_DIR)/logs/gds.log 2>&1 \
+	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --vts "$(LAYOUT_VTS)" --def $(SMALL_CULL_DEF) --out $@ > $(SMALL_CULL_ECO_DIR)/logs/gds.log 2>&1 \
 		|| (tail -20 $(SMALL_CULL_ECO_DIR)/logs/gds.log; exit 1)
 	@tail -2 $(SMALL_CULL_ECO_DIR)/logs/gds.log
 

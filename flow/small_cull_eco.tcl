@@ -42,8 +42,7 @@ if {![info exists ::env(ECO_REPAIR_HOOK)] || ![file exists $::env(ECO_REPAIR_HOO
 }
 source $::env(ECO_REPAIR_HOOK)
 
-# Margins, as in the timing ECO of the grade
-set setup_margin 1.0
+# Hold margin, as in the timing ECO of the grade
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? $::env(ECO_HOLD_MARGIN) : 3.0}]
 
 # Name a timing scene by its mode and corner, such as "shift ff"
@@ -63,6 +62,20 @@ proc scene_slacks {} {
 }
 set slacks_before [scene_slacks]
 step_done "timing the released layout"
+
+# Repair setup to the released layout's worst setup slack, and at least 1 ps
+# Without it the new loads on the operand registers took 3.7 ps of the 1.2
+# GHz grade's setup on this extraction and 10 ps at sign-off (run k2).
+set setup_margin 1.0
+dict for {name slack} $slacks_before {
+  if {[string match "setup*" $name] && $slack > $setup_margin} {
+    set released_setup [expr {[info exists released_setup] ? min($released_setup, $slack) : $slack}]
+  }
+}
+if {[info exists released_setup]} {
+  set setup_margin [format %.1f [expr {floor(10 * $released_setup) / 10.0}]]
+}
+say "setup repaired to $setup_margin ps, the released worst setup slack, and hold to $hold_margin ps"
 
 # Remove the fill and open the global routes for the changes
 remove_fillers
@@ -366,8 +379,11 @@ proc chain_next {net {through 0}} {
 }
 
 # Stitch the new registers, one a chain, into the shortest chains of their clock
-# Each goes after the flop of its chain nearest to it, where that flop feeds
-# the next stage directly. Chains then stay balanced within one flop.
+# Chains stay balanced within one flop: every chain of the shortest length
+# takes a register first, then chains one flop longer if registers are left.
+# Within each set the pairs of a register and a chain are taken nearest
+# first, and a register goes after the chain's flop nearest to it, where that
+# flop feeds the next stage directly.
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -380,49 +396,67 @@ proc chain_clock {name} {
   }
   error "$name is in no chain of the record"
 }
-set chain_inserts {}
-set chosen {}
-foreach item $new_flops {
-  lassign $item name flop neighbour
-  set clock [chain_clock [$neighbour getName]]
-  set shortest ""
-  dict for {chain fields} $chains {
-    if {[dict get $fields clock] eq $clock && $chain ni $chosen} {
-      set length [llength [dict get $fields flops]]
-      if {$shortest eq "" || $length < $shortest} {
-        set shortest $length
-      }
-    }
-  }
+proc nearest_link {chain flop} {
   set best ""
-  dict for {chain fields} $chains {
-    if {[dict get $fields clock] ne $clock || $chain in $chosen || [llength [dict get $fields flops]] != $shortest} {
+  foreach member [dict get $::chains $chain flops] {
+    set inst [$::block findInst [string map {[ {\[} ] {\]}} $member]]
+    if {$inst eq "NULL" || [chain_next [[$inst findITerm QN] getNet]] eq ""} {
       continue
     }
-    foreach member [dict get $fields flops] {
-      set inst [$block findInst [string map {[ {\[} ] {\]}} $member]]
-      if {$inst eq "NULL" || [chain_next [[$inst findITerm QN] getNet]] eq ""} {
-        continue
-      }
-      set gap [distance [$inst getLocation] [$flop getLocation]]
-      if {$best eq "" || $gap < [lindex $best 0]} {
-        set best [list $gap $chain $inst]
+    set gap [distance [$inst getLocation] [$flop getLocation]]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $inst]
+    }
+  }
+  return $best
+}
+set clock [lsort -unique [lmap item $new_flops {chain_clock [[lindex $item 2] getName]}]]
+if {[llength $clock] != 1} {
+  error "the new registers' neighbours are on several clocks: $clock"
+}
+set lengths {}
+dict for {chain fields} $chains {
+  if {[dict get $fields clock] eq $clock} {
+    dict set lengths $chain [llength [dict get $fields flops]]
+  }
+}
+set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
+set waiting [lmap item $new_flops {lindex $item 1}]
+set chosen {}
+set chain_inserts {}
+foreach length [list $shortest [expr {$shortest + 1}]] {
+  set open [lmap {chain count} $lengths {expr {$count == $length ? $chain : [continue]}}]
+  set pairs {}
+  foreach flop $waiting {
+    foreach chain $open {
+      set link [nearest_link $chain $flop]
+      if {$link ne ""} {
+        lappend pairs [list [lindex $link 0] $flop $chain [lindex $link 1]]
       }
     }
   }
-  if {$best eq ""} {
-    error "no chain of $clock has a flop that feeds its next stage directly for $name"
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair gap flop chain previous
+    if {$flop ni $waiting || $chain in $chosen} {
+      continue
+    }
+    set previous_out [[$previous findITerm QN] getNet]
+    set next [chain_next $previous_out]
+    join_pin [$flop findITerm SI] $previous_out
+    join_pin $next [[$flop findITerm QN] getNet]
+    set flops [dict get $chains $chain flops]
+    set position [expr {[lsearch -exact $flops [string map {\\ {}} [$previous getName]]] + 1}]
+    dict set chains $chain flops [linsert $flops $position [string map {\\ {}} [$flop getName]]]
+    lappend chain_inserts [list [$flop getName] $chain [$previous getName] [expr {$gap / double($dbu)}]]
+    lappend chosen $chain
+    set waiting [lsearch -all -inline -not -exact $waiting $flop]
   }
-  lassign $best gap chain previous
-  lappend chosen $chain
-  set previous_out [[$previous findITerm QN] getNet]
-  set next [chain_next $previous_out]
-  join_pin [$flop findITerm SI] $previous_out
-  join_pin $next [[$flop findITerm QN] getNet]
-  set flops [dict get $chains $chain flops]
-  set position [expr {[lsearch -exact $flops [string map {\\ {}} [$previous getName]]] + 1}]
-  dict set chains $chain flops [linsert $flops $position [string map {\\ {}} [$flop getName]]]
-  lappend chain_inserts [list [$flop getName] $chain [$previous getName] [expr {$gap / double($dbu)}]]
+  if {[llength $waiting] == 0 || [llength [lmap chain $open {expr {$chain in $chosen ? [continue] : $chain}}]] > 0} {
+    break
+  }
+}
+if {[llength $waiting] > 0} {
+  error "[llength $waiting] new registers found no chain that keeps the chains balanced"
 }
 
 # Keep scan_in's polarity at scan_out of each chain that gained a flop
@@ -720,12 +754,74 @@ set rerouted [route_changed $start_pins]
 extract
 step_done "routing and extraction of the new cells"
 
-# Repair what misses, with every released cell held, and route again
-# Repair may size and buffer only what the ECO added, and buffer the
-# released nets that the new logic taps, but no clock net.
-for {set round 1} {[llength [misses]] > 0 && $round <= 3} {incr round} {
+# Ends of the new paths: the new registers' inputs, the pins that the
+# logic's outputs drive, and the scan inputs that the new registers feed
+set new_ends {}
+foreach item $new_flops {
+  set flop [lindex $item 1]
+  lappend new_ends [$flop findITerm D] [$flop findITerm SI]
+  set next [chain_next [[$flop findITerm QN] getNet]]
+  if {$next ne "" && [[$next getMTerm] getName] eq "SI"} {
+    lappend new_ends $next
+  }
+}
+dict for {port_bit tap} $taps {
+  if {[lindex $tap 0] eq "output"} {
+    foreach {- iterm} $tap {
+      if {$iterm ni $new_ends} {
+        lappend new_ends $iterm
+      }
+    }
+  }
+}
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Pad the new paths' hold to a margin of their own
+# Sign-off read a new scan link 0.6 ps below this stage (run k3), where the
+# released paths read higher there, so the new ends keep 8 ps, or the grade's
+# margin where that is more. The padding is a buffer, or the grade's first
+# delay cell, in front of the end.
+set new_hold_margin [expr {max($hold_margin, 8.0)}]
+set pad_cell [expr {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne "" ? [lindex $::env(HOLD_CELLS) 0] : "BUFx2_ASAP7_75t_R"}]
+proc new_hold_misses {} {
+  set failing {}
+  foreach iterm $::new_ends {
+    set slack [get_property [get_pins [iterm_name $iterm]] slack_min]
+    if {$slack ne "" && abs($slack) < 1e20 && $slack < $::new_hold_margin} {
+      lappend failing $iterm
+    }
+  }
+  return $failing
+}
+set padded 0
+proc pad_new_hold {} {
+  foreach iterm [new_hold_misses] {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    with_hold_cells {
+      insert_buffer -buffer_cell $::pad_cell -load_pins [get_pins [iterm_name $iterm]] \
+        -buffer_name small_cull_hold -net_name small_cull_hold_net
+    }
+    $inst setDoNotTouch $held
+    incr ::padded
+  }
+}
+
+# Repair, with every released cell held, and route again
+# The first round repairs the new nets' slew and load with a margin, because
+# sign-off read a 108 um scan link over the slew limit that this stage had
+# read under it (run k3). Repair may size and buffer only what the ECO
+# added, and buffer the released nets that the new logic taps, but no clock
+# net.
+for {set round 1} {($round == 1 || [llength [misses]] > 0 || [llength [new_hold_misses]] > 0) && $round <= 3} {incr round} {
   foreach miss [misses] {
     puts "small_cull: repair round $round, misses $miss"
+  }
+  foreach iterm [new_hold_misses] {
+    puts "small_cull: repair round $round, new end [iterm_name $iterm] under $new_hold_margin ps of hold"
   }
   set pins_before [all_net_pins]
   global_route -start_incremental
@@ -734,12 +830,15 @@ for {set round 1} {[llength [misses]] > 0 && $round <= 3} {incr round} {
     lappend held $object [$object isDoNotTouch]
     $object setDoNotTouch 1
   }
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   if {[llength [lsearch -all -inline [misses] setup*]] > 0} {
     eco_buffer_setup $setup_margin
   }
   if {[llength [lsearch -all -inline [misses] hold*]] > 0} {
     with_hold_cells {eco_repair_hold $hold_margin}
+  }
+  for {set pass 0} {$pass < 3 && [llength [new_hold_misses]] > 0} {incr pass} {
+    pad_new_hold
   }
   foreach {object state} $held {
     $object setDoNotTouch $state
@@ -755,6 +854,8 @@ for {set round 1} {[llength [misses]] > 0 && $round <= 3} {incr round} {
   extract
   step_done "repair round $round"
 }
+
+say [format "%d buffers padded the new paths' hold to %.1f ps" $padded $new_hold_margin]
 
 # Fill the rows again and join the new cells to the supplies
 set fillers {}
@@ -813,6 +914,9 @@ say ""
 
 # Stop where a margin is missed or the routing is not clean
 set failing [misses]
+foreach iterm [new_hold_misses] {
+  lappend failing [format "hold of the new end %s under %.1f ps" [iterm_name $iterm] $new_hold_margin]
+}
 if {[llength $failing] > 0 || $violations > 0 || $antennas > 0} {
   foreach miss $failing {
     say "miss: $miss"
