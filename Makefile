@@ -31,6 +31,10 @@ $(CONTENT_DIR)/%.sha1: FORCE
 # fractional-drive cells stay barred. Its ECO stage repairs hold to 9 ps,
 # because sign-off read the port inputs' hold up to 4.1 ps below that stage
 # in run u1 (runs/u1.rst).
+# The small-triangle cull ECO pads the hold of its new paths to
+# SMALL_CULL_HOLD_MARGIN on its own extraction: 12 ps in the 1.066 GHz grade,
+# where sign-off read a new scan link between two clock branches 5 ps below
+# the stage (run k4), and the grade's ECO margin of 9 ps in the 1.2 GHz one.
 # These settings are set here, not taken from the environment, because a
 # make of one grade exports them to the make of the other that it calls.
 GRADE ?= 1066
@@ -44,6 +48,7 @@ SRAM_STRAPS := 1
 SRAM_CLOCK_OFFSET := -40
 HOLD_CELLS := $(foreach size,1 2 3 4,$(foreach flavor,R L,HB$(size)xp67_ASAP7_75t_$(flavor)))
 ECO_HOLD_MARGIN := 9.0
+SMALL_CULL_HOLD_MARGIN := 9.0
 CLK_PERIOD_PS ?= 833
 CHECK_DIR ?= $(GRADE_DIR)/checks
 HANDOFF_DIR ?= $(GRADE_DIR)/handoff
@@ -62,11 +67,12 @@ SRAM_STRAPS := 0
 SRAM_CLOCK_OFFSET :=
 HOLD_CELLS :=
 ECO_HOLD_MARGIN := 3.0
+SMALL_CULL_HOLD_MARGIN := 12.0
 else
 $(error GRADE is 1066 or 1200, not $(GRADE))
 endif
 CLK_PERIOD_PS ?= 938
-export LAYOUT_VTS SRAM_STRAPS SRAM_CLOCK_OFFSET HOLD_CELLS ECO_HOLD_MARGIN
+export LAYOUT_VTS SRAM_STRAPS SRAM_CLOCK_OFFSET HOLD_CELLS ECO_HOLD_MARGIN SMALL_CULL_HOLD_MARGIN
 
 # Layout settings
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -960,7 +966,13 @@ $(call content,$(SMALL_CULL_SYNTH)): small-cull-synth
 SMALL_CULL_TABLES := eco/small_cull/taps.tsv eco/small_cull/registers.tsv
 SMALL_CULL_DAMAGE ?=
 
-$(SMALL_CULL_ECO_DIR)/small_cull.odb: $(SMALL_CULL_START).odb $(SMALL_CULL_START).spef $(LAYOUT_DIR)/scan_chains_cts.txt \
+# Record the stage's own setting, so that a change of it runs the stage again
+$(SMALL_CULL_ECO_DIR)/settings.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "SMALL_CULL_HOLD_MARGIN=$(SMALL_CULL_HOLD_MARGIN)" | cmp -s - $@ || echo "SMALL_CULL_HOLD_MARGIN=$(SMALL_CULL_HOLD_MARGIN)" > $@
+
+$(SMALL_CULL_ECO_DIR)/small_cull.odb: $(SMALL_CULL_ECO_DIR)/settings.txt \
+		$(SMALL_CULL_START).odb $(SMALL_CULL_START).spef $(LAYOUT_DIR)/scan_chains_cts.txt \
 		$(call content,$(SMALL_CULL_LOGIC) $(SMALL_CULL_SYNTH) flow/small_cull_eco.tcl $(SMALL_CULL_TABLES) $(POST_PLACE_SETTINGS) $(ECO_REPAIR_HOOK))
 	@mkdir -p $(SMALL_CULL_ECO_DIR)/logs
 	@echo "layout: small_cull ECO of $(SMALL_CULL_START).odb, log in $(SMALL_CULL_ECO_DIR)/logs/small_cull.log"

@@ -779,11 +779,15 @@ proc iterm_name {iterm} {
 }
 
 # Pad the new paths' hold to a margin of their own
-# Sign-off read a new scan link 0.6 ps below this stage (run k3), where the
-# released paths read higher there, so the new ends keep 8 ps, or the grade's
-# margin where that is more. The padding is a buffer, or the grade's first
-# delay cell, in front of the end.
-set new_hold_margin [expr {max($hold_margin, 8.0)}]
+# Sign-off read new scan links between two clock branches 0.5 to 5 ps below
+# this stage (runs k3 and k4), where it read the released paths higher, so
+# the new ends keep the grade's SMALL_CULL_HOLD_MARGIN, and at least its ECO
+# margin. The padding is a buffer, or the grade's first delay cell, in front
+# of the end.
+set new_hold_margin $hold_margin
+if {[info exists ::env(SMALL_CULL_HOLD_MARGIN)] && $::env(SMALL_CULL_HOLD_MARGIN) ne ""} {
+  set new_hold_margin [expr {max($hold_margin, $::env(SMALL_CULL_HOLD_MARGIN))}]
+}
 set pad_cell [expr {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne "" ? [lindex $::env(HOLD_CELLS) 0] : "BUFx2_ASAP7_75t_R"}]
 proc new_hold_misses {} {
   set failing {}
