@@ -29,6 +29,21 @@ vpc_top_1200,setup_slack_ns,0.029996
 vpc_top_1200,synth_cells,38147
 vpc_top_1200,timed_endpoints,46168
 vpc_top_1200,wire_length_um,416881
+vpc_top_1200_small_cull,bench_triangle_rate_permille,1000
+vpc_top_1200_small_cull,bench_vertex_rate_permille,1000
+vpc_top_1200_small_cull,cell_area_um2,7717.35
+vpc_top_1200_small_cull,core_area_um2,27493
+vpc_top_1200_small_cull,die_area_um2,28234.3
+vpc_top_1200_small_cull,excepted_endpoints,972
+vpc_top_1200_small_cull,exceptions,12
+vpc_top_1200_small_cull,hold_slack_ns,0.007454
+vpc_top_1200_small_cull,max_delays_ns,0.833
+vpc_top_1200_small_cull,period_ns,0.833
+vpc_top_1200_small_cull,power_mw,61.1239
+vpc_top_1200_small_cull,setup_slack_ns,0.026646
+vpc_top_1200_small_cull,synth_cells,37382
+vpc_top_1200_small_cull,timed_endpoints,46208
+vpc_top_1200_small_cull,wire_length_um,420763
 vpc_top_grid,bench_triangle_rate_permille,1000
 vpc_top_grid,bench_vertex_rate_permille,1000
 vpc_top_grid,cell_area_um2,7796.13
@@ -44,3 +59,18 @@ vpc_top_grid,setup_slack_ns,0.030889
 vpc_top_grid,synth_cells,38147
 vpc_top_grid,timed_endpoints,46168
 vpc_top_grid,wire_length_um,419864
+vpc_top_small_cull,bench_triangle_rate_permille,1000
+vpc_top_small_cull,bench_vertex_rate_permille,1000
+vpc_top_small_cull,cell_area_um2,7857.31
+vpc_top_small_cull,core_area_um2,27493
+vpc_top_small_cull,die_area_um2,28234.3
+vpc_top_small_cull,excepted_endpoints,972
+vpc_top_small_cull,exceptions,12
+vpc_top_small_cull,hold_slack_ns,0.004798
+vpc_top_small_cull,max_delays_ns,0.938
+vpc_top_small_cull,period_ns,0.938
+vpc_top_small_cull,power_mw,57.0314
+vpc_top_small_cull,setup_slack_ns,0.036272
+vpc_top_small_cull,synth_cells,37382
+vpc_top_small_cull,timed_endpoints,46208
+vpc_top_small_cull,wire_length_um,423209
