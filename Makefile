@@ -1051,6 +1051,15 @@ small-cull-power-off: $(SMALL_CULL_RELEASED_CASES)/README.rst
 
 .PHONY: small-cull-power-off
 
+# Worst paths through the ECO's logic in each mode and corner, such as reports/new_logic_paths.rpt
+small-cull-paths: $(SMALL_CULL_ECO_DIR)/small_cull.odb flow/new_logic_paths.tcl flow/corners.tcl
+	RESULTS_DIR=$(SMALL_CULL_ECO_DIR) PATHS_REPORT=$(SMALL_CULL_ECO_DIR)/reports/new_logic_paths.rpt \
+		$(PNR_RUN) flow/new_logic_paths.tcl > $(SMALL_CULL_ECO_DIR)/logs/new_logic_paths.log 2>&1 \
+		|| (tail -20 $(SMALL_CULL_ECO_DIR)/logs/new_logic_paths.log; exit 1)
+	@cat $(SMALL_CULL_ECO_DIR)/reports/new_logic_paths.rpt
+
+.PHONY: small-cull-paths
+
 # Hold the ECO's layout to the floorplan and clock targets
 SMALL_CULL_DEF = $(SMALL_CULL_ECO_DIR)/small_cull.def
 SMALL_CULL_NETLIST = $(SMALL_CULL_ECO_DIR)/small_cull.v
