@@ -6,39 +6,47 @@ the functional mode, with ideal clocks before the clock tree. Area is the
 standard-cell area without the SRAMs (7,022 um2). Records of the runs are in
 this folder under the run's name.
 
-===== ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
-Run   RTL commit        Stage reached    VRF_DEPTH WNS (ps)   TNS (ps)   Hold        Overflow DRC   Cells     Area um2
-===== ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
-s1    ``e23755b``       synthesis        24,32,40  -41 (est.) n/a        n/a         n/a      n/a   37,913    6,188
-p1    ``e23755b``       detail placement 32        -78.1      -569.7     n/a         0 (est.) n/a   41,377    n/a
-p2    ``e23755b``       detail placement 32        -11.6      -17.0      n/a         0 (est.) n/a   41,450    n/a
-p3    ``4ffa3b2``       detail placement 32        +10.5      0.0        n/a         0 (est.) n/a   41,071    n/a
-r1    ``e23755b``       routed, GDS      32        +53.6      0.0        -5.3        0        n/a   49,224    8,142
-r2    ``e23755b``       routed, GDS      32        +53.9      0.0        +4.0        0        61    50,501    n/a
-r3    ``4ffa3b2``       routed, GDS      32        +23.6 (fl) 0.0        +10.3 (fl)  0        n/a   50,294    n/a
-r4    ``a60c262``       sign-off         32        +37.9      0.0        +10.5       0        0     50,477    8,129
-r5    ``a60c262``       sign-off         32        +37.9      0.0        +10.5       0        0     50,477    8,129
-r6    ``a60c262``       sign-off         32        +30.6      0.0        +9.8        0        0     50,950    8,183
-r7    ``a60c262``       sign-off         32        +30.6      0.0        +9.8        0        0     50,950    8,183
-e1    ``a60c262``       ECO, no change   32        +18.0 (fl) 0.0        +7.9 (fl)   n/a      n/a   50,950    8,183
-h1    ``a60c262``       routed           32        +17.1 (fl) 0.0        -1.9 (fl)   0        n/a   47,278    n/a
-h2    ``a60c262``       routed           32        +19.1 (fl) 0.0        -16.9 (fl)  0        n/a   46,192    n/a
-r8    ``a60c262``       sign-off         32        +30.9      0.0        +3.7        0        0     46,193    7,796
-r9    ``a60c262``       sign-off         32        +30.9      0.0        +3.7        0        0     46,193    7,796
-g1    ``a60c262``       sign-off, 1.1    32        +30.9      0.0        +5.4        0        0     46,193    7,796
-r10   ``a60c262``       sign-off, both   32        +30.9      0.0        +5.4        0        0     46,193    7,796
-r11   ``a60c262``       sign-off, both   32        +30.9      0.0        +5.4        0        0     46,193    7,796
-t1    ``a60c262``       1.1 at 1.2 GHz   32        -82.7      -7,547.8   n/a         n/a      n/a   46,193    7,796
-q1    ``a60c262``       sign-off, 1.2    32        +25.8      0.0        +5.9        0        0     46,760    7,819
-q2    ``a60c262``       sign-off, 1.2    32        +25.8      0.0        +5.9        0        0     46,760    7,819
-r12   ``a60c262``       stopped          32        +30.9      0.0        +5.4        0        0     46,193    7,796
-r13   ``a60c262``       sign-off, all 3  32        +25.8      0.0        +5.9        0        0     46,760    7,819
-h3    ``a60c262``       hold traced, 1.2 32        +16.5 (fl) 0.0        +5.9        0        0     46,760    7,819
-c1    n/a               routed trial     n/a       n/a        n/a        n/a         0        0     2,700     n/a
-u1    ``a60c262``       sign-off, 1.3    32        +30.0      0.0        +3.1        0        0     44,623    7,656
-u2    ``a60c262``       sign-off, 1.3    32        +30.0      0.0        +5.0        0        0     44,627    7,656
-r14   ``a60c262``       sign-off, all 3  32        +30.0      0.0        +5.0        0        0     44,627    7,656
-===== ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
+========= ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
+Run       RTL commit        Stage reached    VRF_DEPTH WNS (ps)   TNS (ps)   Hold        Overflow DRC   Cells     Area um2
+========= ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
+s1        ``e23755b``       synthesis        24,32,40  -41 (est.) n/a        n/a         n/a      n/a   37,913    6,188
+p1        ``e23755b``       detail placement 32        -78.1      -569.7     n/a         0 (est.) n/a   41,377    n/a
+p2        ``e23755b``       detail placement 32        -11.6      -17.0      n/a         0 (est.) n/a   41,450    n/a
+p3        ``4ffa3b2``       detail placement 32        +10.5      0.0        n/a         0 (est.) n/a   41,071    n/a
+r1        ``e23755b``       routed, GDS      32        +53.6      0.0        -5.3        0        n/a   49,224    8,142
+r2        ``e23755b``       routed, GDS      32        +53.9      0.0        +4.0        0        61    50,501    n/a
+r3        ``4ffa3b2``       routed, GDS      32        +23.6 (fl) 0.0        +10.3 (fl)  0        n/a   50,294    n/a
+r4        ``a60c262``       sign-off         32        +37.9      0.0        +10.5       0        0     50,477    8,129
+r5        ``a60c262``       sign-off         32        +37.9      0.0        +10.5       0        0     50,477    8,129
+r6        ``a60c262``       sign-off         32        +30.6      0.0        +9.8        0        0     50,950    8,183
+r7        ``a60c262``       sign-off         32        +30.6      0.0        +9.8        0        0     50,950    8,183
+e1        ``a60c262``       ECO, no change   32        +18.0 (fl) 0.0        +7.9 (fl)   n/a      n/a   50,950    8,183
+h1        ``a60c262``       routed           32        +17.1 (fl) 0.0        -1.9 (fl)   0        n/a   47,278    n/a
+h2        ``a60c262``       routed           32        +19.1 (fl) 0.0        -16.9 (fl)  0        n/a   46,192    n/a
+r8        ``a60c262``       sign-off         32        +30.9      0.0        +3.7        0        0     46,193    7,796
+r9        ``a60c262``       sign-off         32        +30.9      0.0        +3.7        0        0     46,193    7,796
+g1        ``a60c262``       sign-off, 1.1    32        +30.9      0.0        +5.4        0        0     46,193    7,796
+r10       ``a60c262``       sign-off, both   32        +30.9      0.0        +5.4        0        0     46,193    7,796
+r11       ``a60c262``       sign-off, both   32        +30.9      0.0        +5.4        0        0     46,193    7,796
+t1        ``a60c262``       1.1 at 1.2 GHz   32        -82.7      -7,547.8   n/a         n/a      n/a   46,193    7,796
+q1        ``a60c262``       sign-off, 1.2    32        +25.8      0.0        +5.9        0        0     46,760    7,819
+q2        ``a60c262``       sign-off, 1.2    32        +25.8      0.0        +5.9        0        0     46,760    7,819
+r12       ``a60c262``       stopped          32        +30.9      0.0        +5.4        0        0     46,193    7,796
+r13       ``a60c262``       sign-off, all 3  32        +25.8      0.0        +5.9        0        0     46,760    7,819
+h3        ``a60c262``       hold traced, 1.2 32        +16.5 (fl) 0.0        +5.9        0        0     46,760    7,819
+c1        n/a               routed trial     n/a       n/a        n/a        n/a         0        0     2,700     n/a
+u1        ``a60c262``       sign-off, 1.3    32        +30.0      0.0        +3.1        0        0     44,623    7,656
+u2        ``a60c262``       sign-off, 1.3    32        +30.0      0.0        +5.0        0        0     44,627    7,656
+r14       ``a60c262``       sign-off, all 3  32        +30.0      0.0        +5.0        0        0     44,627    7,656
+k1 1066   ``a60c262`` + ECO ECO, sign-off    32        +30.5      0.0        +5.6        0        0     46,727    7,855
+k1 1200   ``a60c262`` + ECO ECO, sign-off    32        +21.7      0.0        +5.0        0        0     n/a       n/a
+k2 1200   ``a60c262`` + ECO ECO, sign-off    32        +20.1      0.0        +7.5        0        0     45,180    7,716
+k3 1066   ``a60c262`` + ECO ECO, sign-off    32        +36.3      0.0        +3.2        0        0     46,766    7,858
+k3 1200   ``a60c262`` + ECO ECO, sign-off    32        +27.0      0.0        +6.6        0        0     45,203    7,718
+k4 1066   ``a60c262`` + ECO ECO, sign-off    32        n/a        n/a        +3.2        0        0     n/a       n/a
+k4 1200   ``a60c262`` + ECO ECO, sign-off    32        +26.6      0.0        +7.5        0        0     45,198    7,717
+k5 1066   ``a60c262`` + ECO ECO, sign-off    32        +36.3      0.0        +5.5        0        0     46,762    7,857
+========= ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 t1 timed release 1.1's layout against the 1.2 GHz grade's constraints, with
 the extraction of the layout and no change to it. q1 and q2 built the 1.2 GHz
@@ -73,10 +81,19 @@ is from the last global route, which placement runs discard. Cells exclude
 taps and SRAMs.
 The s1 cell count is at depth 32.
 
+Runs k1 to k5 built the small-triangle cull ECO (release 1.4) on the layouts
+of releases 1.1 (``1066``) and 1.3 (``1200``), with the RTL patched by
+``eco/small_cull/``; their rows are each grade's sign-off, and n/a marks a
+figure that a stopped or replaced run left unread. Their records give the
+faults that each run found and what the next changed.
+
 ``signoff.csv`` holds the main figures of run r8, written by ``signoff run
 signoff/vpc_top.toml --record``, those of run g1 under ``vpc_top_grid``,
 written by ``signoff run signoff/vpc_top_grid.toml --record``, and those of
 run u2 under ``vpc_top_1200`` (release 1.3's grade, in place of run q2's
 rows of release 1.2), written by ``signoff run
-signoff/vpc_top_1200.toml --record``. The sign-off
+signoff/vpc_top_1200.toml --record``, and those of release 1.4's ECO
+layouts under ``vpc_top_small_cull`` (run k5) and
+``vpc_top_1200_small_cull`` (run k4's layout, recorded at k5's commit). The
+sign-off
 command compares every later run of each configuration with its rows.
