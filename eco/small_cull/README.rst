@@ -108,8 +108,19 @@ their nets and drives them, as at ``t5_miss``. The script:
    record of the new layout;
 #. adds the logic's cells at the middle of the pins that they connect to, and
    legalizes them on free sites with every released cell locked;
-#. routes the changed nets, extracts, and repairs setup and hold with every
-   released cell and clock net held, until both meet their margins;
+#. routes the changed nets, extracts, and repairs with every released cell
+   and clock net held: the new nets' slew and load with 10% of each limit in
+   hand, setup to the released layout's worst setup slack, hold to the
+   grade's ECO margin, and the new paths' hold to the grade's
+   ``SMALL_CULL_HOLD_MARGIN`` with a buffer or delay cell in front of each
+   end that misses it;
 #. stops if a released cell moved, was resized or removed, if a clock net
    gained a pin other than a new register's clock pin, or if a flop is in no
    chain.
+
+The stage writes ``small_cull.odb``, its DEF and SPEF, the chain record
+``scan_chains.txt`` and, in ``reports/``, ``small_cull.rpt`` with the figures
+before and after, ``small_cull_paths.rpt`` and ``small_cull_shapes.tsv``, the
+new cells and routed wires for the DRC window listing of
+``flow/drc_windows.py``. ``doc/releases.rst`` and ``runs/k1.rst`` to
+``runs/k5.rst`` give what each run of it found.
