@@ -24,8 +24,9 @@ count, the scan trace and shift of all 16 chains, the four-state reset test
 on the patched RTL and on the netlist, the twelve released bench runs with
 bit 3 cleared (and three of them failing on the uncleared cases, as they
 must), and the stage on its damaged input. ``make small-cull-handoff`` passed
-its four checks on both grades' views (run k4 for 1.2 GHz, and on run k4's
-1.066 GHz layout before the padding; the release run built k5's again).
+its four checks on both grades' views (the views, the constraints against
+the committed ones, the models against flat timing, and the test top), on
+run k4's 1.2 GHz layout and on this run's 1.066 GHz layout.
 
 Start layout against ECO layout
 -------------------------------
