@@ -29,6 +29,11 @@ Release 1.3 is a new layout of the 1.2 GHz grade with less power and area,
 and keeps the 1.066 GHz builds byte for byte. `Release 1.3 of the grade`_
 gives what the top sees move. Its figures are those of run u2.
 
+Release 1.4 adds the small-triangle cull to both grades by an ECO on the
+layouts of releases 1.1 and 1.3, which stay buildable byte for byte.
+`Release 1.4: small-triangle cull`_ gives what the top sees change. Its
+figures are those of runs k5 (1.066 GHz) and k4 (1.2 GHz).
+
 Changes from release 1.0
 ------------------------
 
@@ -138,6 +143,68 @@ check of ``vtx_cfg`` was moved 3.85 ps at SS and 2.18 ps at FF onto flat
 timing, where the router's model was pessimistic. Time the top again with
 the new models. The drop left to the top is unchanged at 2.0% on each rail.
 
+Release 1.4: small-triangle cull
+--------------------------------
+
+Release 1.4 adds the ``small`` field of the RASTER packet (``vtx_data[3]``)
+to both grades, by an ECO on the released layouts: release 1.1's layout for
+the 1.066 GHz grade and release 1.3's for the 1.2 GHz grade. With ``small``
+= 1 a triangle is also culled when its bounding box holds no pixel center,
+as the interface page states under Cull rules. No port, pin, pin shape or
+pin order changes, and no released cell moved. Replace the views with those
+in ``views/small_cull/`` (1.066 GHz) and ``views/grade_1200_small_cull/``
+(1.2 GHz).
+
+What the driver must know:
+
+- The rule assumes one sample at each pixel center. Set ``small`` to 0 for
+  a multisampled pass, and for any pass whose rasterizer samples elsewhere,
+  or triangles that cover a sample will be lost.
+- The rule reads the box of the quantized vertices, not clamped to the
+  scissor. It never culls a triangle whose box holds a pixel center, so a
+  sliver that crosses no center but whose box holds one is kept.
+- ``small`` follows the batch state as ``mode`` and ``ccw`` do. A RASTER
+  packet inside a batch applies from the next batch, and a compute reset sets
+  ``small`` to 0.
+- A culled triangle sets no error flag and takes no index record, exactly as
+  one that misses the scissor. Records, their latency and the rates are those
+  of the released builds.
+- Releases 1.0 to 1.3 ignore bit 3 of RASTER. A driver that sets bit 3 for
+  them, as random unused bits might, must expect no change from it. On release
+  1.4 such a bit culls, so clear the unused bits.
+
+================== ================================ ================================
+View               1.066 GHz, against release 1.1   1.2 GHz, against release 1.3
+================== ================================ ================================
+Pins, pin order    none                             none
+Abstract           none but its header line         none but its header line
+Timing models      the same pins and arcs; 53 of    the same pins and arcs; 79 of
+                   the 6,444 SS tables and 49 of    the SS tables and 61 of the FF
+                   the FF tables move by more than  tables move by more than 1 ps
+                   1 ps
+Largest moves      ``scan_out`` clock-to-output up  ``scan_out`` clock-to-output up
+                   to +33.9 ps at SS (the chains'   to +55.6 ps at SS; ``idx_data``
+                   new inverters); ``tri_valid``    hold down to -16.9 ps at SS
+                   +8.8 ps at SS; the ``clk``       (padded by the ECO's repair);
+                   minimum period +21.2 ps at FF,   the ``clk`` minimum period
+                   to 503.9 ps                      +14.0 ps at FF, to 463.1 ps
+Power at TT        57.03 mW on the workload with    61.12 mW on the workload with
+                   ``small`` = 1, against 56.93 mW  ``small`` = 1, against 61.01 mW
+Static IR drop     1.606% on ``VDD``, 1.685% on     1.758% on ``VDD``, 1.811% on
+                   ``VSS``, as before               ``VSS``, as before
+Clock arrivals     ``clk`` at SS 306.4 ps mean,     ``clk`` at SS 304.5 ps mean,
+                   skew 42.0 ps                     skew 41.5 ps
+================== ================================ ================================
+
+The moves were read with ``flow/compare_models.py`` at zero slew and 4 fF,
+from the views of runs k5 and k4. The ``scan_out`` arcs move because each
+chain that gained a register ends on a new inverter, and the ``tri_valid``
+arc because the new logic taps the compute reset. Time the top again with
+the new models. The drop left to the top is unchanged at 2.0% on each rail.
+With ``small`` = 0, the released workload gives 57.06 mW at 1.066 GHz
+(+0.23%) and 61.16 mW at 1.2 GHz (+0.25%) on the ECO layouts (``make
+small-cull-power-off``), so a pass that leaves the field clear costs the top
+a quarter of a percent.
 Placing the copies
 ------------------
 
