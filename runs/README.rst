@@ -81,7 +81,8 @@ is from the last global route, which placement runs discard. Cells exclude
 taps and SRAMs.
 The s1 cell count is at depth 32.
 
-Runs k1 to k5 built the small-triangle cull ECO (release 1.4) on the layouts
+``d5.rst`` records DRC draws of release 1.4's ECO layouts. Runs k1 to k5
+built the small-triangle cull ECO (release 1.4) on the layouts
 of releases 1.1 (``1066``) and 1.3 (``1200``), with the RTL patched by
 ``eco/small_cull/``; their rows are each grade's sign-off, and n/a marks a
 figure that a stopped or replaced run left unread. Their records give the
