@@ -1,6 +1,84 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``575379a``, built and judged by run r15. It adds the
+``small`` field of the RASTER packet and its cull rule to both grades by a
+functional ECO on the released routed layouts: release 1.1's for the
+1.066 GHz grade and release 1.3's for the 1.2 GHz grade. Dense meshes send
+many triangles too small to cover any pixel center, which pass every other
+rule and cost an index record, a tiler slot and setup work in the render
+pass. With ``small`` = 1 the block culls those whose bounding box holds no
+pixel center. Releases 1.0 to 1.3 stay byte for byte as released, and their
+RTL and scripts are unchanged.
+
+Changes
+~~~~~~~
+
+- The specification and the interface page state the field, the rule and
+  which builds have it. The plan of the change was reviewed before its RTL
+  was written, and the review's seven findings are in the design review.
+  The first showed that the released layouts hold only bits 23:8 of the T3
+  bounding box, so T3 now registers each end of the box against its pixel
+  center, from full compares of the operands.
+- ``eco/small_cull/`` holds patches of the RTL, the model, the case
+  generator and the bench, which make applies to a copy under the build
+  folder. The model, the cases and the bench change were written from the
+  specification apart from the RTL patch. The case ``small`` covers edges on
+  a center, one-center boxes, slivers, negative coordinates, the guard band,
+  the field changed inside a batch and boxes cut by the scissor, and
+  ``reset_b`` opens with two triangles that survive only if a compute reset
+  cleared ``small``.
+- ``flow/small_cull_eco.tcl`` adds 10 registers, the 524 cells of the logic
+  synthesized alone, an inverter at ``scan_out`` of each chain that gains a
+  register, and the repair's buffers, on free sites with every released cell
+  locked, on the existing clock nets, and routes the changed nets. It repairs
+  setup to the released layout's worst slack and pads the new paths' hold to
+  8 ps. It stops if a released cell moves or a clock net gains a pin that is
+  not a new register's clock pin (``make check-small-cull-damaged``).
+- Each ECO layout has its own sign-off configuration with the grade's
+  locked limits, the patched RTL as the design, the resynthesized patched RTL
+  for equivalence and a ``[frozen]`` table on its start layout.
+
+Targets
+~~~~~~~
+
+The figures are those of run k5 (1.066 GHz) and run k4 (1.2 GHz), which the
+release run built again. ``runs/k5.rst`` sets them against the start layouts.
+
+================================ ====================== ====================== ======================
+Target                           1.066 GHz              1.2 GHz                Limit
+================================ ====================== ====================== ======================
+Sign-off                         SIGNOFF PASS           SIGNOFF PASS           the grade's limits
+Setup, func SS                   +36.3 ps (was +30.9)   +26.6 ps (was +30.0)   at least 0
+Hold at FF, SS                   +5.5, +12.2 ps         +7.5, +14.0 ps         each at least +4.9 ps
+Cells added                      569                    571                    at most 1,000
+Released cells moved, removed    0                      0                      0
+Clock buffers added or changed   0                      0                      0
+Scan                             16 chains shift, every 16 chains shift, every every flop in a chain
+                                 flop in one            flop in one
+Rates, small = 1 and 0           1000, 1000 per mille   1000, 1000 per mille   1000 per mille
+Tiler latency                    at most 9 cycles       at most 9 cycles       at most 9, no cycle
+                                                                               added
+Power at TT, small = 0           57.06 mW (+0.23%)      61.16 mW (+0.25%)      at most 1% above the
+                                                                               start layout
+Power at TT, small = 1           57.03 mW               61.12 mW               reported
+Static drop, VDD and VSS         1.61%, 1.69%           1.76%, 1.81%           at most 2.0%
+Router violations, DRC, LVS      0, 0 markers, match    0, 0 markers, match    none, none, match
+Coverage, mutants                99.7%, 99.5%; 29 of    99.7%, 99.5%; 29 of    the locked limits
+                                 30, 19 of 20           30, 19 of 20
+================================ ====================== ====================== ======================
+
+The power with ``small`` = 0 is ``make small-cull-power-off``: the sign-off
+command's power check on the ECO layout with the released workload, whose
+RASTER packets leave bit 3 clear, against the start layout's figure from the
+same workload. The rates come from the patched ``workload`` run (``small`` =
+1) and the ``ring`` run (``small`` = 0), and the latency from the bench's
+check of every record in the runs without back-pressure, on the patched RTL
+and on both ECO netlists.
+
 Release 1.3
 -----------
 

@@ -46,6 +46,7 @@ k3 1200   ``a60c262`` + ECO ECO, sign-off    32        +27.0      0.0        +6.
 k4 1066   ``a60c262`` + ECO ECO, sign-off    32        n/a        n/a        +3.2        0        0     n/a       n/a
 k4 1200   ``a60c262`` + ECO ECO, sign-off    32        +26.6      0.0        +7.5        0        0     45,198    7,717
 k5 1066   ``a60c262`` + ECO ECO, sign-off    32        +36.3      0.0        +5.5        0        0     46,762    7,857
+r15       ``a60c262`` + ECO sign-off, all 5  32        +36.3      0.0        +5.5        0        0     46,762    7,857
 ========= ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 t1 timed release 1.1's layout against the 1.2 GHz grade's constraints, with
@@ -81,7 +82,9 @@ is from the last global route, which placement runs discard. Cells exclude
 taps and SRAMs.
 The s1 cell count is at depth 32.
 
-``d5.rst`` records DRC draws of release 1.4's ECO layouts. Runs k1 to k5
+``d5.rst`` records DRC draws of release 1.4's ECO layouts. r15 is release
+1.4's run, and its row is the 1.066 GHz ECO layout's; the 1.2 GHz ECO's is
+k4's. Runs k1 to k5
 built the small-triangle cull ECO (release 1.4) on the layouts
 of releases 1.1 (``1066``) and 1.3 (``1200``), with the RTL patched by
 ``eco/small_cull/``; their rows are each grade's sign-off, and n/a marks a
