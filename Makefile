@@ -72,19 +72,64 @@ else
 $(error GRADE is 1066 or 1200, not $(GRADE))
 endif
 CLK_PERIOD_PS ?= 938
-export LAYOUT_VTS SRAM_STRAPS SRAM_CLOCK_OFFSET HOLD_CELLS ECO_HOLD_MARGIN SMALL_CULL_HOLD_MARGIN
+
+# Compact derivative
+# DERIVATIVE=compact builds a second 1.066 GHz layout of release 1.4's
+# function in a folder of its own, at 60% starting utilization. Its netlist is
+# the full synthesis of the patched sources that the small-triangle cull
+# writes under the build folder. The core is then too short for the index
+# SRAMs under the position SRAMs, so the two are stacked in a column of their
+# own (SRAM_ARRANGEMENT), and the grid stage draws the straps beside the SRAMs,
+# as in the 1.2 GHz grade.
+DERIVATIVE ?= released
+ifeq ($(DERIVATIVE),compact)
+ifneq ($(GRADE),1066)
+$(error DERIVATIVE=compact is a layout of the 1.066 GHz grade)
+endif
+DERIVATIVE_DIR := $(BUILD)/compact
+LAYOUT_DIR ?= $(DERIVATIVE_DIR)/layout
+# The die is rounded up to whole rows and sites, so the setting is a quarter
+# point over the 60% that the floorplan must start at.
+CORE_UTILIZATION := 60.25
+SRAM_ARRANGEMENT := index_column
+SRAM_STRAPS := 1
+GRID_PITCH := 8.64
+# Its ECO stage pads hold misses at their own pins before the stage's repair
+# (run m3).
+ECO_EDITS := flow/pad_hold_ends.tcl
+LAYOUT_NETLIST := $(BUILD)/small_cull/synth/vpc_top.synth.v
+LAYOUT_NETLIST_PREREQUISITE := $(CONTENT_DIR)/$(LAYOUT_NETLIST).sha1
+CHECK_DIR ?= $(DERIVATIVE_DIR)/checks
+HANDOFF_DIR ?= $(DERIVATIVE_DIR)/handoff
+HANDOFF_WORK ?= $(DERIVATIVE_DIR)/handoff_work
+HANDOFF_DB ?= $(LAYOUT_DIR)/eco.odb
+HANDOFF_SPEF ?= $(LAYOUT_DIR)/eco.spef
+HANDOFF_NETLIST ?= $(LAYOUT_DIR)/eco.v
+HANDOFF_DEF ?= $(LAYOUT_DIR)/eco.def
+HANDOFF_GDS ?= $(LAYOUT_DIR)/eco.gds
+VIEWS_DIR ?= views/compact
+SIGNOFF_CONFIG ?= signoff/vpc_top_compact.toml
+else ifeq ($(DERIVATIVE),released)
+CORE_UTILIZATION := 48
+SRAM_ARRANGEMENT := stacked
+GRID_PITCH := 10.8
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+LAYOUT_NETLIST_PREREQUISITE := $(SYNTH_NETLIST)
+else
+$(error DERIVATIVE is released or compact, not $(DERIVATIVE))
+endif
+export LAYOUT_VTS SRAM_STRAPS SRAM_CLOCK_OFFSET HOLD_CELLS ECO_HOLD_MARGIN SMALL_CULL_HOLD_MARGIN SRAM_ARRANGEMENT GRID_PITCH
 
 # Layout settings
 LAYOUT_DIR ?= $(BUILD)/layout
 FUNC_SDC ?= constraints/vpc_top.func.sdc
-CORE_UTILIZATION ?= 48
 CPUS ?= 0-3
 PNR_RUN = taskset -c $(CPUS) $(PNR) -exit
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export RESULTS_DIR = $(LAYOUT_DIR)
 export REPORTS_DIR = $(LAYOUT_DIR)/reports
-export SYNTH_NETLIST
+export LAYOUT_NETLIST
 export SDC_FILE = $(FUNC_SDC)
 export CORE_UTILIZATION
 export NUM_CORES = $(THREADS)
@@ -97,17 +142,20 @@ define stage
 endef
 
 # Record the grade's settings, so that a change of one builds the layout again
+# The derivative's own settings are recorded in its folder alone, so that the
+# released layouts' records stay as they were.
 LAYOUT_SETTINGS := $(LAYOUT_DIR)/settings.txt
+DERIVATIVE_SETTINGS := $(if $(filter compact,$(DERIVATIVE)),"CORE_UTILIZATION=$(CORE_UTILIZATION)" "SRAM_ARRANGEMENT=$(SRAM_ARRANGEMENT)" "GRID_PITCH=$(GRID_PITCH)")
 
 $(LAYOUT_SETTINGS): FORCE
 	@mkdir -p $(dir $@)
 	@printf '%s\n' "LAYOUT_VTS=$(LAYOUT_VTS)" "SRAM_STRAPS=$(SRAM_STRAPS)" "SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET)" \
-		"HOLD_CELLS=$(HOLD_CELLS)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" | cmp -s - $@ \
+		"HOLD_CELLS=$(HOLD_CELLS)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" $(DERIVATIVE_SETTINGS) | cmp -s - $@ \
 		|| printf '%s\n' "LAYOUT_VTS=$(LAYOUT_VTS)" "SRAM_STRAPS=$(SRAM_STRAPS)" "SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET)" \
-		"HOLD_CELLS=$(HOLD_CELLS)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" > $@
+		"HOLD_CELLS=$(HOLD_CELLS)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" $(DERIVATIVE_SETTINGS) > $@
 
 # Layout stages, each with its checkpoint
-$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(LAYOUT_SETTINGS) $(call content,flow/floorplan.tcl)
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST_PREREQUISITE) $(LAYOUT_SETTINGS) $(call content,flow/floorplan.tcl)
 	$(call stage,floorplan)
 	@cat $(LAYOUT_DIR)/reports/floorplan.rpt
 
@@ -249,6 +297,15 @@ check-grid-eco-damaged: $(LAYOUT_DIR)/final.odb flow/grid_eco.tcl $(ECO_REPAIR_H
 # KLayout merges it, since the router writes no GDS of its own here.
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
+# The compact derivative's GDS depends on the content of the database's DEF,
+# whose stamp is taken after the ECO stage has run, because make may read the
+# DEF's date before that stage writes it (run k2). The released rules stay as
+# they were.
+ifeq ($(DERIVATIVE),compact)
+$(LAYOUT_DIR)/eco.gds: $(call content,$(LAYOUT_DIR)/eco.def)
+$(call content,$(LAYOUT_DIR)/eco.def): $(LAYOUT_DIR)/eco.odb
+endif
+
 $(LAYOUT_DIR)/eco.gds: $(LAYOUT_DIR)/eco.def $(call content,flow/gds.py)
 	@echo "gds: $@, log in $(LAYOUT_DIR)/logs/gds.log"
 	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --vts "$(LAYOUT_VTS)" --def $< --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
@@ -379,7 +436,7 @@ sram-timing: $(LAYOUT_DIR)/$(SRAM_STAGE).odb flow/sram_timing.tcl flow/corners.t
 .PHONY: hold-report hold-paths sram-timing
 
 # Floorplan, pin and scan targets
-CHECK_FLOORPLAN = python3 flow/check_floorplan.py --platform $(PLATFORM_DIR) --settings flow
+CHECK_FLOORPLAN = python3 flow/check_floorplan.py --platform $(PLATFORM_DIR) --settings flow --derivative $(DERIVATIVE)
 FLOORPLAN_DEF = $(LAYOUT_DIR)/floorplan.def
 
 check-floorplan: $(LAYOUT_DIR)/detail_place.odb flow/check_floorplan.py
@@ -555,8 +612,8 @@ check-lef-1200-damaged: views/vpc_top.lef tests/grade/compare_lef.py
 # the sign-off command and the project's own checks run on release 1.0's
 # layout (the timing ECO's) and on release 1.1's (the power-grid ECO's), on
 # the 1.2 GHz grade's (release 1.3), and on the small-triangle cull ECO of
-# each grade (release 1.4). Every part runs even when another fails, and the
-# target fails when any part does.
+# each grade (release 1.4), and on the compact derivative (release 1.5). Every
+# part runs even when another fails, and the target fails when any part does.
 # Only a last line of SIGNOFF PASS counts, since OPEN still leaves pending
 # items. SIGNOFF_FLAGS adds options to the command, such as --record.
 FINAL_DEF = $(LAYOUT_DIR)/eco.def
@@ -617,8 +674,10 @@ signoff:
 	echo "signoff: the small-triangle cull ECO of both grades"; \
 	$(MAKE) signoff-small-cull || failed="$$failed the 1.066 GHz grade's ECO"; \
 	$(MAKE) GRADE=1200 signoff-small-cull || failed="$$failed the 1.2 GHz grade's ECO"; \
+	echo "signoff: the compact derivative"; \
+	$(MAKE) DERIVATIVE=compact signoff-compact || failed="$$failed the compact derivative"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS in all five configurations and every own check passed"
+	echo "signoff: SIGNOFF PASS in all six configurations and every own check passed"
 
 # Sign-off of one grade's routed layout and its own checks, each run even when another fails
 # The 1.2 GHz grade adds the comparison of its limits and of its abstract with
@@ -797,14 +856,15 @@ handoff: $(HANDOFF_VIEWS)
 # Refresh the released views in views/ and the test top that their pins give
 RELEASED_VIEWS := vpc_top.lef vpc_top_SS.lib vpc_top_FF.lib vpc_top.pins
 
-# The 1.2 GHz grade's views go to a folder of their own, and the test top stays
-# on the 1.066 GHz grade's, whose pins the grade shares.
+# The 1.2 GHz grade's and the compact derivative's views go to folders of
+# their own, and the test top stays on the 1.066 GHz grade's, whose port names
+# they share.
 VIEWS_DIR ?= views
 
 views: $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) tests/top/make_pair.py
 	@mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) $(VIEWS_DIR)/
-ifeq ($(GRADE),1066)
+ifeq ($(GRADE)$(DERIVATIVE),1066released)
 	python3 tests/top/make_pair.py --lef views/vpc_top.lef --model views/vpc_top_SS.lib --out tests/top/vpc_pair.v
 	@echo "views: views/ and tests/top/vpc_pair.v refreshed from $(HANDOFF_DIR)"
 else
@@ -1106,9 +1166,47 @@ signoff-small-cull:
 
 .PHONY: check-floorplan-small-cull check-clock-small-cull small-cull-handoff small-cull-views signoff-small-cull
 
+# Sign-off of the compact derivative and its own checks (release 1.5)
+# The layout is built to GDS with the clock reports of its ECO stage and its
+# views, then the sign-off command and the project's own checks run on it,
+# each even when another fails. The released bench also runs on its netlist
+# with the cases' small bit cleared, as on the ECO layouts of release 1.4.
+COMPACT_STEPS := signoff-run check-floorplan-final check-clock check-slvt check-scan check-xprop \
+	check-small-cull-released check-small-cull-released-damaged
+COMPACT_ARGS_check-slvt = SLVT_DEF=$(FINAL_DEF)
+COMPACT_ARGS_check-scan = SCAN_NETLIST=$(FINAL_NETLIST) SCAN_RECORD=$(LAYOUT_DIR)/scan_chains_cts.txt
+COMPACT_ARGS_check-xprop = XPROP_NETLIST=$(FINAL_NETLIST) SIM_RTL="$(SMALL_CULL_RTL)"
+COMPACT_ARGS_check-small-cull-released = RELEASED_NETLIST=$(FINAL_NETLIST)
+COMPACT_ARGS_check-small-cull-released-damaged = $(COMPACT_ARGS_check-small-cull-released)
+
+ifeq ($(DERIVATIVE),compact)
+signoff-compact:
+	@failed=""; \
+	echo "signoff: building the compact derivative to GDS, with its clock reports and views"; \
+	$(MAKE) small-cull-sources gds eco || { echo "signoff-compact: failed: the layout, so nothing was judged"; exit 1; }; \
+	$(MAKE) -k $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) || true; \
+	$(foreach step,$(COMPACT_STEPS),echo "signoff: $(step) $(COMPACT_ARGS_$(step))"; \
+		$(MAKE) $(step) $(COMPACT_ARGS_$(step)) || failed="$$failed $(step)";) \
+	if [ -n "$$failed" ]; then echo "signoff-compact: failed:$$failed"; exit 1; fi; \
+	echo "signoff-compact: SIGNOFF PASS and every own check passed"
+else
+signoff-compact:
+	$(MAKE) DERIVATIVE=compact signoff-compact
+endif
+
+.PHONY: signoff-compact
+
 # Layout part of continuous integration: the flow through detailed placement,
 # then the floorplan, pin and scan check and its failures on damaged copies
 ci-layout: check-floorplan check-floorplan-damaged
+
+# Lock and design checks of the compact derivative's configuration, and its
+# flow through detailed placement with its floorplan check and the check's
+# failures on damaged copies
+ci-compact: small-cull-sources
+	@echo "ci: sign-off of the compact derivative's configuration (lock,design)"
+	signoff run signoff/vpc_top_compact.toml --only lock,design
+	$(MAKE) DERIVATIVE=compact check-floorplan check-floorplan-damaged
 
 # Continuous integration
 SIGNOFF_CONFIG ?= signoff/vpc_top.toml
@@ -1158,7 +1256,7 @@ ci-sim: sim-depths sim-limit
 ci-grade: check-limits-1200 check-limits-1200-damaged check-lef-1200-damaged
 	$(MAKE) check-lef-1200 LEF_1200=views/grade_1200/vpc_top.lef
 
-ci: ci-model ci-signoff ci-small-cull ci-sim ci-layout ci-checks ci-grade ci-equiv ci-early
+ci: ci-model ci-signoff ci-small-cull ci-compact ci-sim ci-layout ci-checks ci-grade ci-equiv ci-early
 	@echo "ci: all steps passed"
 
 # Place and route chains of the kit's delay cells, with BUFx2 as the control,
@@ -1182,4 +1280,4 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 .PHONY: floorplan pdn scan_insert place scan_stitch detail_place report layout cts route eco gds picture \
-	check-floorplan check-floorplan-damaged ci ci-layout ci-model ci-signoff ci-small-cull ci-sim ci-checks ci-grade ci-equiv ci-early clean-layout
+	check-floorplan check-floorplan-damaged ci ci-layout ci-model ci-signoff ci-small-cull ci-compact ci-sim ci-checks ci-grade ci-equiv ci-early clean-layout

@@ -10,12 +10,15 @@ import sys
 from collections import defaultdict
 
 # Floorplan and scan targets
-UTILIZATION = 48.0
-UTILIZATION_TOLERANCE = 1.0
+# The starting utilization must lie in its band, and each side of the file
+# region within its tolerance of the target. The compact derivative has
+# targets of its own.
+TARGETS = {
+    "released": {"utilization": (47.0, 49.0), "file_side": 50.0, "file_side_tolerance": 0.25},
+    "compact": {"utilization": (60.0, 61.0), "file_side": 49.7, "file_side_tolerance": 0.05},
+}
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
-FILE_SIDE = 50.0
-FILE_SIDE_TOLERANCE = 0.25
 ROW_HALO = 1.0
 PIN_CHANNEL = 7.9
 SIGNAL_LAYERS = {"M2", "M3", "M4", "M5", "M6", "M7"}
@@ -223,7 +226,11 @@ parser.add_argument("--settings", required=True, help="folder of the flow script
 parser.add_argument("--stages", nargs="*", default=[], help="DEFs of later stages, for their utilization")
 parser.add_argument("--layout", "--placed", dest="layout", required=True, help="DEF of the placed or routed design")
 parser.add_argument("--pin-order", help="pin order written at the floorplan, to compare with the layout")
+parser.add_argument("--derivative", choices=sorted(TARGETS), default="released", help="layout whose targets apply")
 arguments = parser.parse_args()
+UTILIZATION = TARGETS[arguments.derivative]["utilization"]
+FILE_SIDE = TARGETS[arguments.derivative]["file_side"]
+FILE_SIDE_TOLERANCE = TARGETS[arguments.derivative]["file_side_tolerance"]
 
 sizes = read_lef_sizes(arguments.platform)
 lef_vias = read_lef_vias(arguments.platform)
@@ -237,8 +244,8 @@ print(f"INFO  {arguments.layout}: {len(placed.components)} components, {len(plac
 
 # Utilization at the floorplan, from the synthesized netlist
 start = floorplan.utilization(sizes, row_height)
-report(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE, "starting utilization",
-       f"{start:.2f}% at the floorplan, target {UTILIZATION}% +- {UTILIZATION_TOLERANCE}")
+report(UTILIZATION[0] <= start <= UTILIZATION[1], "starting utilization",
+       f"{start:.2f}% at the floorplan, target {UTILIZATION[0]}% to {UTILIZATION[1]}%")
 for path in arguments.stages + [arguments.layout]:
     stage = placed if path == arguments.layout else Def(path)
     filled = any(master.startswith(("FILLER", "DECAP")) for master, where in stage.components.values())

@@ -64,14 +64,18 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # strap is wide, over the deck's 0.64 um limit for M6. M8 and M9 carry power
 # only, in 1.6 um straps every 21.6 um. Vias above M6 use the cut pitches that
 # the kit's spacing rules need: 0.078 um for V6 and V7, 0.114 um for V8.
+# GRID_PITCH sets the M5 and M6 pitch, and the layers above take twice it. The
+# compact derivative draws every strap at 0.8 of the released pitch, for its
+# quarter more power in each square micron.
+set pitch [expr {[info exists ::env(GRID_PITCH)] && $::env(GRID_PITCH) ne "" ? $::env(GRID_PITCH) : 10.8}]
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.288 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.384 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 8.1
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.288 -pitch $pitch -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.384 -pitch $pitch -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch [expr {2 * $pitch}] -offset 8.1
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch [expr {2 * $pitch}] -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch [expr {2 * $pitch}] -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

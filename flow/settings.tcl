@@ -90,6 +90,9 @@ proc line_up_repeaters {} {
       continue
     }
     set row_y [lindex [$inst getLocation] 1]
+
+    # Take the nearest row for a register that placement left between rows
+    set row_y [expr {[$core yMin] + round(double($row_y - [$core yMin]) / $row_height) * $row_height}]
     set net ""
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
