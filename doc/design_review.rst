@@ -96,3 +96,36 @@ S7   Nothing at the ports tells which build runs, so   minor    The interface pa
      a bench cannot know what ``small`` = 1 expects.            say which releases honor the field. The patched  released runs with bit 3 cleared on each
                                                                 model and cases serve the patched copy alone.    ECO netlist
 ==== ================================================= ======== ================================================ ==========================================
+
+Compact derivative (release 1.5)
+--------------------------------
+
+The floorplan plan of the compact derivative (the specification's Compact
+derivative section) was reviewed before its layout was accepted, by a reviewer
+who had only the requirements, the specification and the plan, and worked the
+cases from the kit's SRAM and technology views. The outline, the SRAM pin
+heights, the fence and the track counts were recomputed and held. The
+findings and what was done:
+
+==== ================================================= ======== ================================================ ==========================================
+ID   Failing case                                      Severity Fix                                              Covered by
+==== ================================================= ======== ================================================ ==========================================
+C1   203 AXI pins four M4 tracks apart span 39 um of   moderate The AXI pins stand two M4 tracks (0.096 um)      Pin order file and floorplan check of run
+     the east edge, but the strip of rows under the             apart and span 19.4 um, inside the strip.        m2 onward; router violations 0 and no
+     index column is 28 um high, so the upper pins                                                               global route overflow in runs m2 and m3
+     face the lower index SRAM, which blocks M1 to M4.
+C2   Rounded to whole rows, the outline moves in       moderate None to the setting: with this netlist it lands  ``make check-floorplan`` in CI on every
+     steps of 0.28 points, so 60.25% lands at 59.97%            at 60.18%, and the floorplan check fails a       landing (band 60% to 61%), seen failing on
+     with 0.7% fewer cells; the specification also              start under 60%. The specification gives the     the widened core of
+     gave the rounded core as the 60% core.                     21,984 um2 asked and the 21,919 um2 drawn.       ``make check-floorplan-damaged``
+C3   The SRAMs' 18 mW do not grow with the die, so the minor    The specification scales the logic's density,    Sign-off's ir item on the routed
+     logic's current density rises 36%, not 25%: the            estimates 1.4% to 1.75% with the finer straps,   derivative (runs m2 and m3)
+     released grid would drop 2.2%. Power and layers            and lists the M7 straps.
+     listed no M7 straps.
+C4   The upper index SRAM's read pins sit 46 to 65 um  minor    The specification gives each SRAM's pin heights  Router violations 0 in runs m2 and m3
+     above the column's foot, and its read wires pass           and the upper index SRAM's path down the
+     the lower SRAM's write pins in the channel.                channel.
+C5   The compressor's 72 bits leave the file east on   minor    The specification says that M6 is shared there   No global route overflow in runs m1 to m3
+     M6 beside about 180 pass-through wires, so the             and counts the tracks: about 250 of 680.
+     two do share a track direction over the fence.
+==== ================================================= ======== ================================================ ==========================================

@@ -368,7 +368,7 @@ and the multipliers need.
 Power and layers
 ----------------
 
-Signal routing uses M1 to M7. The grid uses M1 and M2 rails, M5 and M6
+Signal routing uses M1 to M7. The grid uses M1 and M2 rails, M5, M6 and M7
 straps, and M8 and M9 straps that carry power only, with the block's supply
 pins on M9. Each SRAM's M4 supply stripes are joined by M5 straps of a macro
 grid. The SRAMs add 3.5 mW each for the 256x128 and 2 mW each for the 256x64.
@@ -381,3 +381,97 @@ slack-driven swaps and must stay under 25% of the cells. Neither grade uses it
 from release 1.3 on. Hold repair in the 1.2 GHz grade may also use the kit's
 delay cells HB1xp67 to HB4xp67 in RVT and LVT, which pad 13 to 37 ps at FF
 each where a BUFx2 pads 11 to 15.
+
+Compact derivative
+------------------
+
+The compact derivative is a second 1.066 GHz layout of the block for a GPU
+with a smaller slot for each geometry pipe. It has the function of release 1.4
+(the small-triangle cull included), the same ports on the same edges, and the
+targets of the 1.066 GHz grade, but starts at 60% utilization in an outline of
+the same 1.6:1 shape. It is a full layout of its own, built with
+``make DERIVATIVE=compact`` from the patched sources that the small-triangle
+cull writes under the build folder. Its sign-off limits hold the die to at
+most 23,000 um2 and the drop to at most 2.0% a rail.
+
+.. image:: images/vpc_top_compact_routed.png
+
+Outline. Synthesis gives 6,168 um2 of cells, flops counted at the size of
+their scan twins, and the SRAMs take 7,022 um2, so 60% asks for a core of
+21,984 um2. The flow rounds the core up to whole rows and sites, in steps of
+about 0.28 points of utilization, and asks for 60.25% so that the rounding
+lands at 60% or more with this netlist. The core is 187.920 x 116.640 um
+(21,919 um2) in a die of 190.080 x 118.800 um (22,582 um2), and starts at
+60.18%. A netlist 0.7% smaller would round to 59.97%, which the floorplan check
+fails, and the setting would then be raised.
+
+SRAM arrangement. The released floorplan stacks each index SRAM under a
+position SRAM, 84 + 42 um with 4.32 um between them for the halos and a rail,
+130.32 um in all. The compact core is 116.64 um high, so that stack no longer
+fits. The two index SRAMs are stacked in a column of their own instead, 88.32
+um high, and the six SRAMs stand in five columns, all top-aligned and R0 with
+their pins facing west into a channel of 8 um:
+
+- The four position SRAMs take the four columns nearest the logic, because the
+  packer writes 128-bit words to them, twice the width of an index record.
+- The index pair takes the fifth column, next to the east strip, nearest the
+  drain.
+- The read data pins of a position SRAM lie between 0 and 37 um above its foot
+  (33.7 to 70.3 um on the die), just over the drain's strip. Its write data lie
+  from 39 to 76 um above the foot and its address and enables at the top,
+  where the packer's wires arrive over the SRAMs on M6.
+- In the index column the lower SRAM's read data lie at 29.4 to 47.6 um and the
+  upper one's at 75.7 to 93.9 um, so the upper SRAM's 64 read wires run 46 to
+  65 um down the shared channel, past the lower SRAM's write data (48.5 to
+  66.6 um). The channel's 160 M5 tracks carry them.
+
+Under the SRAMs a strip of rows 32 um high (28 um under the index column)
+holds the drain, the crossing and the AXI manager, 1,895 um2 of cells, next to
+the AXI pins. These sit at the south end of the east edge, two M4 tracks
+(0.096 um) apart, so that their 203 pins, the clock and reset included, span
+19.4 um inside that strip. East of the SRAMs a strip of 5.6 um holds only the column of the second pass-through
+stage. The logic west of the SRAM channels is 57 um wide and holds the vertex
+path, the file, the cull datapath and the compressor.
+
+Pass-through columns. The first stage's column by the west edge also holds the
+hold buffers of the bus inputs, about three BUFx2 a bit. The first layout
+(run m1) filled a column of 2.16 um to 99% with them and left its ECO no room,
+so the derivative sizes that column for the registers and three buffers a bit
+at 60%: 3.08 um. The second stage's column stays 2.16 um.
+
+File region. The file's flops and read selects, 1,510 um2, sit in a square
+fence of 49.68 um, sized at 65% as in the released floorplan, from (7.40,
+36.72) to (57.08, 86.40) um. The logic is too narrow to centre it, so it keeps
+2.16 um from the west pass-through column, room for that column's leaf clock
+buffers (run m2), and comes within 1.0 um of the first channel's soft keep-out.
+The cull operand registers fill a 2.7 um strip abutting its south side. The
+floorplan check holds each side to 49.7 um within 5%, the starting
+utilization to 60% to 61%, and the fence's centre to the middle third of the
+logic and of the height.
+
+Routing budget. The pass-through pins stand four M6 tracks (0.256 um) apart
+from 18.4 um to 84.0 um, so its 257 wires take a quarter of the 1,024 M6 tracks
+of that band (a fifth in the released die). The grid's M6 straps take another
+8%. The file's three cull operands, 216 bits, leave its south side for the
+operand strip on vertical tracks. Over the fence's 49.68 um, M5 has 1,035
+tracks and M7 776, less 4% and 7% for the straps, so the operands take 22% of
+M5 alone. The compressor's 72 bits leave east on M4 and M6, and on M6 they
+share the band with about 180 pass-through wires over the fence, about 250 of
+the 680 free M6 tracks there.
+
+Grid. The derivative has the function and activity of release 1.4 (57.0 mW at
+TT, of which the SRAMs' 18 mW do not change with the die). Its logic has 27%
+less area, 15,560 um2 outside the SRAMs against 21,212, so the logic's current
+density is 36% higher. The released grid with the straps beside the SRAMs
+dropped 1.606% on VDD (release 1.4), so the same grid would drop about 2.2%,
+over the goal. The derivative therefore draws every strap at 0.8 of the
+released pitch (``GRID_PITCH``): M5 and M6 every 8.64 um, M7, M8 and M9 every
+17.28 um. The rails' share of the drop falls with the square of the pitch and
+the straps' share with the pitch, which gives 1.4% to 1.75%. The grid stage
+also draws the straps beside the SRAMs, as in the 1.2 GHz grade.
+
+Pins. The vertex and index pins are north over the logic, the triangle and
+status pins south under the file, the pass-through west and east on M6 and the
+AXI pins east on M4, in the released order along each edge. Their positions
+are the derivative's own, written to ``views/compact/vpc_top.pins`` for the
+GPU top.

@@ -47,6 +47,9 @@ k4 1066   ``a60c262`` + ECO ECO, sign-off    32        n/a        n/a        +3.
 k4 1200   ``a60c262`` + ECO ECO, sign-off    32        +26.6      0.0        +7.5        0        0     45,198    7,717
 k5 1066   ``a60c262`` + ECO ECO, sign-off    32        +36.3      0.0        +5.5        0        0     46,762    7,857
 r15       ``a60c262`` + ECO sign-off, all 5  32        +36.3      0.0        +5.5        0        0     46,762    7,857
+m1        ``a60c262`` + ECO routed, ECO fail 32        +29.3 (fl) 0.0        -7.4 (fl)   0        n/a   45,858    n/a
+m2        ``a60c262`` + ECO compact, signoff 32        +7.0       0.0        +8.3        0        0     47,314    8,012
+m3        ``a60c262`` + ECO compact, signoff 32        +71.0      0.0        +4.6        0        0     45,963    7,880
 ========= ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 t1 timed release 1.1's layout against the 1.2 GHz grade's constraints, with
@@ -90,6 +93,12 @@ of releases 1.1 (``1066``) and 1.3 (``1200``), with the RTL patched by
 ``eco/small_cull/``; their rows are each grade's sign-off, and n/a marks a
 figure that a stopped or replaced run left unread. Their records give the
 faults that each run found and what the next changed.
+
+Runs m1 to m3 built the compact derivative (``DERIVATIVE=compact``), a full
+layout of the RTL patched by ``eco/small_cull/`` at 60% starting
+utilization, each from a changed floorplan; m3's is release 1.5's layout.
+m1 stopped in its ECO stage, and m2's sign-off failed on the port registers'
+skew.
 
 ``signoff.csv`` holds the main figures of run r8, written by ``signoff run
 signoff/vpc_top.toml --record``, those of run g1 under ``vpc_top_grid``,
