@@ -141,7 +141,8 @@ a functional pin is the clock-to-output of ``idx_ready``, 275.0 to 331.0 ps
 (late, rising). Every arc is within 1 ps or 1.5% of flat timing. The hold
 check of ``vtx_cfg`` was moved 3.85 ps at SS and 2.18 ps at FF onto flat
 timing, where the router's model was pessimistic. Time the top again with
-the new models. The drop left to the top is unchanged at 2.0% on each rail.
+the new models. The block's share of the drop is unchanged at 2.0% on each
+rail, which leaves the top 1.0%.
 
 Release 1.4: small-triangle cull
 --------------------------------
@@ -200,11 +201,59 @@ The moves were read with ``flow/compare_models.py`` at zero slew and 4 fF,
 from the views of runs k5 and k4. The ``scan_out`` arcs move because each
 chain that gained a register ends on a new inverter, and the ``tri_valid``
 arc because the new logic taps the compute reset. Time the top again with
-the new models. The drop left to the top is unchanged at 2.0% on each rail.
+the new models. The block's share of the drop is unchanged at 2.0% on each
+rail, which leaves the top 1.0%.
 With ``small`` = 0, the released workload gives 57.06 mW at 1.066 GHz
 (+0.23%) and 61.16 mW at 1.2 GHz (+0.25%) on the ECO layouts (``make
 small-cull-power-off``), so a pass that leaves the field clear costs the top
 a quarter of a percent.
+Release 1.5: compact derivative
+-------------------------------
+
+Release 1.5 adds a second 1.066 GHz macro for a GPU whose slot for each
+geometry pipe is smaller. It has the function of release 1.4, with the
+``small`` field honored as that section states, the same ports, and the same
+edges for each port, in a die a fifth smaller. It is a layout of its own, not
+an ECO, so its pin positions, timing models and power are its own. Take its
+views from ``views/compact/``. The released 1.066 GHz and 1.2 GHz macros are
+unchanged.
+
+================== ============================================================
+View               Compact derivative against release 1.4 at 1.066 GHz
+================== ============================================================
+Macro name         ``vpc_top``, as before, so a top that holds both macros
+                   must rename one of them in its own copy of the views
+Outline            190.080 x 118.800 um (22,582 um2), against 212.544 x
+                   132.840 um, 1.6:1, with the same M9 supply pins
+Vertex and index   north on M5, at the same offsets (3.084 to 50.364 um)
+Triangle, status   south on M5, 6.684 to 57.372 um (10.572 to 61.260)
+Scan               south on M7, 6.928 to 183.376 um, one pair a sixteenth
+Pass-through       west and east on M6, 18.384 to 83.920 um, four M6 tracks
+                   (0.256 um) apart (20.560 to 102.480 um, 0.320 um apart)
+AXI port           east on M4, 2.172 to 21.564 um at the south end, two M4
+                   tracks (0.096 um) apart (27.804 to 105.372 um, 0.384 um)
+Timing models      the same pins and arcs; 4,416 of the 6,444 SS tables and
+                   3,900 of the FF tables move by more than 1 ps
+Largest moves      ``axi_awaddr[19]`` clock-to-output +143.3 ps at SS (317.0
+                   to 460.3 ps); ``scan_en`` setup up to +257.0 ps at SS;
+                   ``idx_data[0]`` setup -72.0 ps at FF
+Power at TT        57.05 mW on the patched workload, against 57.03 mW
+Static IR drop     1.262% on ``VDD``, 1.406% on ``VSS``, against 1.606% and
+                   1.685%
+Clock arrivals     ``clk`` at SS 319.1 ps mean, skew 50.0 ps, against 307.9
+                   and 41.1 ps
+================== ============================================================
+
+The figures are run m3's sign-off and views; the moves were read with
+``flow/compare_models.py`` from ``views/small_cull/`` to ``views/compact/``.
+The pin order along each edge is the released one, so the pin order file's
+columns and the checks of this page hold, but every offset on the south,
+west and east edges moved, and the AXI pins stand closer than before: route
+the top's AXI bus to the south end of the east edge. The macro meets every
+port budget of the 1.066 GHz grade, so the top's own constraints stand, but
+time the top again with the new models. The block's share of the drop stays
+2.0% on each rail, which leaves the top 1.0%, as for the released macros.
+
 Placing the copies
 ------------------
 

@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative: a second 1.066 GHz macro with
+release 1.4's function, for a GPU whose slot for each geometry pipe is about a
+fifth smaller. It is a full layout of the patched RTL at 60% starting
+utilization, built with ``make DERIVATIVE=compact`` (synthesis, scan, clock
+gating, floorplan, grid, placement, clock tree, routing, timing ECO and GDS).
+Releases 1.0 to 1.4 are unchanged, and their layouts build byte for byte as
+before.
+
+Changes
+~~~~~~~
+
+- The specification derives the derivative's outline, SRAM arrangement, file
+  region, routing budget and grid. The plan was reviewed before its layout was
+  accepted, and the review's five findings are in the design review.
+- At 60% the core is 116.64 um high, too short for the released stack of a
+  position SRAM over an index SRAM (130.32 um). The two index SRAMs stand in a
+  column of their own by a 5.6 um east strip that holds only the second
+  pass-through stage, and the drain, the crossing and the AXI manager take the
+  rows under the SRAMs, by AXI pins at the south end of the east edge. The
+  logic west of the SRAM channels stays 57 um wide, enough for the released
+  file fence of 49.68 um.
+- The straps are drawn at 0.8 of the released pitch (``GRID_PITCH``), for the
+  logic's current density, 36% higher than in the released die.
+- The west pass-through column is sized for the hold buffers of the bus
+  inputs (run m1), and the file fence keeps room for that column's leaf clock
+  buffers (run m2).
+- The derivative's ECO stage pads hold misses at their own register pins
+  before its repair (``flow/pad_hold_ends.tcl``), because the repair mended
+  one end by buffering a shared input net and cost other ends setup (run m3).
+- ``signoff/vpc_top_compact.toml`` holds the derivative to its locked limits
+  (a die of at most 23,000 um2 and a drop goal of 2.0%), with the patched RTL
+  as its design, and ``views/compact/`` holds its views. CI checks its lock
+  and design and runs its flow through detailed placement with its floorplan
+  check.
+
+Targets
+~~~~~~~
+
+The figures are run m3's. ``runs/m3.rst`` sets them against release 1.4's
+1.066 GHz layout.
+
+================================ ========================== ============================
+Target                           Compact derivative         Limit
+================================ ========================== ============================
+Sign-off                         every item passed          the derivative's limits
+Setup, func SS                   +71.0 ps                   at least 0
+One-cycle file read, SS (flow)   +128.3 ps                  at least 0
+Hold at FF, SS                   +4.6, +22.3 ps             at least 0, 8 ps uncertainty
+Shift mode, setup at SS          +242.8 ps                  at least 0
+Outline                          190.080 x 118.800 um, 1.6  1.6:1 within 0.5%
+Die area                         22,582 um2                 at most 23,000 um2
+Starting utilization             60.18%                     at least 60%
+Placed cells                     45,963                     about 48,000, at most 96,000
+SLVT, LVT share                  0%, 9.33%                  SLVT at most 25%
+Static drop, VDD and VSS         1.262%, 1.406%             3%, goal 2.0%
+Power at TT, workload            57.05 mW (57.03 in 1.4)    none
+``clk`` insertion, skew at SS    319.1 ps, 50.0 ps          about 300 ps
+Port registers to the mean       15.7 ps                    within 46.9 ps
+Rates, workload and ring         1000, 1000 per mille       1000 per mille
+Scan                             16 chains shift            every flop in a chain
+Four-state reset test            RTL and netlist pass       no unknown control output
+Router violations, DRC, LVS      0, no marker, match        none, none, match
+================================ ========================== ============================
+
 Release 1.4
 -----------
 

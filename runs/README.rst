@@ -107,6 +107,7 @@ run u2 under ``vpc_top_1200`` (release 1.3's grade, in place of run q2's
 rows of release 1.2), written by ``signoff run
 signoff/vpc_top_1200.toml --record``, and those of release 1.4's ECO
 layouts under ``vpc_top_small_cull`` (run k5) and
-``vpc_top_1200_small_cull`` (run k4's layout, recorded at k5's commit). The
+``vpc_top_1200_small_cull`` (run k4's layout, recorded at k5's commit), and
+those of the compact derivative under ``vpc_top_compact`` (run m3). The
 sign-off
 command compares every later run of each configuration with its rows.

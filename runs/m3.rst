@@ -66,8 +66,12 @@ Sign-off
 --------
 
 ``make DERIVATIVE=compact signoff-run`` passed every item but ``record``,
-which asks for a first ``--record`` run of the new configuration; the run
-that wrote its row in ``signoff.csv`` followed on the same layout. DRC ran on
+which asks for a first ``--record`` run of the new configuration. The
+``--record`` run that followed on the same layout wrote the configuration's
+rows in ``signoff.csv`` and ended::
+
+    SIGNOFF PASS vpc_top_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+ DRC ran on
 48 of the die's 240 windows and judged no marker; 25,473 markers of 14 rules
 that stock blocks also break were left unjudged, against 13 rules on release
 1.4's layout. Further draws are in ``runs/d6.rst``.
