@@ -71,8 +71,8 @@ which asks for a first ``--record`` run of the new configuration. The
 rows in ``signoff.csv`` and ended::
 
     SIGNOFF PASS vpc_top_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
- DRC ran on
-48 of the die's 240 windows and judged no marker; 25,473 markers of 14 rules
+
+DRC ran on 48 of the die's 240 windows and judged no marker; 25,473 markers of 14 rules
 that stock blocks also break were left unjudged, against 13 rules on release
 1.4's layout. Further draws are in ``runs/d6.rst``.
 
