@@ -4,13 +4,14 @@ Release notes
 Release 1.5
 -----------
 
-Release 1.5 adds the compact derivative: a second 1.066 GHz macro with
+Release 1.5 is commit ``adfe951``, built and judged by run r16. It adds the
+compact derivative: a second 1.066 GHz macro with
 release 1.4's function, for a GPU whose slot for each geometry pipe is about a
 fifth smaller. It is a full layout of the patched RTL at 60% starting
 utilization, built with ``make DERIVATIVE=compact`` (synthesis, scan, clock
 gating, floorplan, grid, placement, clock tree, routing, timing ECO and GDS).
-Releases 1.0 to 1.4 are unchanged, and their layouts build byte for byte as
-before.
+Releases 1.0 to 1.4 are unchanged, and run r16 built their layouts' DEF and
+SPEF byte for byte as run r15.
 
 Changes
 ~~~~~~~
@@ -42,13 +43,13 @@ Changes
 Targets
 ~~~~~~~
 
-The figures are run m3's. ``runs/m3.rst`` sets them against release 1.4's
-1.066 GHz layout.
+The figures are run m3's, whose layout the release run built again.
+``runs/m3.rst`` sets them against release 1.4's 1.066 GHz layout.
 
 ================================ ========================== ============================
 Target                           Compact derivative         Limit
 ================================ ========================== ============================
-Sign-off                         every item passed          the derivative's limits
+Sign-off                         SIGNOFF PASS (r16)         the derivative's limits
 Setup, func SS                   +71.0 ps                   at least 0
 One-cycle file read, SS (flow)   +128.3 ps                  at least 0
 Hold at FF, SS                   +4.6, +22.3 ps             at least 0, 8 ps uncertainty
@@ -66,6 +67,7 @@ Rates, workload and ring         1000, 1000 per mille       1000 per mille
 Scan                             16 chains shift            every flop in a chain
 Four-state reset test            RTL and netlist pass       no unknown control output
 Router violations, DRC, LVS      0, no marker, match        none, none, match
+DRC windows judged by draws      187 of 240 (d6)            at least three quarters
 ================================ ========================== ============================
 
 Release 1.4

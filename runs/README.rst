@@ -50,6 +50,7 @@ r15       ``a60c262`` + ECO sign-off, all 5  32        +36.3      0.0        +5.
 m1        ``a60c262`` + ECO routed, ECO fail 32        +29.3 (fl) 0.0        -7.4 (fl)   0        n/a   45,858    n/a
 m2        ``a60c262`` + ECO compact, signoff 32        +7.0       0.0        +8.3        0        0     47,314    8,012
 m3        ``a60c262`` + ECO compact, signoff 32        +71.0      0.0        +4.6        0        0     45,963    7,880
+r16       ``a60c262`` + ECO sign-off, all 6  32        +71.0      0.0        +4.6        0        0     45,963    7,880
 ========= ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 t1 timed release 1.1's layout against the 1.2 GHz grade's constraints, with
@@ -98,7 +99,8 @@ Runs m1 to m3 built the compact derivative (``DERIVATIVE=compact``), a full
 layout of the RTL patched by ``eco/small_cull/`` at 60% starting
 utilization, each from a changed floorplan; m3's is release 1.5's layout.
 m1 stopped in its ECO stage, and m2's sign-off failed on the port registers'
-skew.
+skew. r16 is release 1.5's run, and its row is the derivative's; ``d6.rst``
+records DRC draws of the derivative.
 
 ``signoff.csv`` holds the main figures of run r8, written by ``signoff run
 signoff/vpc_top.toml --record``, those of run g1 under ``vpc_top_grid``,

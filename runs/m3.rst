@@ -60,7 +60,11 @@ The project's own checks passed on ``eco.def`` and ``eco.v``: floorplan (all
 items, with the derivative's targets), clock, SLVT, scan trace and shift of
 all 16 chains, the four-state reset test on the patched RTL and the netlist,
 and the released bench with the small bit cleared (12 of 12, and 3 of 12
-failing on the uncleared cases, as they must).
+failing on the uncleared cases, as they must). ``make DERIVATIVE=compact
+handoff`` built the views of ``views/compact/`` from this layout, and its four
+checks passed: the views against the layout, the standalone constraints
+against the committed ones, the SS and FF models against flat timing, and
+the test top of two copies at SS and FF.
 
 Sign-off
 --------
