@@ -433,7 +433,19 @@ sram-timing: $(LAYOUT_DIR)/$(SRAM_STAGE).odb flow/sram_timing.tcl flow/corners.t
 		cat $(LAYOUT_DIR)/reports/sram_timing.$(SRAM_STAGE).$$corner.rpt; \
 	done
 
-.PHONY: hold-report hold-paths sram-timing
+# Latest path of one port at one corner, stage by stage with the places of its
+# cells, such as make port-path PORT='axi_awaddr[19]' CORNER=SS
+PORT ?= axi_awaddr[19]
+CORNER ?= SS
+
+port-path: $(LAYOUT_DIR)/$(HOLD_STAGE).odb flow/port_path.tcl flow/corners.tcl
+	@echo "port-path: $(PORT) at $(CORNER) in $(HOLD_STAGE).odb, log in $(LAYOUT_DIR)/logs/port_path.log"
+	PORT_PATH_DB=$(LAYOUT_DIR)/$(HOLD_STAGE).odb PORT_PATH_SPEF=$(LAYOUT_DIR)/$(HOLD_STAGE).spef \
+		PORT_PATH_PORT='$(PORT)' PORT_PATH_CORNER=$(CORNER) \
+		$(PNR_RUN) flow/port_path.tcl > $(LAYOUT_DIR)/logs/port_path.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/port_path.log; exit 1)
+	@grep '^port_path:' $(LAYOUT_DIR)/logs/port_path.log
+
+.PHONY: hold-report hold-paths sram-timing port-path
 
 # Floorplan, pin and scan targets
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py --platform $(PLATFORM_DIR) --settings flow --derivative $(DERIVATIVE)

@@ -28,11 +28,16 @@ proc end_class {pin} {
 
 # Collect each end that a hold buffer reaches
 set buffers [get_cells -quiet {hold* eco_hold*}]
+set buffer_count [llength $buffers]
 set padded {}
+set buffer_groups {}
 foreach cell $buffers {
   foreach pin [get_fanout -from [get_pins [get_full_name $cell]/Y] -flat -endpoints_only] {
     if {![get_property $pin is_port]} {
       dict set padded [get_full_name $pin] 1
+      if {[end_class $pin] eq "sram" && [regexp {^(.*)/([a-z_]+)(\[[0-9]+\])?$} [get_full_name $pin] whole inst pin_group]} {
+        dict set buffer_groups [list $inst $pin_group] [get_full_name $cell] 1
+      }
     }
   }
 }
@@ -144,8 +149,9 @@ foreach {title class_rows} [list "SRAM inputs" $sram_rows "port inputs" $port_ro
 
 # Count the padded ends and their buffers by SRAM and pin group
 note ""
-note "SRAM inputs by SRAM and pin group: padded ends, buffers on their worst paths, mean unpadded slack"
-note [format "%-34s %-8s %6s %8s %9s" SRAM pins ends buffers unpadded]
+note "SRAM inputs by SRAM and pin group: padded ends, buffers on their worst paths, buffers that reach"
+note "the group (a buffer shared by groups counts in each), mean unpadded slack"
+note [format "%-34s %-8s %6s %8s %8s %9s" SRAM pins ends buffers reaching unpadded]
 set groups {}
 foreach row $sram_rows {
   lassign $row name class kind start launch capture hold arrival unpadded required count padding
@@ -160,6 +166,12 @@ foreach key [lsort [dict keys $groups]] {
     incr buffers [lindex $entry 0]
     set total [expr {$total + [lindex $entry 1]}]
   }
-  note [format "%-34s %-8s %6d %8d %9.1f" {*}$key [llength $entries] $buffers [expr {$total / [llength $entries]}]]
+  set reaching [expr {[dict exists $buffer_groups $key] ? [dict size [dict get $buffer_groups $key]] : 0}]
+  note [format "%-34s %-8s %6d %8d %8d %9.1f" {*}$key [llength $entries] $buffers $reaching [expr {$total / [llength $entries]}]]
 }
+set reaching_any {}
+dict for {key members} $buffer_groups {
+  set reaching_any [dict merge $reaching_any $members]
+}
+note "hold buffers that reach any SRAM input: [dict size $reaching_any] of $buffer_count"
 close $report
