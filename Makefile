@@ -1105,6 +1105,40 @@ check-small-cull-damaged: $(SMALL_CULL_START).odb $(SMALL_CULL_START).spef $(LAY
 
 .PHONY: small-cull-sources small-cull-model small-cull-synth small-cull-eco check-small-cull-damaged
 
+# Show that the bench catches a compute reset that leaves small set
+# tests/small_cull/drop_small_reset.patch takes the reset of
+# u_vtx_in.small_cull out of a copy of the patched RTL. Both reset runs
+# interrupt reset_a, which sets small, with a compute reset and then send
+# reset_b, whose first two triangles only small = 0 passes. Each run must
+# fail on reset_b's first record.
+SMALL_CULL_RESET_DIR = $(SMALL_CULL_DIR)/reset_damaged
+SMALL_CULL_RESET_RUNS := reset_compute reset_both
+SMALL_CULL_RESET_RTL = $(addprefix $(SMALL_CULL_RESET_DIR)/,$(SMALL_CULL_RELEASED_RTL))
+
+check-small-cull-reset-damaged: $(SMALL_CULL_SRC)/applied $(SIM_DIR)/sram_models.v tools/sim_icg.v tests/small_cull/drop_small_reset.patch
+	@rm -rf $(SMALL_CULL_RESET_DIR)
+	@mkdir -p $(SMALL_CULL_RESET_DIR)
+	cp -r $(SMALL_CULL_SRC)/rtl $(SMALL_CULL_RESET_DIR)/
+	patch -s -p1 -d $(SMALL_CULL_RESET_DIR) < tests/small_cull/drop_small_reset.patch
+	@missed=""; \
+	$(foreach run,$(SMALL_CULL_RESET_RUNS),echo "check-small-cull-reset-damaged: $(run) ($(SIM_ARGS_$(run))) on the damaged copy, log in $(SMALL_CULL_RESET_DIR)/$(run).log"; \
+		start=$$(date +%s); \
+		$(CHECK_SIM) --top vpc_tb $(SMALL_CULL_RESET_RTL) tools/sim_icg.v $(SIM_DIR)/sram_models.v \
+			$(addprefix $(SMALL_CULL_SRC)/,$(SIM_BENCH)) $(SIM_ARGS_$(run)) +cases=$(SMALL_CULL_CASES) \
+			+period_ns=$(SIM_PERIOD_NS) > $(SMALL_CULL_RESET_DIR)/$(run).log 2>&1; \
+		status=$$?; \
+		verdict=$$(grep -m1 "^BENCH " $(SMALL_CULL_RESET_DIR)/$(run).log); \
+		if [ $$status -ne 0 ] && echo "$$verdict" | grep -q "^BENCH FAIL case reset_b: record 0 "; then \
+			echo "check-small-cull-reset-damaged: $(run) caught it in $$(( $$(date +%s) - start )) s: $$verdict"; \
+		else \
+			echo "check-small-cull-reset-damaged: $(run) missed it (exit $$status): $${verdict:-no verdict}"; \
+			missed="$$missed $(run)"; \
+		fi;) \
+	if [ -n "$$missed" ]; then echo "check-small-cull-reset-damaged: not caught by$$missed"; exit 1; fi; \
+	echo "check-small-cull-reset-damaged: both reset runs failed on reset_b's first record, as they must"
+
+.PHONY: check-small-cull-reset-damaged
+
 # Power of the ECO's layout with small = 0
 # The sign-off command's power check runs the released workload, from a copy
 # of the released cases with bit 3 of RASTER cleared, in a folder of its own.
@@ -1235,6 +1269,7 @@ ci-model:
 # sign-off on the patched sources (lock, design and bench)
 ci-small-cull: small-cull-sources
 	$(MAKE) small-cull-model
+	$(MAKE) check-small-cull-reset-damaged
 	@echo "ci: sign-off of the patched sources (lock,design,bench)"
 	signoff run $(SMALL_CULL_CONFIG) --only lock,design,bench
 

@@ -102,6 +102,10 @@ m1 stopped in its ECO stage, and m2's sign-off failed on the port registers'
 skew. r16 is release 1.5's run, and its row is the derivative's; ``d6.rst``
 records DRC draws of the derivative.
 
+Run b1 ran two bench runs and no flow, so it has no row. It showed with
+``make check-small-cull-reset-damaged`` that reset_compute and reset_both
+fail on a copy of the patched RTL whose compute reset leaves ``small`` set.
+
 ``signoff.csv`` holds the main figures of run r8, written by ``signoff run
 signoff/vpc_top.toml --record``, those of run g1 under ``vpc_top_grid``,
 written by ``signoff run signoff/vpc_top_grid.toml --record``, and those of

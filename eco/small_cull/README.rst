@@ -5,7 +5,8 @@ Release 1.4 adds the ``small`` field of the RASTER packet (bit 3) and its cull
 rule to the released layouts of both grades, as an ECO. The rule is stated in
 the interface page under Cull rules. This folder holds the change: patches of
 the RTL, the model and the case generator, and the logic that the ECO adds to
-each routed database. ``make`` applies the patches to a copy under the build
+each routed database. ``readme.patch`` (release 1.6) changes only the copy's
+case and bench READMEs, so that they describe the patched cases. ``make`` applies the patches to a copy under the build
 folder, so that the checkout's ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/``
 stay as released and still rebuild releases 1.0 to 1.3.
 
