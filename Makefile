@@ -94,9 +94,17 @@ CORE_UTILIZATION := 60.25
 SRAM_ARRANGEMENT := index_column
 SRAM_STRAPS := 1
 GRID_PITCH := 8.64
-# Its ECO stage pads hold misses at their own pins before the stage's repair
-# (run m3).
-ECO_EDITS := flow/pad_hold_ends.tcl
+# Its ECO stage takes out the hold buffers that the extracted routes do not
+# need (run n5) and pads hold misses at their own pins before the stage's
+# repair (run m3).
+ECO_EDITS := flow/trim_hold_buffers.tcl flow/pad_hold_ends.tcl
+# From release 1.6 it clocks its SRAMs about 90 ps before the registers' mean
+# at SS, from buffers beside the tree nets that they hang on, and its hold
+# repair may use the kit's delay cells, as the 1.2 GHz grade's does (runs h4
+# and n1 to n5).
+SRAM_CLOCK_OFFSET := -90
+SRAM_CLOCK_BUFFER := tap
+HOLD_CELLS := $(foreach size,1 2 3 4,$(foreach flavor,R L,HB$(size)xp67_ASAP7_75t_$(flavor)))
 LAYOUT_NETLIST := $(BUILD)/small_cull/synth/vpc_top.synth.v
 LAYOUT_NETLIST_PREREQUISITE := $(CONTENT_DIR)/$(LAYOUT_NETLIST).sha1
 CHECK_DIR ?= $(DERIVATIVE_DIR)/checks
@@ -113,12 +121,13 @@ else ifeq ($(DERIVATIVE),released)
 CORE_UTILIZATION := 48
 SRAM_ARRANGEMENT := stacked
 GRID_PITCH := 10.8
+SRAM_CLOCK_BUFFER :=
 LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_NETLIST_PREREQUISITE := $(SYNTH_NETLIST)
 else
 $(error DERIVATIVE is released or compact, not $(DERIVATIVE))
 endif
-export LAYOUT_VTS SRAM_STRAPS SRAM_CLOCK_OFFSET HOLD_CELLS ECO_HOLD_MARGIN SMALL_CULL_HOLD_MARGIN SRAM_ARRANGEMENT GRID_PITCH
+export LAYOUT_VTS SRAM_STRAPS SRAM_CLOCK_OFFSET SRAM_CLOCK_BUFFER HOLD_CELLS ECO_HOLD_MARGIN SMALL_CULL_HOLD_MARGIN SRAM_ARRANGEMENT GRID_PITCH
 
 # Layout settings
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -145,7 +154,7 @@ endef
 # The derivative's own settings are recorded in its folder alone, so that the
 # released layouts' records stay as they were.
 LAYOUT_SETTINGS := $(LAYOUT_DIR)/settings.txt
-DERIVATIVE_SETTINGS := $(if $(filter compact,$(DERIVATIVE)),"CORE_UTILIZATION=$(CORE_UTILIZATION)" "SRAM_ARRANGEMENT=$(SRAM_ARRANGEMENT)" "GRID_PITCH=$(GRID_PITCH)")
+DERIVATIVE_SETTINGS := $(if $(filter compact,$(DERIVATIVE)),"CORE_UTILIZATION=$(CORE_UTILIZATION)" "SRAM_ARRANGEMENT=$(SRAM_ARRANGEMENT)" "GRID_PITCH=$(GRID_PITCH)" "SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER)")
 
 $(LAYOUT_SETTINGS): FORCE
 	@mkdir -p $(dir $@)
@@ -214,8 +223,8 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.odb
 
 # Timing ECO of the routed layout
 # Where setup or hold misses, the stage repairs it on the routed database, and
-# otherwise copies the route's database, DEF and SPEF. ECO_EDITS may name a
-# script of edits to apply first. The GDS, the clock reports, sign-off and the
+# otherwise copies the route's database, DEF and SPEF. ECO_EDITS may name
+# scripts of edits to apply first, in order. The GDS, the clock reports, sign-off and the
 # hand-off views read the stage's outputs.
 ECO_EDITS ?=
 export ECO_EDITS

@@ -115,8 +115,18 @@ foreach inst [$block getInsts] {
 # net of the leaf buffer or of one of its ancestors, whichever brings the
 # SRAM nearest that offset on placement estimates. The wire then runs to the
 # buffer's small input pin, not to the SRAM's 25 fF pin.
+#
+# With SRAM_CLOCK_BUFFER set to tap, the buffer stands beside the driver of
+# the net that it hangs on and drives the wire to the SRAM itself. Taps one
+# level above the leaves lie up to 90 um from their SRAMs, and in run n2 three
+# such wires on one tree net slowed that net by 25 ps at SS and every
+# register below it.
 set tree_master [[ord::get_db] findMaster $tree_buffer]
 set sram_offset [expr {[info exists ::env(SRAM_CLOCK_OFFSET)] ? $::env(SRAM_CLOCK_OFFSET) : ""}]
+set sram_buffer_place [expr {[info exists ::env(SRAM_CLOCK_BUFFER)] && $::env(SRAM_CLOCK_BUFFER) ne "" ? $::env(SRAM_CLOCK_BUFFER) : "pin"}]
+if {$sram_buffer_place ni {pin tap}} {
+  error "SRAM_CLOCK_BUFFER is pin or tap, not $sram_buffer_place"
+}
 if {$sram_offset ne ""} {
   estimate_parasitics -placement
   set arrivals [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -164,8 +174,18 @@ dict for {inst net} $sram_clocks {
     set tap $nearest
     set chosen $parent
     set chosen_error ""
+    set chosen_location [$buffer getLocation]
     while {$tap ne ""} {
       set tap_net [[$tap findITerm A] getNet]
+      set driver ""
+      foreach iterm [$tap_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$sram_buffer_place eq "tap" && $driver ne ""} {
+        $buffer setLocation {*}[$driver getLocation]
+      }
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $tap_net
       estimate_parasitics -placement
@@ -174,17 +194,13 @@ dict for {inst net} $sram_clocks {
       if {$chosen_error eq "" || abs($arrival - $sram_target) < $chosen_error} {
         set chosen $tap_net
         set chosen_error [expr {abs($arrival - $sram_target)}]
-      }
-      set driver ""
-      foreach iterm [$tap_net getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set driver [$iterm getInst]
-        }
+        set chosen_location [$buffer getLocation]
       }
       set tap $driver
     }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $chosen
+    $buffer setLocation {*}$chosen_location
     set parent $chosen
   }
   puts [format "%s on %s beside %s, %.1f um away" [$inst getName] [$parent getName] [$nearest getName] [expr {$best / double($dbu)}]]

@@ -184,10 +184,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Apply the hand edits
-if {$edits ne ""} {
-  puts "eco: applying the edits in $edits"
-  source $edits
+# Apply the hand edits, each file in turn
+foreach edit $edits {
+  puts "eco: applying the edits in $edit"
+  source $edit
 }
 
 # Repair setup by sizing, then with buffers where sizing is not enough

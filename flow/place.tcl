@@ -131,6 +131,64 @@ foreach inst $held_cells {
 # multipliers.
 puts "pass-through repeaters moved into the rows of their bits: [line_up_repeaters]"
 
+# Move the compact derivative's AXI output registers to the rows of their pins
+# Under the SRAMs the placer drew 35 of the 40 write address registers 60 to
+# 80 um west of their pins, towards the crossing that feeds them, which added
+# up to 148 ps of clock-to-output (run h4). Each register and the inverter
+# behind it go to the row of the pin, west of the second pass-through column,
+# and detailed placement makes room. A fence there instead changed the whole
+# placement and cost about 45 ps of setup elsewhere (runs n2 and n3).
+if {[info exists ::env(SRAM_ARRANGEMENT)] && $::env(SRAM_ARRANGEMENT) eq "index_column"} {
+  set column [lindex [[$block findRegion passthrough_east] getBoundaries] 0]
+  set east [expr {[$column xMin] - round(0.54 * $dbu)}]
+  set next_x {}
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {![string match axi_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+
+    # Walk back from the pin through inverters and buffers to the register
+    set chain {}
+    set net [$bterm getNet]
+    set register ""
+    for {set step 0} {$step < 3} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        set register $inst
+        break
+      }
+      if {![regexp {^(BUF|INV)} $master]} {
+        break
+      }
+      lappend chain $inst
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$register eq "" || [$register getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+
+    # Place the register, then the inverter east of it, from the column westwards
+    set pin_box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set row_y [expr {$core_bottom + (($pin_y - $core_bottom) / $row_height) * $row_height}]
+    set x [expr {[dict exists $next_x $row_y] ? [dict get $next_x $row_y] : $east}]
+    foreach inst [concat $chain [list $register]] {
+      set x [expr {$x - [[$inst getMaster] getWidth]}]
+      $inst setOrient [dict get $rows $row_y]
+      $inst setLocation $x $row_y
+      incr moved
+    }
+    dict set next_x $row_y $x
+  }
+  puts "AXI output registers and their inverters moved to the rows of their pins: $moved"
+}
+
 # Stop on an endpoint that no constraint times
 # Scan inputs are left out, because the chains are stitched only after this
 # stage.
