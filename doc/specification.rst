@@ -326,7 +326,8 @@ brings it nearest 40 ps early, and the steps between tree levels, about 60
 ps, set the width of the window. The early clock costs setup into the SRAM
 inputs, which keep more than 150 ps at SS, and gives it to the read paths
 from the SRAMs. The 1.066 GHz grade keeps release 1.0's SRAM clocks, which
-hang beside the nearest leaf buffer and arrive near the mean.
+hang beside the nearest leaf buffer and arrive near the mean. The compact
+derivative clocks its SRAMs earlier still (see Compact derivative).
 
 Scan
 ----
@@ -469,6 +470,42 @@ released pitch (``GRID_PITCH``): M5 and M6 every 8.64 um, M7, M8 and M9 every
 17.28 um. The rails' share of the drop falls with the square of the pitch and
 the straps' share with the pitch, which gives 1.4% to 1.75%. The grid stage
 also draws the straps beside the SRAMs, as in the 1.2 GHz grade.
+
+SRAM clocks and hold. From release 1.6 the derivative clocks its SRAMs about
+90 ps before the registers' mean at SS (``SRAM_CLOCK_OFFSET``), in a window of
+94 to 145 ps once routed in run n5 (42 to 73 ps at FF), so that write data launched
+near the mean meet the SRAM views' 50 ps of hold without padding. The hold
+need is the same at any period, and at 1.066 GHz the SRAM inputs have the
+room to pay for it: with the SRAMs clocked after the mean their worst setup
+slack was 186 ps at SS (run m3), and in run n5 it is 150 ps (``u_ram2``,
+``addr_in``), while the read paths keep 477 ps or more. The grade's 40 ps target (run n1)
+left four SRAMs only 24 to 38 ps early, because the tree levels lie 50 to 60
+ps apart, and they kept 337 hold buffers. Each SRAM's clock buffer stands
+beside the driver of the tree net that it hangs on (``SRAM_CLOCK_BUFFER`` =
+tap) and drives the wire to the SRAM itself. Buffers at the SRAM pins, as in
+the 1.2 GHz grade, put up to 87 um of wire on a tree net one level above the
+leaves and made every register below it 25 ps late (run n2). Hold repair may
+also use the kit's delay cells HB1xp67 to HB4xp67, as in the grade.
+
+Hold repair pads on placement and global-route estimates, which read the
+padded ends 20 ps or more worse than the extracted routes on most of them
+(runs h3 and h4). The derivative's ECO stage therefore takes out each hold
+buffer whose paths keep 5 ps over the stage's 3 ps margin in every scene
+without it, where the net that drives it keeps 30 ps of setup over the worst
+(``flow/trim_hold_buffers.tcl``), before it pads and repairs what misses.
+
+These settings differ from the 1.066 GHz grade's because the grade's layouts
+are released and must rebuild byte for byte, while the derivative is a
+layout of its own. They change no port, pin or outline.
+
+AXI outputs. The 196 registers that drive the AXI outputs, and the inverter
+behind each, are moved to the rows of their pins after global placement,
+west of the second pass-through column, and detailed placement makes room.
+Left to the placer under the SRAMs they sat up to 80 um west of their pins,
+towards the crossing that feeds them, with up to 148 ps more clock-to-output
+(run h4). A fence instead changed the whole placement and cost about 45 ps of
+setup in the compressor (runs n2 and n3). The crossing's read side now drives
+them over the longer wire, on ``aclk`` with its 1.25 ns period.
 
 Pins. The vertex and index pins are north over the logic, the triangle and
 status pins south under the file, the pass-through west and east on M6 and the

@@ -51,6 +51,11 @@ m1        ``a60c262`` + ECO routed, ECO fail 32        +29.3 (fl) 0.0        -7.
 m2        ``a60c262`` + ECO compact, signoff 32        +7.0       0.0        +8.3        0        0     47,314    8,012
 m3        ``a60c262`` + ECO compact, signoff 32        +71.0      0.0        +4.6        0        0     45,963    7,880
 r16       ``a60c262`` + ECO sign-off, all 6  32        +71.0      0.0        +4.6        0        0     45,963    7,880
+n1        ``a60c262`` + ECO routed, compact  32        +55.3 (fl) 0.0        +4.4 (fl)   0        n/a   43,701    n/a
+n2        ``a60c262`` + ECO routed, compact  32        +6.9 (fl)  0.0        +4.5 (fl)   0        n/a   43,663    n/a
+n3        ``a60c262`` + ECO routed, compact  32        +3.9 (fl)  0.0        +9.1 (fl)   0        n/a   43,944    n/a
+n4        ``a60c262`` + ECO routed, compact  32        +52.6 (fl) 0.0        +3.1 (fl)   0        n/a   43,530    n/a
+n5        ``a60c262`` + ECO compact, signoff 32        +49.0      0.0        +7.6        0        0     43,369    7,696
 ========= ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 t1 timed release 1.1's layout against the 1.2 GHz grade's constraints, with
@@ -101,6 +106,11 @@ utilization, each from a changed floorplan; m3's is release 1.5's layout.
 m1 stopped in its ECO stage, and m2's sign-off failed on the port registers'
 skew. r16 is release 1.5's run, and its row is the derivative's; ``d6.rst``
 records DRC draws of the derivative.
+
+Run h4 traced release 1.5's derivative and changed nothing. Runs n1 to n5
+built the derivative of release 1.6 from its placement or clock tree on; n4's
+row is before the trial of hold trimming on its ECO stage, and n5's layout is
+release 1.6's.
 
 Run b1 ran two bench runs and no flow, so it has no row. It showed with
 ``make check-small-cull-reset-damaged`` that reset_compute and reset_both

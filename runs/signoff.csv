@@ -46,19 +46,19 @@ vpc_top_1200_small_cull,timed_endpoints,46208
 vpc_top_1200_small_cull,wire_length_um,420763
 vpc_top_compact,bench_triangle_rate_permille,1000
 vpc_top_compact,bench_vertex_rate_permille,1000
-vpc_top_compact,cell_area_um2,7880.4
+vpc_top_compact,cell_area_um2,7696.39
 vpc_top_compact,core_area_um2,21919
 vpc_top_compact,die_area_um2,22581.5
 vpc_top_compact,excepted_endpoints,972
 vpc_top_compact,exceptions,12
-vpc_top_compact,hold_slack_ns,0.004642
+vpc_top_compact,hold_slack_ns,0.007623
 vpc_top_compact,max_delays_ns,0.938
 vpc_top_compact,period_ns,0.938
-vpc_top_compact,power_mw,57.0479
-vpc_top_compact,setup_slack_ns,0.071013
+vpc_top_compact,power_mw,56.7369
+vpc_top_compact,setup_slack_ns,0.048973
 vpc_top_compact,synth_cells,37382
 vpc_top_compact,timed_endpoints,46208
-vpc_top_compact,wire_length_um,412169
+vpc_top_compact,wire_length_um,407415
 vpc_top_grid,bench_triangle_rate_permille,1000
 vpc_top_grid,bench_vertex_rate_permille,1000
 vpc_top_grid,cell_area_um2,7796.13
