@@ -254,6 +254,39 @@ port budget of the 1.066 GHz grade, so the top's own constraints stand, but
 time the top again with the new models. The block's share of the drop stays
 2.0% on each rail, which leaves the top 1.0%, as for the released macros.
 
+Release 1.6: compact derivative, new layout
+-------------------------------------------
+
+Release 1.6 replaces the compact derivative's layout. What the GPU top sees of
+the macro stays as in release 1.5: the outline, the LEF (byte for byte), the
+pin order file and every pin position, the supply pins, the macro name and
+the block's 2.0% share of the drop on each rail. Take the new timing models
+and power from ``views/compact/`` and time the top again with them.
+
+================== ============================================================
+View               Release 1.6 against release 1.5
+================== ============================================================
+LEF, pin order     unchanged, byte for byte
+Timing models      the same pins and arcs; 4,342 of the 6,444 SS tables and
+                   4,003 of the FF tables move by more than 1 ps
+Largest moves      AXI clock-to-output earlier, up to -180.8 ps at SS
+                   (``axi_wdata[68]``, 478.5 to 298.7 ps); ``idx_last`` setup
+                   +61.2 ps at SS (-81.0 to -19.8 ps); ``vtx_last`` hold
+                   +21.6 ps at SS
+AXI outputs        every ``axi_awaddr`` bit within 12.1 ps of release 1.4's
+                   1.066 GHz macro at SS (``axi_awaddr[19]`` 315.6 ps)
+Power at TT        56.74 mW on the patched workload, against 57.05 mW
+Static IR drop     1.258% on ``VDD``, 1.398% on ``VSS``, against 1.262% and
+                   1.406%
+Clock arrivals     ``clk`` at SS 311.5 ps mean, skew 39.8 ps, against 319.1
+                   and 50.0 ps
+================== ============================================================
+
+The figures are run n5's sign-off and views, and the moves were read with
+``flow/compare_models.py`` from release 1.5's models to release 1.6's. Every
+port budget of the 1.066 GHz grade is still met, so the top's constraints
+stand.
+
 Placing the copies
 ------------------
 

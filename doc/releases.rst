@@ -1,6 +1,77 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 is commit ``89c528e``, built and judged by run r17. It replaces
+the compact derivative's layout with one of the same outline, SRAM
+arrangement, file region and pins (the LEF and the pin order are release
+1.5's byte for byte), with new timing models and less power. Release 1.5
+stays buildable from its commit, and the other five layouts are unchanged:
+run r17 built their DEF and SPEF byte for byte as run r16.
+
+Changes
+~~~~~~~
+
+Run h4 traced release 1.5's derivative first. Its SRAMs came 6 to 34 ps after
+the registers' mean, so their write data were padded with 1,877 hold buffers,
+and on the placement estimates that the padding used they came up to 68 ps
+after it, so most padded ends kept 20 ps or more to spare. Its AXI write
+address registers sat up to 80 um west of their pins, and the extra DRC rule
+was ``GATE.S.1``, drawn where a single-site filler, whose gate the kit draws
+0.5 nm shorter, stands between two cells. Runs n1 to n5 then built the new
+layout:
+
+- The SRAMs are clocked about 90 ps before the registers' mean at SS from
+  buffers beside the tree nets that they hang on (``SRAM_CLOCK_OFFSET``,
+  ``SRAM_CLOCK_BUFFER``), and hold repair may use the kit's delay cells. The
+  1.2 GHz grade's 40 ps target left four SRAMs late by a tree step (run n1),
+  and buffers at the SRAM pins loaded the tree (run n2).
+- The 196 AXI output registers move to the rows of their pins after global
+  placement. A fence there cost 45 ps of setup elsewhere (runs n2 and n3).
+- The ECO stage takes out each hold buffer that the extracted routes show
+  was not needed (``flow/trim_hold_buffers.tcl``, runs n4 and n5).
+- ``make check-small-cull-reset-damaged`` shows the bench failing on a copy of
+  the patched RTL whose compute reset leaves ``small`` set (run b1), and
+  ``eco/small_cull/readme.patch`` makes the patched copy's READMEs describe
+  the patched cases. ``make port-path`` reports a port's path stage by stage.
+
+The ``GATE.S.1`` markers are the kit's cells' and follow where single-site
+gaps fall, so the new layout keeps some (11 in the default draw, at one
+filler); sign-off does not judge the rule.
+
+Targets
+~~~~~~~
+
+The figures are run n5's, whose layout the release run built again.
+``runs/n5.rst`` sets them against run m3.
+
+================================ ========================== ============================
+Target                           Compact derivative         Limit
+================================ ========================== ============================
+Sign-off                         SIGNOFF PASS (n5, r17)     the derivative's limits
+Setup, func SS                   +49.0 ps                   at least 0
+One-cycle file read, SS (flow)   +118.8 ps                  at least 0
+Hold at FF, SS                   +7.6, +15.8 ps             at least 0, 8 ps uncertainty
+Shift mode, setup at SS          +253.1 ps                  at least 0
+Hold buffers, SRAM inputs        0 (m3: 1,877)              at most 300
+Hold buffers, ports              675 (m3: 1,426)            at most 5% over m3
+Hold buffers, scan links         16 (m3: 9)                 at most 5% over m3: missed
+Hold buffers, other              106 (m3: 267)              at most 5% over m3
+``axi_awaddr`` clock-to-output   at most 12.1 ps over k5    within 20 ps of run k5
+Placed cells                     43,369 (m3: 45,963)        below run m3
+Standard-cell area               7,696 um2 (m3: 7,880)      below run m3
+Power at TT, patched workload    56.74 mW (m3: 57.05)       below run m3
+SLVT share                       0% (LVT 9.58%)             at most 25%
+Drop, VDD and VSS                1.258%, 1.398%             3%, 2.0% goal
+``clk`` insertion, skew at SS    311.5, 39.8 ps             about 300 ps
+Port registers from the mean     20.7 ps                    at most 47 ps
+================================ ========================== ============================
+
+The scan links' 16 hold buffers are each needed on the routed layout; run n4,
+without the AXI move, had 9. The miss stays listed in the README.
+
 Release 1.5
 -----------
 

@@ -396,6 +396,12 @@ cull writes under the build folder. Its sign-off limits hold the die to at
 most 23,000 um2 and the drop to at most 2.0% a rail.
 
 .. image:: images/vpc_top_compact_routed.png
+   :alt: Routed layout of the compact derivative in release 1.6
+
+The picture shows release 1.6's routed layout (run n5, ``make picture
+DERIVATIVE=compact PICTURE_STAGE=eco``): the file fence on the west, the four
+position SRAMs in columns with the index pair in the fifth by the east strip,
+and the drain, crossing and AXI manager in the rows under the SRAMs.
 
 Outline. Synthesis gives 6,168 um2 of cells, flops counted at the size of
 their scan twins, and the SRAMs take 7,022 um2, so 60% asks for a core of

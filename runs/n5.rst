@@ -42,6 +42,7 @@ Hold buffers: ports, SRAMs, scan, other    1,426, 1,877, 9, 267   675, 0, 16, 10
 SRAM clocks from the mean at SS            +5.9 to +33.5 ps       -93.9 to -145.4 ps
 SRAM clocks from the mean at FF            +5.5 to +33.4 ps       -41.7 to -72.9 ps
 Setup, func SS                             +71.0 ps               +49.0 ps
+One-cycle file read at SS (flow)           +128.3 ps              +118.8 ps
 Worst SRAM input setup at SS (flow)        +186.1 ps              +149.7 ps
 Worst SRAM read setup at SS (flow)         +369.5 ps              +477.4 ps
 Hold at FF, SS                             +4.6, +22.3 ps         +7.6, +15.8 ps
@@ -49,6 +50,7 @@ Shift setup at SS                          +242.8 ps              +253.1 ps
 ``axi_awaddr[19]`` clock-to-output, SS     460.3 ps               315.6 ps (k5: 321.0)
 Placed cells                               45,963                 43,369
 Standard-cell area                         7,880 um2              7,696 um2
+SLVT and LVT shares                        0%, 9.33%              0%, 9.58%
 Power at TT, patched workload              57.05 mW               56.74 mW
 Leakage at TT                              n/a                    0.78 mW
 Drop, VDD and VSS                          1.262%, 1.406%         1.258%, 1.398%
