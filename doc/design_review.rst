@@ -129,3 +129,36 @@ C5   The compressor's 72 bits leave the file east on   minor    The specificatio
      M6 beside about 180 pass-through wires, so the             and counts the tracks: about 250 of 680.
      two do share a track direction over the fence.
 ==== ================================================= ======== ================================================ ==========================================
+
+Compact derivative, release 1.6
+-------------------------------
+
+The changes of release 1.6 (the specification's SRAM clocks, SRAM clocks and
+hold, and AXI outputs paragraphs, with their scripts) were reviewed after
+run n5 and before the release, by a reviewer who had the requirements, the
+specification, the scripts and the run records. The SRAM budgets at both
+corners, the SRAM clock window and the port bands were recomputed and held.
+The layout was not changed for these findings, so each stays open for the
+next layout of the derivative.
+
+==== ================================================= ======== ================================================ ==========================================
+ID   Failing case                                      Severity Fix                                              Covered by
+==== ================================================= ======== ================================================ ==========================================
+D1   ``axi_awvalid`` sits four cells behind its pin    moderate None in release 1.6: the specification and run   Liberty views of release 1.6 (466.9 ps,
+     (two buffers and an inverter), but the move walks          n5 state the miss. The walk should follow        within the 500 ps budget); not checked
+     three, so its register stays 72 um from the pin            buffers and inverters to the register and stop   by any own check
+     without a message.                                         on a pin that it cannot trace.
+D2   The trim judges the worst path through a buffer   minor    None: no HB3 or HB4 was taken out in run n5.     Sign-off hold of run n5 (+7.6 ps at FF)
+     on one edge, and HB4 delays differ by 7.6 ps               The trim should take the larger of the rise
+     between rise and fall at FF, so a path of the              and fall delays.
+     other edge may keep 3 ps, not 8.
+D3   The hold reports count ``hold*`` buffers, not     minor    Run n5's record gives both counts: 16 scan-link  ``make hold-report`` (``hold*`` only)
+     the ECO's ``pad_hold`` buffers, two of which sit           buffers, 18 with the pad buffers.
+     on scan links in run n5.
+D4   The AXI outputs paragraph put the crossing's      minor    The specification gives the 938 ps bound of the  Sign-off's slack of run n5 (250 ps on the
+     paths into the moved registers on ``aclk``; they           ``clk`` to ``aclk`` paths.                       worst crossing path, flow)
+     run from ``clk`` storage under a 938 ps bound.
+D5   The SRAM checks' 50 ps of hold carry no derate,   minor    None in release 1.6. The SRAM inputs' hold at    Sign-off's hold at FF and SS
+     and with no padding left at SRAM inputs the                FF keeps 24 ps or more on the review's count.
+     typical-only view has no margin of its own.
+==== ================================================= ======== ================================================ ==========================================

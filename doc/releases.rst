@@ -28,8 +28,9 @@ layout:
   ``SRAM_CLOCK_BUFFER``), and hold repair may use the kit's delay cells. The
   1.2 GHz grade's 40 ps target left four SRAMs late by a tree step (run n1),
   and buffers at the SRAM pins loaded the tree (run n2).
-- The 196 AXI output registers move to the rows of their pins after global
-  placement. A fence there cost 45 ps of setup elsewhere (runs n2 and n3).
+- The AXI output registers move to the rows of their pins after global
+  placement (195 of 196; ``axi_awvalid`` is missed). A fence there cost 45
+  ps of setup elsewhere (runs n2 and n3).
 - The ECO stage takes out each hold buffer that the extracted routes show
   was not needed (``flow/trim_hold_buffers.tcl``, runs n4 and n5).
 - ``make check-small-cull-reset-damaged`` shows the bench failing on a copy of
@@ -57,7 +58,7 @@ Hold at FF, SS                   +7.6, +15.8 ps             at least 0, 8 ps unc
 Shift mode, setup at SS          +253.1 ps                  at least 0
 Hold buffers, SRAM inputs        0 (m3: 1,877)              at most 300
 Hold buffers, ports              675 (m3: 1,426)            at most 5% over m3
-Hold buffers, scan links         16 (m3: 9)                 at most 5% over m3: missed
+Hold buffers, scan links         16, 18 with pads (m3: 9)   at most 5% over m3: missed
 Hold buffers, other              106 (m3: 267)              at most 5% over m3
 ``axi_awaddr`` clock-to-output   at most 12.1 ps over k5    within 20 ps of run k5
 Placed cells                     43,369 (m3: 45,963)        below run m3

@@ -504,14 +504,19 @@ These settings differ from the 1.066 GHz grade's because the grade's layouts
 are released and must rebuild byte for byte, while the derivative is a
 layout of its own. They change no port, pin or outline.
 
-AXI outputs. The 196 registers that drive the AXI outputs, and the inverter
-behind each, are moved to the rows of their pins after global placement,
-west of the second pass-through column, and detailed placement makes room.
-Left to the placer under the SRAMs they sat up to 80 um west of their pins,
-towards the crossing that feeds them, with up to 148 ps more clock-to-output
-(run h4). A fence instead changed the whole placement and cost about 45 ps of
-setup in the compressor (runs n2 and n3). The crossing's read side now drives
-them over the longer wire, on ``aclk`` with its 1.25 ns period.
+AXI outputs. The registers that drive the AXI outputs, and the inverters and
+buffers between each register and its pin, are moved to the rows of their
+pins after global placement, west of the second pass-through column, and
+detailed placement makes room. Left to the placer under the SRAMs they sat up
+to 80 um west of their pins, towards the crossing that feeds them, with up to
+148 ps more clock-to-output (run h4). A fence instead changed the whole
+placement and cost about 45 ps of setup in the compressor (runs n2 and n3).
+The move walks back at most three cells from each pin, so in run n5 it moved
+195 registers and 230 other cells and missed ``axi_awvalid``, whose register
+stands four cells back and stays 72 um from its pin (466.9 ps of
+clock-to-output at SS, within the 500 ps budget). The crossing's storage now
+drives the moved registers over the longer wire, on paths from ``clk`` to
+``aclk`` that the constraints bound at 938 ps; the worst keeps 250 ps.
 
 Pins. The vertex and index pins are north over the logic, the triangle and
 status pins south under the file, the pass-through west and east on M6 and the

@@ -4,8 +4,9 @@ Run n5: release 1.6's compact derivative
 Run n5 built the compact derivative from placement on with every fix of runs
 n1 to n4: the SRAMs clocked about 90 ps before the registers' mean from
 buffers beside their tree taps, the kit's delay cells for hold repair, the
-196 AXI output registers and their inverters moved to the rows of their pins
-after global placement (425 cells), and the ECO stage's
+AXI output registers and the cells between them and their pins moved to the
+rows of their pins after global placement (195 registers and 230 other
+cells; the walk of three cells missed ``axi_awvalid``, four cells back), and the ECO stage's
 ``flow/trim_hold_buffers.tcl`` ahead of its padding and repair. The
 floorplan is run m3's, and so are the outline, the SRAM arrangement, the file
 fence and every pin: ``views/compact/vpc_top.pins`` and the LEF are release
@@ -65,6 +66,11 @@ are the index SRAMs (174.68, 50.54) on VDD and (174.68, 96.48) on VSS.
 
 Misses and what was not checked
 -------------------------------
+
+The hold buffer classes count the repair's buffers (``hold*``). The ECO
+stage's four pad buffers (``pad_hold``) come on top, two of them on scan
+links, so with them the scan links take 18; run m3's three pad buffers, one on
+a scan link, were left out of its figures in the same way.
 
 The scan links take 16 hold buffers against 9 in run m3, over the bound of 5%
 above it. Each of the 16 is needed on the routed layout: without it a link
