@@ -68,10 +68,12 @@ SLVT share                       0% (LVT 9.58%)             at most 25%
 Drop, VDD and VSS                1.258%, 1.398%             3%, 2.0% goal
 ``clk`` insertion, skew at SS    311.5, 39.8 ps             about 300 ps
 Port registers from the mean     20.7 ps                    at most 47 ps
+DRC windows judged, markers      175 of 240 (73%), 0        three quarters: missed
 ================================ ========================== ============================
 
 The scan links' 16 hold buffers are each needed on the routed layout; run n4,
-without the AXI move, had 9. The miss stays listed in the README.
+without the AXI move, had 9. The 32 draws of run d7 left 65 windows over the
+SRAM columns unjudged. Both misses stay listed in the README.
 
 Release 1.5
 -----------

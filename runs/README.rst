@@ -56,6 +56,7 @@ n2        ``a60c262`` + ECO routed, compact  32        +6.9 (fl)  0.0        +4.
 n3        ``a60c262`` + ECO routed, compact  32        +3.9 (fl)  0.0        +9.1 (fl)   0        n/a   43,944    n/a
 n4        ``a60c262`` + ECO routed, compact  32        +52.6 (fl) 0.0        +3.1 (fl)   0        n/a   43,530    n/a
 n5        ``a60c262`` + ECO compact, signoff 32        +49.0      0.0        +7.6        0        0     43,369    7,696
+r17       ``a60c262`` + ECO sign-off, all 6  32        +49.0      0.0        +7.6        0        0     43,369    7,696
 ========= ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 t1 timed release 1.1's layout against the 1.2 GHz grade's constraints, with
@@ -112,6 +113,9 @@ built the derivative of release 1.6 from its placement or clock tree on; n4's
 row is before the trial of hold trimming on its ECO stage, and n5's layout is
 release 1.6's.
 
+r17 is release 1.6's run, and its row is the derivative's; ``d7.rst``
+records DRC draws of release 1.6's derivative.
+
 Run b1 ran two bench runs and no flow, so it has no row. It showed with
 ``make check-small-cull-reset-damaged`` that reset_compute and reset_both
 fail on a copy of the patched RTL whose compute reset leaves ``small`` set.
@@ -124,6 +128,6 @@ rows of release 1.2), written by ``signoff run
 signoff/vpc_top_1200.toml --record``, and those of release 1.4's ECO
 layouts under ``vpc_top_small_cull`` (run k5) and
 ``vpc_top_1200_small_cull`` (run k4's layout, recorded at k5's commit), and
-those of the compact derivative under ``vpc_top_compact`` (run m3). The
+those of the compact derivative under ``vpc_top_compact`` (run n5, in place of run m3's). The
 sign-off
 command compares every later run of each configuration with its rows.
