@@ -259,7 +259,6 @@ module vpc_tb;
   int bank_drained_edge [MAX_LINES];
   int oldest_busy_bank = 0;
   int banks_busy_edge = -NEVER;
-  int latency_exempt = 0;
   int idle_rise_checked = 0;
   int vtx_stall_run = 0;
   int hold_from_edge = 0;
@@ -759,10 +758,14 @@ module vpc_tb;
       fail($sformatf("vtx_ready %b idx_ready %b while the compute side is in reset (clk edge %0d)", vtx_ready, idx_ready,
                      edge_number));
 
+    // The port valids are 0 from the edge at which the reset takes effect, as the readys are
+    if ((reset_low_edges >= 3 || releasing) && (tri_valid || pt_out_valid))
+      fail($sformatf("valid output in compute reset: tri_valid %b pt_out_valid %b (clk edge %0d)", tri_valid, pt_out_valid,
+                     edge_number));
+
     // Registers take the reset on the edge after it takes effect, and on the edge that ends it
-    if ((reset_low_edges >= 4 || releasing) && (tri_valid || pt_out_valid || stat_flush_done || stat_error != 0))
-      fail($sformatf("output active in compute reset: tri_valid %b pt_out_valid %b stat_flush_done %b stat_error %b",
-                     tri_valid, pt_out_valid, stat_flush_done, stat_error));
+    if ((reset_low_edges >= 4 || releasing) && (stat_flush_done || stat_error != 0))
+      fail($sformatf("output active in compute reset: stat_flush_done %b stat_error %b", stat_flush_done, stat_error));
 
     // Open the window in which no burst of the interrupted case may start
     if (releasing && reset_high_edges == 2 && memory.case_interrupted)
@@ -938,29 +941,27 @@ module vpc_tb;
       fail($sformatf("case %s: record %0d (index beat %0d) is %032h, expected %032h", case_name, tri_next,
                      tri_map[tri_next], tri_data, tri_records[tri_next][124:0]));
 
-    // Check the latency from the later of the index and vertex takes, unless both index banks may have been busy
+    // Check the latency from the later of the index and vertex takes
     if (check_latency) begin
       int beat;
       int start;
       int latency;
+      string banks_note;
       beat = int'(tri_map[tri_next]);
       start = idx_take_edge[beat];
       if (vtx_take_edge[idx_named_line[beat]] > start)
         start = vtx_take_edge[idx_named_line[beat]];
       latency = tri_first_edge - start;
-      if (banks_busy_edge + BANK_RELEASE_CYCLES >= start && latency > LATENCY_WRITTEN) begin
-        latency_exempt++;
-        latency = 0;
-      end
+      banks_note = banks_busy_edge + BANK_RELEASE_CYCLES >= start ? ", both index banks busy" : "";
       if (latency < 0)
         fail($sformatf("case %s: record %0d offered before index beat %0d and its vertex line %0d were taken",
                        case_name, tri_next, beat, idx_named_line[beat]));
       if (latency > LATENCY_BOUND)
-        fail($sformatf("case %s: record %0d (index beat %0d) offered %0d cycles after its last input, bound %0d",
-                       case_name, tri_next, beat, latency, LATENCY_BOUND));
+        fail($sformatf("case %s: record %0d (index beat %0d) offered %0d cycles after its last input, bound %0d%s",
+                       case_name, tri_next, beat, latency, LATENCY_BOUND, banks_note));
       if (vtx_take_edge[idx_named_line[beat]] + 3 <= idx_take_edge[beat] && latency > LATENCY_WRITTEN)
-        fail($sformatf("case %s: record %0d (index beat %0d) offered %0d cycles after its indices, its vertices written earlier, bound %0d",
-                       case_name, tri_next, beat, latency, LATENCY_WRITTEN));
+        fail($sformatf("case %s: record %0d (index beat %0d) offered %0d cycles after its indices, its vertices written earlier, bound %0d%s",
+                       case_name, tri_next, beat, latency, LATENCY_WRITTEN, banks_note));
       if (latency > latency_max)
         latency_max = latency;
       latency_checked++;
@@ -1352,8 +1353,8 @@ module vpc_tb;
     $display("vpc_tb: case %s: stat_idle rose with the ports quiet after %0d FLUSH pulses in the run so far", case_name,
              idle_rise_checked);
     if (check_latency)
-      $display("vpc_tb: case %s: %0d records within the latency bound, longest %0d cycles, %0d later while both index banks were busy",
-               case_name, latency_checked, latency_max, latency_exempt);
+      $display("vpc_tb: case %s: %0d records within the latency bound, longest %0d cycles", case_name, latency_checked,
+               latency_max);
   endtask
 
   task automatic start_case();

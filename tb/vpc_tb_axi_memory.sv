@@ -266,9 +266,9 @@ module vpc_tb_axi_memory (
       burst_in_progress = 1'b0;
       aw_stalled = 1'b0;
       w_stalled = 1'b0;
-      if (checks_on && reset_edges >= 4) begin
+      if (checks_on && reset_edges >= 3) begin
         if ({axi_awvalid, axi_awaddr, axi_awlen, axi_wvalid, axi_wdata, axi_wstrb, axi_wlast, axi_bready} !== '0)
-          fail("AXI outputs are not 0 during the fabric reset");
+          fail($sformatf("AXI outputs are not 0 during the fabric reset (aclk edge %0d of the reset)", reset_edges));
       end
     end else begin
       if (reset_edges > 0) begin
