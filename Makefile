@@ -63,7 +63,7 @@ TOP_SDC ?= tests/top/vpc_pair_1200.sdc
 SIGNOFF_CONFIG ?= signoff/vpc_top_1200.toml
 else ifeq ($(GRADE),1066)
 LAYOUT_VTS := RVT LVT
-SRAM_STRAPS := 0
+SRAM_STRAPS := 1
 SRAM_CLOCK_OFFSET :=
 HOLD_CELLS :=
 ECO_HOLD_MARGIN := 3.0
@@ -74,10 +74,9 @@ endif
 CLK_PERIOD_PS ?= 938
 
 # Compact derivative
-# DERIVATIVE=compact builds a second 1.066 GHz layout of release 1.4's
-# function in a folder of its own, at 60% starting utilization. Its netlist is
-# the full synthesis of the patched sources that the small-triangle cull
-# writes under the build folder. The core is then too short for the index
+# DERIVATIVE=compact builds a second 1.066 GHz layout in a folder of its own,
+# at 60% starting utilization, from the grades' synthesized netlist. The core
+# is then too short for the index
 # SRAMs under the position SRAMs, so the two are stacked in a column of their
 # own (SRAM_ARRANGEMENT), and the grid stage draws the straps beside the SRAMs,
 # as in the 1.2 GHz grade.
@@ -105,8 +104,8 @@ ECO_EDITS := flow/trim_hold_buffers.tcl flow/pad_hold_ends.tcl
 SRAM_CLOCK_OFFSET := -90
 SRAM_CLOCK_BUFFER := tap
 HOLD_CELLS := $(foreach size,1 2 3 4,$(foreach flavor,R L,HB$(size)xp67_ASAP7_75t_$(flavor)))
-LAYOUT_NETLIST := $(BUILD)/small_cull/synth/vpc_top.synth.v
-LAYOUT_NETLIST_PREREQUISITE := $(CONTENT_DIR)/$(LAYOUT_NETLIST).sha1
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+LAYOUT_NETLIST_PREREQUISITE := $(SYNTH_NETLIST)
 CHECK_DIR ?= $(DERIVATIVE_DIR)/checks
 HANDOFF_DIR ?= $(DERIVATIVE_DIR)/handoff
 HANDOFF_WORK ?= $(DERIVATIVE_DIR)/handoff_work

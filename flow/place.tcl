@@ -134,9 +134,9 @@ puts "pass-through repeaters moved into the rows of their bits: [line_up_repeate
 # Move the compact derivative's AXI output registers to the rows of their pins
 # Under the SRAMs the placer drew 35 of the 40 write address registers 60 to
 # 80 um west of their pins, towards the crossing that feeds them, which added
-# up to 148 ps of clock-to-output (run h4). Each register and the inverter
-# behind it go to the row of the pin, west of the second pass-through column,
-# and detailed placement makes room. A fence there instead changed the whole
+# up to 148 ps of clock-to-output (run h4). Each register and the cells
+# between it and its pin go to the row of the pin, west of the second
+# pass-through column, and detailed placement makes room. A fence there instead changed the whole
 # placement and cost about 45 ps of setup elsewhere (runs n2 and n3).
 if {[info exists ::env(SRAM_ARRANGEMENT)] && $::env(SRAM_ARRANGEMENT) eq "index_column"} {
   set column [lindex [[$block findRegion passthrough_east] getBoundaries] 0]
@@ -148,11 +148,15 @@ if {[info exists ::env(SRAM_ARRANGEMENT)] && $::env(SRAM_ARRANGEMENT) eq "index_
       continue
     }
 
-    # Walk back from the pin through inverters and buffers to the register
+    # Walk back from the pin to the register, through buffers, inverters and
+    # the gate that holds the pin at 0 in reset. At a gate, the register's own
+    # net is taken: the one driven by a register outside the reset
+    # synchronizers, or else the one with the fewest pins, since the other
+    # input is a leaf of the reset tree.
     set chain {}
     set net [$bterm getNet]
     set register ""
-    for {set step 0} {$step < 3} {incr step} {
+    for {set step 0} {$step < 5} {incr step} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
         break
@@ -163,17 +167,36 @@ if {[info exists ::env(SRAM_ARRANGEMENT)] && $::env(SRAM_ARRANGEMENT) eq "index_
         set register $inst
         break
       }
-      if {![regexp {^(BUF|INV)} $master]} {
+      lappend chain $inst
+      set next ""
+      set fewest 0
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+          continue
+        }
+        set input_net [$input getNet]
+        set input_driver [$input_net getFirstOutput]
+        if {$input_driver ne "NULL" && [regexp {^(SDF|DFF)} [[[$input_driver getInst] getMaster] getName]] &&
+            ![string match *u_rst* [[$input_driver getInst] getName]]} {
+          set next $input_net
+          break
+        }
+        set pins [llength [$input_net getITerms]]
+        if {$next eq "" || $pins < $fewest} {
+          set next $input_net
+          set fewest $pins
+        }
+      }
+      if {$next eq ""} {
         break
       }
-      lappend chain $inst
-      set net [[$inst findITerm A] getNet]
+      set net $next
     }
     if {$register eq "" || [$register getPlacementStatus] ne "PLACED"} {
       continue
     }
 
-    # Place the register, then the inverter east of it, from the column westwards
+    # Place the cells from the pin's end, then the register, from the column westwards
     set pin_box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set row_y [expr {$core_bottom + (($pin_y - $core_bottom) / $row_height) * $row_height}]
@@ -186,7 +209,7 @@ if {[info exists ::env(SRAM_ARRANGEMENT)] && $::env(SRAM_ARRANGEMENT) eq "index_
     }
     dict set next_x $row_y $x
   }
-  puts "AXI output registers and their inverters moved to the rows of their pins: $moved"
+  puts "AXI output registers and the cells after them moved to the rows of their pins: $moved"
 }
 
 # Stop on an endpoint that no constraint times

@@ -3,7 +3,7 @@
 from collections import namedtuple
 
 Scissor = namedtuple("Scissor", "xmin ymin xmax ymax")
-Raster = namedtuple("Raster", "mode ccw")
+Raster = namedtuple("Raster", "mode ccw small", defaults=(0,))
 
 CULL_NONE = 0
 CULL_FRONT = 1
@@ -11,10 +11,12 @@ CULL_BACK = 2
 CULL_BOTH = 3
 
 DEFAULT_SCISSOR = Scissor(0, 0, 32768, 32768)
-DEFAULT_RASTER = Raster(CULL_NONE, 1)
+DEFAULT_RASTER = Raster(CULL_NONE, 1, 0)
 
 TILE_SHIFT = 13
 TILE_MASK = 0x3FF
+PIXEL_STEPS = 256
+CENTER_OFFSET = 128
 
 
 def signed_area(points):
@@ -49,6 +51,18 @@ def misses_scissor(points, scissor):
     return max(xs) < left or min(xs) >= right or max(ys) < top or min(ys) >= bottom
 
 
+def holds_center(low, high):
+    # Take the first center at or above low, since Python's modulo is never negative
+    first = low + (CENTER_OFFSET - low) % PIXEL_STEPS
+    return first <= high
+
+
+def holds_pixel_center(points):
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    return holds_center(min(xs), max(xs)) and holds_center(min(ys), max(ys))
+
+
 def cull_reason(points, raster, scissor):
     area = signed_area(points)
     if area == 0:
@@ -58,6 +72,8 @@ def cull_reason(points, raster, scissor):
         return "facing", front
     if misses_scissor(points, scissor):
         return "scissor", front
+    if raster.small and not holds_pixel_center(points):
+        return "small", front
     return None, front
 
 

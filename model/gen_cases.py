@@ -105,7 +105,7 @@ def torus_bands(builder, tori, segments, first_segment=0):
 
 def build_workload():
     builder = CaseBuilder()
-    builder.packet(raster_packet(CULL_BACK, 1))
+    builder.packet(raster_packet(CULL_BACK, 1, small=1))
     builder.packet(pos_base_packet(0x12_3400_0000))
     builder.packet(idx_base_packet(0x12_3800_0000))
     torus_bands(builder, 21, 6)
@@ -574,7 +574,65 @@ def build_nocull():
                      pixel(rng.uniform(0.0, 1.0))) for _ in range(12)]
         builder.batch(vertices, distinct_triangles(rng, 12, 12))
     builder.packet(flush_packet())
+    base_storm(builder, rng, 60)
     return builder
+
+
+def base_storm(builder, rng, patterns):
+    # Close a two-word block's bank with POS_BASE and a one-word block's with FLUSH a few cycles apart, so that
+    # the drain's walk of the first bank has ended when its header leaves the read pipeline. Then fill that bank
+    # again with blocks of three words or more and close an index bank while they are read.
+    pos_fresh = 0x31_0000_0000
+    idx_fresh = 0x31_8000_0000
+
+    def pad(most):
+        for _ in range(rng.randint(0, most)):
+            builder.packet(scissor_packet(0, 0, 65535, 65535))
+
+    def batch(count, triangles):
+        vertices = polygon(rng, count, 2000.0 + rng.uniform(-900.0, 900.0), 1500.0, rng.uniform(20.0, 200.0), 0.4)
+        builder.batch(vertices, triangles)
+
+    for _ in range(patterns):
+        builder.packet(flush_packet())
+        builder.packet(pos_base_packet(pos_fresh))
+        pos_fresh += 0x1000
+        builder.packet(idx_base_packet(idx_fresh))
+        idx_fresh += 0x100
+        pad(3)
+        count = rng.randint(2, 4)
+        batch(count, [(0, 1, 2)] if count > 2 and rng.random() < 0.5 else [(0, 0, 0)])
+        builder.packet(pos_base_packet(pos_fresh))
+        pos_fresh += 0x1000
+        pad(1)
+        builder.packet(idx_base_packet(idx_fresh))
+        idx_fresh += 0x100
+        pad(1)
+        batch(1, [(0, 0, 0)])
+        builder.packet(flush_packet())
+        pad(6)
+
+        # Refill the first bank from word 0 and close an index bank behind it
+        first = rng.randint(8, 16)
+        slot = pos_fresh
+        builder.packet(pos_base_packet(slot))
+        pos_fresh += 0x1000
+        batch(first, [(0, 1, 2)])
+        pad(2)
+        builder.packet(pos_base_packet(slot + 160 * ((first + 15) // 16)))
+        pad(2)
+        records = idx_fresh
+        idx_fresh += 0x100
+        builder.packet(idx_base_packet(records))
+        pad(2)
+        batch(rng.randint(6, 16), [(0, 1, 2), (0, 2, 1)])
+        pad(3)
+        builder.packet(pos_base_packet(pos_fresh))
+        pos_fresh += 0x1000
+        pad(3)
+        builder.packet(idx_base_packet(records + 16))
+        batch(rng.randint(1, 3), [(0, 0, 0)])
+    builder.packet(flush_packet())
 
 
 def build_errors():
@@ -755,6 +813,11 @@ def build_area():
     builder.packet(raster_packet(CULL_NONE, 1))
     builder.packet(scissor_packet(0, 0, 32768, 32768))
     builder.packet(flush_packet())
+
+    # Follow with the boxes of the small-triangle rule, in the same run
+    small = build_small()
+    builder.vertex_beats += small.vertex_beats
+    builder.index_beats += small.index_beats
     return builder
 
 
@@ -817,6 +880,10 @@ def build_reset(seed, region, default_start=False, flush_share=0.0, base_share=0
     # Rely on the reset state of the position base, raster and scissor
     if default_start:
         builder.packet(idx_base_packet(region + 0x4000_0000))
+        # Open with two triangles that hold no pixel center, which only the reset value of small passes
+        builder.batch([(fixed(x), fixed(y), pixel(0.5)) for x, y in
+                       [(25626, 25700), (25700, 25750), (25650, 25880), (1300, 1000), (1500, 1110), (1350, 1150)]],
+                      [(0, 1, 2), (3, 5, 4)])
         shapes = [[(100.0, 100.0), (300.0, 120.0), (150.0, 400.0)],
                   [(100.0, 100.0), (150.0, 400.0), (300.0, 120.0)],
                   [(20000.0, 31000.0), (20300.0, 31200.0), (20100.0, 32700.0)],
@@ -829,12 +896,146 @@ def build_reset(seed, region, default_start=False, flush_share=0.0, base_share=0
             builder.batch(vertices, [(0, 1, 2), (3, 4, 5)])
 
     # Leave a raster and scissor state that differs from the reset state
-    builder.packet(raster_packet(CULL_BACK, rng.randrange(2)))
+    builder.packet(raster_packet(CULL_BACK, rng.randrange(2), small=1))
     if not default_start:
         builder.packet(scissor_packet(500, 500, 30000, 30000))
     scissors = [(0, 0, 32768, 32768), (500, 500, 30000, 30000)]
     random_traffic(builder, rng, 300, region, scissors, packets=False, flush_share=flush_share,
                    base_share=base_share)
+    return builder
+
+
+def center(column):
+    return 256 * column + 128
+
+
+def box_triangle(rng, left, right, top, bottom):
+    # Keep three corners of the box in a random order, so that any vertex can hold each bound
+    corners = [(left, top), (right, top), (right, bottom), (left, bottom)]
+    del corners[rng.randrange(4)]
+    rng.shuffle(corners)
+    return corners
+
+
+def box_batches(builder, rng, boxes, per_batch=4):
+    depth = pixel(0.5)
+    for start in range(0, len(boxes), per_batch):
+        group = boxes[start:start + per_batch]
+        vertices = [(fixed(x), fixed(y), depth) for box in group for x, y in box_triangle(rng, *box)]
+        builder.batch(vertices, [(3 * k, 3 * k + 1, 3 * k + 2) for k in range(len(group))])
+
+
+def build_small():
+    rng = random.Random(0x5311)
+    builder = CaseBuilder()
+    builder.packet(pos_base_packet(0x0E_0000_0000))
+    builder.packet(idx_base_packet(0x0E_8000_0000))
+    builder.packet(scissor_packet(0, 0, 65535, 65535))
+    builder.packet(raster_packet(CULL_NONE, 1, small=1))
+    wide = (center(300) - 700, center(302) + 90)
+
+    # Put a center on each edge of the box, alone on its axis, then move that edge one step off it
+    for column in (0, 1, 77, 128, 4095, 32766):
+        low = center(column)
+        high = low + rng.randint(1, 255)
+        high_end = center(column + 1)
+        low_end = high_end - rng.randint(1, 255)
+        for offset in (0, 1):
+            boxes = [(low + offset, high, *wide), (low_end, high_end - offset, *wide),
+                     (*wide, low + offset, high), (*wide, low_end, high_end - offset)]
+            box_batches(builder, rng, boxes)
+
+    # Hold exactly one center on both axes, up to the widest box that holds only one
+    boxes = []
+    for column in (0, 3, 200, 9000, 32767):
+        for below, above in [(1, 1), (127, 128), (rng.randint(1, 127), rng.randint(1, 127)), (1, 254), (254, 1)]:
+            boxes.append((center(column) - below, center(column) + above, center(column) - above,
+                          center(column) + below))
+    box_batches(builder, rng, boxes)
+
+    # Fit slivers between two centers, in x alone, in y alone and in both, including long ones
+    boxes = []
+    for column in (0, 5, 1000, 32766):
+        for first, last in [(1, 255), (1, 2), (254, 255), (100, 160)]:
+            narrow = (center(column) + first, center(column) + last)
+            boxes.append((*narrow, *wide))
+            boxes.append((*wide, *narrow))
+            boxes.append((*narrow, *narrow))
+            boxes.append((*narrow, center(column) - 60000, center(column) + 60000))
+    box_batches(builder, rng, boxes)
+
+    # Straddle zero with negative coordinates, on each axis
+    boxes = []
+    for low, high in [(-127, 127), (-128, 0), (-129, 127), (-1, 127), (-1, 128), (-255, 0), (-383, 0), (-384, -1),
+                      (-70000, 5), (0, 127), (-127, 0)]:
+        boxes.append((low, high, *wide))
+        boxes.append((*wide, low, high))
+    box_batches(builder, rng, boxes)
+
+    # Clamp vertices to the guard band on one axis, with the other axis holding a center or not
+    highest = GUARD_LIMIT - 1
+    near = pixel(500.0)
+    clamped = []
+    for inside, outside in [(32767.4, 32767.8), (32767.5, 32767.51)]:
+        clamped.append([(pixel(40000.0), pixel(500.5)), (pixel(float("inf")), pixel(510.0)), (pixel(inside), near)])
+        clamped.append([(pixel(40000.0), pixel(500.5)), (pixel(float("inf")), pixel(510.0)), (pixel(outside), near)])
+        clamped.append([(pixel(500.5), pixel(1.0e9)), (pixel(510.0), pixel(40000.0)), (near, pixel(inside))])
+        clamped.append([(pixel(500.5), pixel(1.0e9)), (pixel(510.0), pixel(40000.0)), (near, pixel(outside))])
+    spread = fixed(center(7) + 200)
+    for sliver in (fixed(center(7) + 3), fixed(center(7) - 3)):
+        clamped.append([(pixel(float("-inf")), sliver), (pixel(40000.0), sliver), (pixel(-1.0e20), spread)])
+        clamped.append([(sliver, pixel(-40000.0)), (sliver, pixel(float("inf"))), (spread, pixel(-50000.0))])
+        clamped.append([(fixed(highest), sliver), (fixed(-GUARD_LIMIT), spread), (fixed(highest - 1), spread)])
+    for start in range(0, len(clamped), 4):
+        group = clamped[start:start + 4]
+        builder.batch([(x, y, pixel(0.5)) for shape in group for x, y in shape],
+                      [(3 * k, 3 * k + 1, 3 * k + 2) for k in range(len(group))])
+
+    # Change small inside a batch both ways, where the batch keeps its first vertex's state
+    sliver = (center(40) + 10, center(40) + 240, *wide)
+    holding = (center(40) - 10, center(40) + 240, *wide)
+    for before, after in [(0, 1), (1, 0)]:
+        builder.packet(raster_packet(CULL_NONE, 1, small=before))
+        corners = box_triangle(rng, *sliver) + box_triangle(rng, *holding)
+        vertices = [(fixed(x), fixed(y), pixel(0.5)) for x, y in corners]
+        builder.vertex(*vertices[0])
+        builder.packet(raster_packet(CULL_NONE, 1, small=after))
+        for k, vertex in enumerate(vertices[1:]):
+            builder.vertex(*vertex, last=k == 4)
+        builder.triangle(0, 1, 2)
+        builder.triangle(3, 4, 5, last=True)
+        box_batches(builder, rng, [sliver, holding])
+
+    # Combine small with facing, in both windings, and with a scissor that leaves the only center outside
+    builder.packet(raster_packet(CULL_BACK, 0, small=1))
+    corners = []
+    for left, right, upper, lower in (sliver, holding):
+        corners += [(left, upper), (right, upper), (left, lower), (left, upper), (left, lower), (right, upper)]
+    builder.batch([(fixed(x), fixed(y), pixel(0.5)) for x, y in corners],
+                  [(0, 1, 2), (3, 4, 5), (6, 7, 8), (9, 10, 11)])
+    builder.packet(raster_packet(CULL_NONE, 1, small=1))
+    builder.packet(scissor_packet(100, 100, 200, 200))
+    box_batches(builder, rng, [(25400, 25650, 25700, 26000), (25500, 25700, 25700, 26000),
+                               (25700, 26000, 25400, 25650), (25700, 26000, 25500, 25700)])
+    builder.packet(scissor_packet(0, 0, 65535, 65535))
+
+    # Draw random boxes up to a few pixels wide, switching small every two batches
+    boxes = []
+    for _ in range(240):
+        low = rng.choice([rng.randint(-600, 600), rng.randint(0, 1 << 23), rng.randint(highest - 2000, highest)])
+        width = rng.choice([rng.randint(1, 4), rng.randint(1, 300), rng.randint(250, 800)])
+        low = max(-width, min(low, highest - width))
+        column = rng.randint(-1, 60)
+        boxes.append((low, low + width, center(column) + rng.randint(-300, 0), center(column) + rng.randint(1, 300)))
+        if rng.random() < 0.5:
+            boxes[-1] = boxes[-1][2:] + boxes[-1][:2]
+    for start in range(0, len(boxes), 8):
+        builder.packet(raster_packet(CULL_NONE, rng.randrange(2), small=start // 8 % 2))
+        box_batches(builder, rng, boxes[start:start + 8])
+
+    builder.packet(raster_packet(CULL_NONE, 1))
+    builder.packet(scissor_packet(0, 0, 32768, 32768))
+    builder.packet(flush_packet())
     return builder
 
 CASES = {

@@ -35,8 +35,9 @@ def scissor_packet(xmin, ymin, xmax, ymax, junk=0):
     return packet(OP_SCISSOR, xmin | ymin << 16 | xmax << 32 | ymax << 48, junk & ~((1 << 64) - 1))
 
 
-def raster_packet(mode, ccw, junk=0):
-    return packet(OP_RASTER, mode | ccw << 2, junk & ~0x7)
+def raster_packet(mode, ccw, junk=0, small=0):
+    # Let junk reach bit 3 as well, so that random packets keep their released beats and set small at random
+    return packet(OP_RASTER, mode | ccw << 2 | small << 3, junk & ~0x7)
 
 
 def pos_base_packet(address, junk=0):
@@ -105,7 +106,7 @@ class VpcModel:
         self.vertex_beats = 0
         self.index_beats = 0
         self.triangles = 0
-        self.cull_counts = {"index": 0, "number": 0, "zero": 0, "facing": 0, "scissor": 0}
+        self.cull_counts = {"index": 0, "number": 0, "zero": 0, "facing": 0, "scissor": 0, "small": 0}
 
     def vertex_beat(self, cfg, last, data):
         self.vertex_beats += 1
@@ -151,7 +152,7 @@ class VpcModel:
             self.scissor = Scissor(data & 0xFFFF, (data >> 16) & 0xFFFF,
                                    (data >> 32) & 0xFFFF, (data >> 48) & 0xFFFF)
         elif opcode == OP_RASTER:
-            self.raster = Raster(data & 0x3, (data >> 2) & 1)
+            self.raster = Raster(data & 0x3, (data >> 2) & 1, (data >> 3) & 1)
         elif opcode == OP_POS_BASE:
             self.check_between_batches("POS_BASE")
             self.position.close()

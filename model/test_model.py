@@ -13,12 +13,13 @@ import gen_cases
 import gen_limit
 from blocks import (BLOCK_VERTICES, MAX_WORDS, SLOT_BYTES, BlockFormatError, block_widths, compress_block,
                     decompress_block, header_fields, word_count)
-from cull import (CULL_BACK, CULL_BOTH, CULL_FRONT, CULL_NONE, Raster, Scissor, cull_reason, signed_area,
-                  tile_range, unpack_tiler_record)
+from cull import (CULL_BACK, CULL_BOTH, CULL_FRONT, CULL_NONE, DEFAULT_RASTER, Raster, Scissor, cull_reason,
+                  holds_center, holds_pixel_center, signed_area, tile_range, unpack_tiler_record)
 from model import (ERROR_INDEX, ERROR_OVERLONG, ERROR_PACKET, ProtocolError, VpcModel, flush_packet,
                    idx_base_packet, index_data, packet, pos_base_packet, raster_packet, run_case,
                    scissor_packet, vertex_data)
-from quantize import XY_MAX, XY_MIN, Z_MAX, float_bits, pack_vertex, quantize_xy, quantize_z, unpack_vertex
+from quantize import (XY_MAX, XY_MIN, Z_MAX, float_bits, pack_vertex, quantize_beat, quantize_xy, quantize_z,
+                      unpack_vertex)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -61,6 +62,50 @@ def quantizer_inputs():
             tie = float_bits((2 * steps + 1) / 512.0) | sign << 31
             inputs.update({tie, (tie + 1) & 0xFFFFFFFF, (tie - 1) & 0xFFFFFFFF})
     return sorted(inputs)
+
+
+def reference_holds_center(low, high):
+    # Search the pixels from one left of low to one right of high for a center inside
+    return any(low <= 256 * i + 128 <= high for i in range(low // 256 - 1, high // 256 + 2))
+
+
+def box_points(left, right, top, bottom):
+    return [(left, top), (right, top), (left, bottom)]
+
+
+def replay_small(vertex_beats, index_beats):
+    # Follow the small bit from the beats alone and give each triangle's box and its batch's bit
+    small = 0
+    batches = []
+    open_batch = None
+    for cfg, last, data in vertex_beats:
+        if cfg:
+            if (data >> 92) & 0xF == 2:
+                small = (data >> 3) & 1
+                if open_batch is not None:
+                    open_batch["changed"] = open_batch["changed"] or small != open_batch["small"]
+            continue
+        if open_batch is None:
+            open_batch = {"small": small, "points": [], "changed": False}
+        x, y, _ = unpack_vertex(quantize_beat(data))
+        open_batch["points"].append((x, y))
+        if last:
+            batches.append(open_batch)
+            open_batch = None
+    triangles = []
+    batch = 0
+    for last, data in index_beats:
+        points = [batches[batch]["points"][(data >> (6 * k)) & 0x3F] for k in range(3)]
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        triangles.append({"small": batches[batch]["small"], "changed": batches[batch]["changed"],
+                          "box": (min(xs), max(xs), min(ys), max(ys))})
+        batch += last
+    return triangles
+
+
+def centers_in(low, high):
+    return sum(1 for i in range(low // 256 - 1, high // 256 + 2) if low <= 256 * i + 128 <= high)
 
 
 def read_hex(path):
@@ -326,6 +371,105 @@ class CullTest(unittest.TestCase):
                 self.assertEqual(record >> 60, int(front))
 
 
+class SmallCullTest(unittest.TestCase):
+
+    def test_against_search_near_zero(self):
+        checked = 0
+        for low in range(-800, 800):
+            for width in range(0, 530):
+                self.assertEqual(holds_center(low, low + width), reference_holds_center(low, low + width),
+                                 f"[{low}, {low + width}]")
+                checked += 1
+        print(f"\nsmall: {checked} boxes near zero against a search", file=sys.stderr)
+
+    def test_against_search_at_guard_band_ends(self):
+        for width in range(0, 530):
+            for low in range(XY_MIN, XY_MIN + 530):
+                self.assertEqual(holds_center(low, low + width), reference_holds_center(low, low + width),
+                                 f"[{low}, {low + width}]")
+            for high in range(XY_MAX - 530, XY_MAX + 1):
+                self.assertEqual(holds_center(high - width, high), reference_holds_center(high - width, high),
+                                 f"[{high - width}, {high}]")
+
+    def test_against_search_at_random(self):
+        rng = random.Random(0x5A11)
+        for _ in range(50000):
+            low = rng.randint(XY_MIN, XY_MAX)
+            width = rng.choice([rng.randint(0, 3), rng.randint(0, 300), rng.randint(0, 1 << rng.randint(9, 24))])
+            high = min(low + width, XY_MAX)
+            self.assertEqual(holds_center(low, high), reference_holds_center(low, high), f"[{low}, {high}]")
+
+    def test_hand_values(self):
+        table = [((128, 128), True), ((127, 127), False), ((129, 383), False), ((128, 383), True),
+                 ((129, 384), True), ((0, 127), False), ((0, 128), True), ((-127, 127), False),
+                 ((-128, -128), True), ((-129, -1), True), ((-127, -1), False), ((-383, -129), False),
+                 ((-384, -129), True), ((XY_MIN, XY_MIN), False), ((XY_MIN, XY_MIN + 127), False),
+                 ((XY_MIN, XY_MIN + 128), True), ((XY_MIN + 129, XY_MIN + 383), False), ((XY_MAX, XY_MAX), False),
+                 ((XY_MAX - 126, XY_MAX), False), ((XY_MAX - 127, XY_MAX), True),
+                 ((XY_MAX - 382, XY_MAX - 128), False), ((XY_MIN, XY_MAX), True)]
+        for (low, high), expected in table:
+            self.assertEqual(holds_center(low, high), expected, f"[{low}, {high}]")
+
+    def test_rule_needs_a_center_on_both_axes(self):
+        small = Raster(CULL_NONE, 1, 1)
+        scissor = Scissor(0, 0, 65535, 65535)
+        wide = (2000, 3000)
+        cases = [
+            (box_points(25728, 25800, *wide), None),
+            (box_points(25729, 25800, *wide), "small"),
+            (box_points(25600, 25728, *wide), None),
+            (box_points(25600, 25727, *wide), "small"),
+            (box_points(*wide, 25728, 25800), None),
+            (box_points(*wide, 25729, 25800), "small"),
+            (box_points(*wide, 25600, 25728), None),
+            (box_points(*wide, 25600, 25727), "small"),
+            (box_points(25729, 25983, 25729, 25983), "small"),
+            (box_points(25729, 25983, -60000, 60000), "small"),
+            (box_points(-127, 127, *wide), "small"),
+            (box_points(*wide, -127, 127), "small"),
+            (box_points(-128, 0, -1, 128), None),
+            (box_points(XY_MIN, XY_MAX, 1923, 2120), "small"),
+            (box_points(XY_MAX - 126, XY_MAX, *wide), "small"),
+            (box_points(XY_MAX - 127, XY_MAX, *wide), None),
+        ]
+        for points, expected in cases:
+            self.assertEqual(cull_reason(points, small, scissor)[0], expected, points)
+            self.assertIsNone(cull_reason(points, Raster(CULL_NONE, 1, 0), scissor)[0], points)
+            self.assertEqual(expected is None, holds_pixel_center(points), points)
+
+        # Report the earlier rules first, and keep a box whose only center lies outside the scissor
+        self.assertEqual(cull_reason([(25729, 2000), (25729, 2000), (25800, 3000)], small, scissor)[0], "zero")
+        self.assertEqual(cull_reason(box_points(25729, 25800, *wide), Raster(CULL_FRONT, 1, 1), scissor)[0],
+                         "facing")
+        self.assertEqual(cull_reason(box_points(25729, 25800, -384, -129), small, scissor)[0], "scissor")
+        self.assertIsNone(cull_reason(box_points(25400, 25650, 25700, 26000), small, Scissor(100, 100, 200, 200))[0])
+
+    def test_state_follows_batches(self):
+        self.assertEqual(DEFAULT_RASTER.small, 0)
+        self.assertEqual(raster_packet(CULL_NONE, 1, small=1) >> 3 & 1, 1)
+        self.assertEqual(raster_packet(CULL_NONE, 1, junk=0x8) >> 3 & 1, 1)
+        sliver = [(x / 256, y / 256) for x, y in box_points(25729, 25800, 2000, 3000)]
+
+        def vertices(last=True):
+            return [(0, int(last and k == 2), vertex_data(float_bits(x), float_bits(y), float_bits(0.5)))
+                    for k, (x, y) in enumerate(sliver)]
+
+        # Pass at reset, keep the batch's state across a packet inside it, then cull, then keep small inside
+        beats = [(1, 0, pos_base_packet(0x10000)), (1, 0, idx_base_packet(0x80000))]
+        beats += vertices()
+        first = vertices()
+        beats += first[:1] + [(1, 0, raster_packet(CULL_NONE, 1, small=1))] + first[1:]
+        beats += vertices()
+        first = vertices()
+        beats += first[:1] + [(1, 0, raster_packet(CULL_NONE, 1, junk=0x7 << 4))] + first[1:]
+        beats += vertices()
+        beats.append((1, 0, flush_packet()))
+        result = run_case(beats, [(1, index_data(0, 1, 2))] * 5)
+        self.assertEqual([ordinal for _, ordinal in result.tiler_records], [0, 1, 4])
+        self.assertEqual(result.cull_counts["small"], 2)
+        self.assertEqual(result.errors, 0)
+
+
 class ModelTest(unittest.TestCase):
 
     def test_single_triangle(self):
@@ -576,6 +720,61 @@ class CoverageTest(unittest.TestCase):
                 longest = max(longest, batch)
                 batch = 0 if last else batch
         self.assertGreaterEqual(longest, builder.depth + 24)
+
+    def test_small_case_covers_the_rule(self):
+        builder = gen_cases.build_small()
+        triangles = replay_small(builder.vertex_beats, builder.index_beats)
+        result = run_case(builder.vertex_beats, builder.index_beats)
+        survivors = {ordinal for _, ordinal in result.tiler_records}
+        culled = [t for k, t in enumerate(triangles) if k not in survivors]
+        passed = [t for k, t in enumerate(triangles) if k in survivors]
+        ruled = [t for t in triangles if t["small"]]
+        kept = [t for t in ruled if t in passed]
+
+        # Each edge alone on a center, kept, and one step off it, culled
+        for edge in range(4):
+            axis = edge // 2
+            on_edge = [t for t in kept if t["box"][edge] % 256 == 128
+                       and centers_in(t["box"][2 * axis], t["box"][2 * axis + 1]) == 1]
+            off_edge = [t for t in ruled if t in culled and t["box"][edge] % 256 == (129 if edge % 2 == 0 else 127)]
+            self.assertTrue(on_edge and off_edge, f"edge {edge}")
+
+        # One center on both axes, slivers in x, in y and in both, negative and clamped coordinates
+        self.assertTrue(any(centers_in(*t["box"][:2]) == 1 and centers_in(*t["box"][2:]) == 1 for t in kept))
+        holds = [(holds_center(*t["box"][:2]), holds_center(*t["box"][2:])) for t in ruled]
+        for pattern in [(False, True), (True, False), (False, False)]:
+            self.assertIn(pattern, holds)
+        for axis in range(2):
+            for group in (kept, [t for t in ruled if t in culled]):
+                self.assertTrue(any(t["box"][2 * axis] < 0 <= t["box"][2 * axis + 1] for t in group), axis)
+            self.assertTrue(any(t["box"][2 * axis] == XY_MIN for t in ruled), axis)
+            self.assertTrue(any(t["box"][2 * axis + 1] == XY_MAX for t in kept), axis)
+            self.assertTrue(any(t["box"][2 * axis + 1] == XY_MAX for t in ruled if t in culled), axis)
+
+        # Batches that change small inside, both ways
+        changed = {t["small"] for t in triangles if t["changed"]}
+        self.assertEqual(changed, {0, 1})
+        self.assertGreater(len([t for t in triangles if not t["small"] and not all(
+            (holds_center(*t["box"][:2]), holds_center(*t["box"][2:])))]), 10)
+
+    def test_small_in_sustained_and_reset_runs(self):
+        def first_raster(name):
+            builder = gen_cases.CASES[name]()
+            return next(data for cfg, _, data in builder.vertex_beats if cfg and (data >> 92) & 0xF == 2)
+
+        self.assertEqual(first_raster("workload") >> 3 & 1, 1)
+        self.assertEqual(first_raster("ring") >> 3 & 1, 0)
+        self.assertEqual(first_raster("reset_a") >> 3 & 1, 1)
+
+        # The case after each reset opens with triangles that only small = 0 passes
+        builder = gen_cases.CASES["reset_b"]()
+        triangles = replay_small(builder.vertex_beats, builder.index_beats)
+        self.assertEqual(first_raster("reset_b") >> 3 & 1, 1)
+        for triangle in triangles[:2]:
+            self.assertEqual(triangle["small"], 0)
+            self.assertFalse(holds_center(*triangle["box"][:2]) and holds_center(*triangle["box"][2:]))
+        records = read_case("reset_b")["trimap"]
+        self.assertEqual(records[:2], [0, 1])
 
     def test_cull_uses_reset_index_base(self):
         case = read_case("cull")

@@ -32,6 +32,15 @@ module vpc_axi_wr (
   input  logic [1:0]   axi_bresp
 );
 
+  logic        awvalid_q;
+  logic [39:0] awaddr_q;
+  logic [7:0]  awlen_q;
+  logic        wvalid_q;
+  logic [127:0] wdata_q;
+  logic [15:0] wstrb_q;
+  logic        wlast_q;
+  logic        bready_q;
+
   logic [35:0] command_address;
   logic [3:0]  command_length;
   logic        command_upper;
@@ -58,7 +67,7 @@ module vpc_axi_wr (
 
   // Issue a burst only when all of its beats are in the FIFO
   assign beats_needed = {1'b0, pending_beats} + {2'b0, command_length} + 6'd1;
-  assign issue = issue_enable && command_valid && (!axi_awvalid || axi_awready) && !outstanding[4] &&
+  assign issue = issue_enable && command_valid && (!awvalid_q || axi_awready) && !outstanding[4] &&
                  queue_count != 3'd4 && {1'b0, data_count} >= beats_needed;
   assign command_pop = issue;
 
@@ -72,18 +81,18 @@ module vpc_axi_wr (
 
   always_ff @(posedge aw_clk) begin
     if (arst) begin
-      axi_awaddr <= '0;
-      axi_awlen  <= '0;
+      awaddr_q <= '0;
+      awlen_q  <= '0;
     end else begin
-      axi_awaddr <= {command_address, 4'd0};
-      axi_awlen  <= {4'd0, command_length};
+      awaddr_q <= {command_address, 4'd0};
+      awlen_q  <= {4'd0, command_length};
     end
   end
 
   always_ff @(posedge aclk) begin
-    if (arst) axi_awvalid <= 1'b0;
-    else if (issue) axi_awvalid <= 1'b1;
-    else if (axi_awready) axi_awvalid <= 1'b0;
+    if (arst) awvalid_q <= 1'b0;
+    else if (issue) awvalid_q <= 1'b1;
+    else if (axi_awready) awvalid_q <= 1'b0;
   end
 
   // Bursts waiting for their data beats
@@ -117,7 +126,7 @@ module vpc_axi_wr (
 
   // Data channel
   assign beat_last = beat == queue_length[queue_read];
-  assign load      = queue_count != 3'd0 && data_count != 5'd0 && (!axi_wvalid || axi_wready);
+  assign load      = queue_count != 3'd0 && data_count != 5'd0 && (!wvalid_q || axi_wready);
   assign data_pop  = load;
 
   // Strobe only the record of a one-record index beat
@@ -136,26 +145,26 @@ module vpc_axi_wr (
 
   always_ff @(posedge w_clk) begin
     if (arst) begin
-      axi_wdata <= '0;
-      axi_wstrb <= '0;
-      axi_wlast <= 1'b0;
+      wdata_q <= '0;
+      wstrb_q <= '0;
+      wlast_q <= 1'b0;
     end else begin
-      axi_wdata <= data_word;
-      axi_wstrb <= strobe;
-      axi_wlast <= beat_last;
+      wdata_q <= data_word;
+      wstrb_q <= strobe;
+      wlast_q <= beat_last;
     end
   end
 
   always_ff @(posedge aclk) begin
-    if (arst) axi_wvalid <= 1'b0;
-    else if (load) axi_wvalid <= 1'b1;
-    else if (axi_wready) axi_wvalid <= 1'b0;
+    if (arst) wvalid_q <= 1'b0;
+    else if (load) wvalid_q <= 1'b1;
+    else if (axi_wready) wvalid_q <= 1'b0;
   end
 
   // Response channel
   always_ff @(posedge aclk) begin
-    if (arst) axi_bready <= 1'b0;
-    else axi_bready <= 1'b1;
+    if (arst) bready_q <= 1'b0;
+    else bready_q <= 1'b1;
   end
 
   assign burst_done  = axi_bvalid && axi_bready;
@@ -172,6 +181,18 @@ module vpc_axi_wr (
     end
   end
 
-  assign idle = !axi_awvalid && !axi_wvalid && queue_count == 3'd0 && outstanding == 5'd0;
+  assign idle = !awvalid_q && !wvalid_q && queue_count == 3'd0 && outstanding == 5'd0;
+
+  // Close the AXI outputs from the edge at which the fabric reset takes
+  // effect. The registers take the reset one edge later, and a subordinate
+  // must see no transfer in between.
+  assign axi_awvalid = awvalid_q & ~arst;
+  assign axi_awaddr  = awaddr_q & {40{~arst}};
+  assign axi_awlen   = awlen_q & {8{~arst}};
+  assign axi_wvalid  = wvalid_q & ~arst;
+  assign axi_wdata   = wdata_q & {128{~arst}};
+  assign axi_wstrb   = wstrb_q & {16{~arst}};
+  assign axi_wlast   = wlast_q & ~arst;
+  assign axi_bready  = bready_q & ~arst;
 
 endmodule

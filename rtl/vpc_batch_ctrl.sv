@@ -15,6 +15,7 @@ module vpc_batch_ctrl
   input  logic                                      batch_open,
   input  logic [63:0]                               open_scissor,
   input  logic [2:0]                                open_raster,
+  input  logic                                      open_small_cull,
   input  logic [VERTEX_NUMBER_W:0]                  open_number,
   input  logic                                      open_idx_restart,
   input  logic [RECORD_ADDR_W-1:0]                  open_idx_base,
@@ -46,6 +47,7 @@ module vpc_batch_ctrl
   output logic [BATCH_SLOTS-1:0]                    slot_closed_next,
   output logic [BATCH_SLOTS-1:0][63:0]              slot_scissor,
   output logic [BATCH_SLOTS-1:0][2:0]               slot_raster,
+  output logic [BATCH_SLOTS-1:0]                    slot_small_cull,
   output logic [BATCH_SLOTS-1:0][VERTEX_NUMBER_W:0] slot_number,
   output logic [BATCH_SLOTS-1:0]                    slot_idx_restart,
   output logic [BATCH_SLOTS-1:0][RECORD_ADDR_W-1:0] slot_idx_base,
@@ -73,6 +75,7 @@ module vpc_batch_ctrl
   logic [BATCH_SLOTS-1:0][EW-1:0]            base;
   logic [BATCH_SLOTS-1:0][63:0]              scissor;
   logic [BATCH_SLOTS-1:0][2:0]               raster;
+  logic [BATCH_SLOTS-1:0]                    small_cull;
   logic [BATCH_SLOTS-1:0][VERTEX_NUMBER_W:0] number;
   logic [BATCH_SLOTS-1:0]                    idx_restart;
   logic [BATCH_SLOTS-1:0][RECORD_ADDR_W-1:0] idx_base;
@@ -135,6 +138,7 @@ module vpc_batch_ctrl
   assign slot_base = base;
   assign slot_scissor = scissor;
   assign slot_raster = raster;
+  assign slot_small_cull = small_cull;
   assign slot_number = number;
   assign slot_idx_restart = idx_restart;
   assign slot_idx_base = idx_base;
@@ -145,6 +149,7 @@ module vpc_batch_ctrl
       base[open_pointer] <= head;
       scissor[open_pointer] <= open_scissor;
       raster[open_pointer] <= open_raster;
+      small_cull[open_pointer] <= open_small_cull;
       number[open_pointer] <= open_number;
       idx_restart[open_pointer] <= open_idx_restart;
       idx_base[open_pointer] <= open_idx_base;

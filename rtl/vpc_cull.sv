@@ -20,6 +20,7 @@ module vpc_cull
   // Batch descriptors
   input  logic [BATCH_SLOTS-1:0][63:0]              slot_scissor,
   input  logic [BATCH_SLOTS-1:0][2:0]               slot_raster,
+  input  logic [BATCH_SLOTS-1:0]                    slot_small_cull,
   input  logic [BATCH_SLOTS-1:0][VERTEX_NUMBER_W:0] slot_number,
   input  logic [BATCH_SLOTS-1:0]                    slot_idx_restart,
   input  logic [BATCH_SLOTS-1:0][RECORD_ADDR_W-1:0] slot_idx_base,
@@ -85,6 +86,10 @@ module vpc_cull
   logic signed [23:0]  max_y;
   logic [COORD_W-1:0]  z_min;
   logic [COORD_W-1:0]  z_max;
+  logic                min_x_past_center;
+  logic                max_x_before_center;
+  logic                min_y_past_center;
+  logic                max_y_before_center;
   logic signed [24:0]  t3_dx1;
   logic signed [24:0]  t3_dy1;
   logic signed [24:0]  t3_dx2;
@@ -95,15 +100,21 @@ module vpc_cull
   logic signed [23:0]  t3_max_y;
   logic [COORD_W-1:0]  t3_z_min;
   logic [COORD_W-1:0]  t3_z_max;
+  logic                t3_min_x_past_center;
+  logic                t3_max_x_before_center;
+  logic                t3_min_y_past_center;
+  logic                t3_max_y_before_center;
 
   // T4
   logic [2:0][50:0]    product_rows;
   logic [2:0][50:0]    negated_rows;
   logic                miss;
   logic [4*TILE_W-1:0] tiles;
+  logic                empty;
   logic [2:0][50:0]    t4_product_rows;
   logic [2:0][50:0]    t4_negated_rows;
   logic                t4_miss;
+  logic                t4_empty;
   logic [4*TILE_W-1:0] t4_tiles;
   logic [COORD_W-1:0]  t4_z_min;
   logic [COORD_W-1:0]  t4_z_max;
@@ -281,6 +292,12 @@ module vpc_cull
     {z_max, z_min} = bounds(z[0], z[1], z[2], z[1] < z[0], z[2] < z[0], z[2] < z[1]);
   end
 
+  // T3: ends of the box against the center of their pixel, for the small-triangle rule
+  assign min_x_past_center = min_x[7] & (min_x[6:0] != 7'd0);
+  assign max_x_before_center = ~max_x[7];
+  assign min_y_past_center = min_y[7] & (min_y[6:0] != 7'd0);
+  assign max_y_before_center = ~max_y[7];
+
   always_ff @(posedge t3_clk) begin
     t3_dx1 <= dx1;
     t3_dy1 <= dy1;
@@ -292,6 +309,10 @@ module vpc_cull
     t3_max_y <= max_y;
     t3_z_min <= z_min;
     t3_z_max <= z_max;
+    t3_min_x_past_center <= min_x_past_center;
+    t3_max_x_before_center <= max_x_before_center;
+    t3_min_y_past_center <= min_y_past_center;
+    t3_max_y_before_center <= max_y_before_center;
     t3_tag <= t2_tag;
   end
 
@@ -373,10 +394,34 @@ module vpc_cull
     tiles = {last_row, last_column, first_row, first_column};
   end
 
+  // T4: pixel centers in the box, for the small-triangle rule
+  // An axis holds a center when both ends lie in one pixel on either side of its center, in
+  // neighbouring pixels unless both miss their own center, or further apart.
+  function automatic logic holds_center(input logic [15:0] first_pixel, input logic [15:0] last_pixel,
+                                        input logic low_past_center, input logic high_before_center);
+    if (last_pixel == first_pixel) begin
+      return ~low_past_center & ~high_before_center;
+    end else if (last_pixel == first_pixel + 16'd1) begin
+      return ~(low_past_center & high_before_center);
+    end else begin
+      return 1'b1;
+    end
+  endfunction
+
+  always_comb begin
+    logic x_held;
+    logic y_held;
+
+    x_held = holds_center(t3_min_x[23:8], t3_max_x[23:8], t3_min_x_past_center, t3_max_x_before_center);
+    y_held = holds_center(t3_min_y[23:8], t3_max_y[23:8], t3_min_y_past_center, t3_max_y_before_center);
+    empty = slot_small_cull[t3_tag.slot] & ~(x_held & y_held);
+  end
+
   always_ff @(posedge t4_clk) begin
     t4_product_rows <= product_rows;
     t4_negated_rows <= negated_rows;
     t4_miss <= miss;
+    t4_empty <= empty;
     t4_tiles <= tiles;
     t4_z_min <= t3_z_min;
     t4_z_max <= t3_z_max;
@@ -415,7 +460,7 @@ module vpc_cull
   always_ff @(posedge t5_clk) begin
     t5_area_sum <= area_sum;
     t5_area_carry <= area_carry;
-    t5_miss <= t4_miss;
+    t5_miss <= t4_miss | t4_empty;
     t5_tiles <= t4_tiles;
     t5_z_min <= t4_z_min;
     t5_z_max <= t4_z_max;

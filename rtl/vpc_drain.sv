@@ -249,10 +249,13 @@ module vpc_drain (
     end
   end
 
-  // The end of a block reaches the read side two cycles after its header
+  // The end of a block reaches the read side two cycles after its header.
+  // A header of a walk that has already ended is dropped, because the walk
+  // may be back on the same bank by then and would take its end for a boundary.
   always_ff @(posedge clk) begin
     if (rst || !run) header_seen <= 1'b0;
-    else header_seen <= s2_valid && !s2_stream && header && s2_bank == pos_walk && !(read_pos && pos_last);
+    else header_seen <= s2_valid && !s2_stream && header && s2_bank == pos_walk && !walked[{1'b0, s2_bank}] &&
+                        !(read_pos && pos_last);
   end
 
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module vpc_passthrough (
 
   logic         middle_valid;
   logic [255:0] middle_data;
+  logic         east_valid;
 
   // West stage
   vpc_pt_stage u_stage0 (
@@ -31,8 +32,11 @@ module vpc_passthrough (
     .scan_en   (scan_en),
     .in_valid  (middle_valid),
     .in_data   (middle_data),
-    .out_valid (pt_out_valid),
+    .out_valid (east_valid),
     .out_data  (pt_out_data)
   );
+
+  // Close the valid from the edge at which the reset takes effect, as tri_valid is
+  assign pt_out_valid = east_valid & ~rst;
 
 endmodule

@@ -71,6 +71,7 @@ module vpc_top
   logic                          batch_open;
   logic [63:0]                   open_scissor;
   logic [2:0]                    open_raster;
+  logic                          open_small_cull;
   logic [VERTEX_NUMBER_W:0]      open_number;
   logic                          open_idx_restart;
   logic [RECORD_ADDR_W-1:0]      open_idx_base;
@@ -107,6 +108,7 @@ module vpc_top
   logic [BATCH_SLOTS-1:0]                    slot_closed_next;
   logic [BATCH_SLOTS-1:0][63:0]              slot_scissor;
   logic [BATCH_SLOTS-1:0][2:0]               slot_raster;
+  logic [BATCH_SLOTS-1:0]                    slot_small_cull;
   logic [BATCH_SLOTS-1:0][VERTEX_NUMBER_W:0] slot_number;
   logic [BATCH_SLOTS-1:0]                    slot_idx_restart;
   logic [BATCH_SLOTS-1:0][RECORD_ADDR_W-1:0] slot_idx_base;
@@ -200,6 +202,7 @@ module vpc_top
     .batch_open       (batch_open),
     .open_scissor     (open_scissor),
     .open_raster      (open_raster),
+    .open_small_cull  (open_small_cull),
     .open_number      (open_number),
     .open_idx_restart (open_idx_restart),
     .open_idx_base    (open_idx_base),
@@ -240,6 +243,7 @@ module vpc_top
     .batch_open       (batch_open),
     .open_scissor     (open_scissor),
     .open_raster      (open_raster),
+    .open_small_cull  (open_small_cull),
     .open_number      (open_number),
     .open_idx_restart (open_idx_restart),
     .open_idx_base    (open_idx_base),
@@ -269,6 +273,7 @@ module vpc_top
     .slot_closed_next (slot_closed_next),
     .slot_scissor     (slot_scissor),
     .slot_raster      (slot_raster),
+    .slot_small_cull  (slot_small_cull),
     .slot_number      (slot_number),
     .slot_idx_restart (slot_idx_restart),
     .slot_idx_base    (slot_idx_base),
@@ -342,6 +347,7 @@ module vpc_top
     .read_data        (read_data),
     .slot_scissor     (slot_scissor),
     .slot_raster      (slot_raster),
+    .slot_small_cull  (slot_small_cull),
     .slot_number      (slot_number),
     .slot_idx_restart (slot_idx_restart),
     .slot_idx_base    (slot_idx_base),

@@ -33,6 +33,7 @@ module vpc_vtx_in
   output logic                       batch_open,
   output logic [63:0]                open_scissor,
   output logic [2:0]                 open_raster,
+  output logic                       open_small_cull,
   output logic [VERTEX_NUMBER_W:0]   open_number,
   output logic                       open_idx_restart,
   output logic [RECORD_ADDR_W-1:0]   open_idx_base,
@@ -122,6 +123,7 @@ module vpc_vtx_in
   // Configuration
   logic [63:0]           scissor;
   logic [2:0]            raster;
+  logic                  small_cull;
   logic                  idx_restart;
   logic [RECORD_ADDR_W-1:0] idx_base;
 
@@ -348,6 +350,7 @@ module vpc_vtx_in
   assign batch_open = v0_vertex_go & v0_open;
   assign open_scissor = scissor;
   assign open_raster = raster;
+  assign open_small_cull = small_cull;
   assign open_number = next_number;
   assign open_idx_restart = idx_restart;
   assign open_idx_base = idx_base;
@@ -363,6 +366,7 @@ module vpc_vtx_in
     if (rst) begin
       scissor <= {16'd32768, 16'd32768, 16'd0, 16'd0};
       raster <= {1'b1, CULL_NONE};
+      small_cull <= 1'b0;
       idx_restart <= 1'b0;
       idx_base <= '0;
     end else if (v0_go & v0_cfg) begin
@@ -371,6 +375,7 @@ module vpc_vtx_in
       end
       if (v0_opcode == OP_RASTER) begin
         raster <= v0_data[2:0];
+        small_cull <= v0_data[3];
       end
       if (v0_opcode == OP_IDX_BASE) begin
         idx_restart <= 1'b1;
