@@ -328,13 +328,14 @@ set operand_height [expr {max(4 * $row_height, [snap_up [expr {$operand_area / 0
 make_fence operand_region INCLUSIVE \
   [list $file_left [expr {$file_bottom - $operand_height}] $file_right $file_bottom] $operand_cells
 
-# Put the pass-through stages in the columns by the west and east edges
+# Put the pass-through stages in the columns by the west and east edges, with
+# the pass-through's reset synchronizer beside the east stage that it gates
 make_fence passthrough_west INCLUSIVE \
   [list [expr {$core_left + $column_gap}] $bus_bottom [expr {$core_left + $column_gap + $west_column}] $bus_top] \
   [cells_matching u_pt.u_stage0.*]
 make_fence passthrough_east INCLUSIVE \
   [list [expr {$core_right - $column_gap - $column_width}] $bus_bottom [expr {$core_right - $column_gap}] $bus_top] \
-  [cells_matching u_pt.u_stage1.*]
+  [concat [cells_matching u_pt.u_stage1.*] [cells_matching u_pt.u_reset.*]]
 
 # Place the pins by edge in a fixed order
 # North and south pins are on M5 (scan on M7), east and west pins on M4, and the

@@ -394,7 +394,7 @@ module vpc_top
   // Pass-through
   vpc_passthrough u_pt (
     .clk          (clk),
-    .rst          (rst),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .pt_in_valid  (pt_in_valid),
     .pt_in_data   (pt_in_data),

@@ -35,9 +35,9 @@ reason = "the manager issues no exclusive access, so bit 1 alone marks SLVERR an
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_clk.u_sync.stage1"]
+to = ["u_rst_clk.u_sync.stage1", "u_pt.u_reset.u_sync.stage1"]
 modes = ["func"]
-reason = "compute reset input, asserted asynchronously and released through its own two-stage synchronizer"
+reason = "compute reset input, asserted asynchronously and released through two-stage synchronizers, one for the block and one for the pass-through by the east edge"
 
 [[crossing]]
 scheme = "reset"
