@@ -124,32 +124,3 @@ check-xprop-damaged: $(SIM_RTL) tools/sim_icg.v $(SIM_DIR)/sram_models.v $(XPROP
 	echo "check-xprop-damaged: stat_error was unknown without the reset, as it must be"
 
 .PHONY: check-scan check-scan-damaged check-xprop check-xprop-damaged
-
-# Released outputs of an ECO netlist with small = 0
-# Every run of the released bench on the netlist, with a copy of the released
-# cases whose RASTER packets have bit 3 cleared. RELEASED_PREPARE writes the
-# copy, and RELEASED_VERDICT is the outcome that the target expects.
-RELEASED_NETLIST ?= $(SYNTH_NETLIST)
-RELEASED_PREPARE ?= python3 eco/small_cull/clear_small.py --source tests/cases
-RELEASED_VERDICT ?= pass
-RELEASED_DIR = $(CHECK_DIR)/released_$(RELEASED_VERDICT)
-
-check-small-cull-released: $(RELEASED_NETLIST) $(CHECK_CELLS) $(SIM_DIR)/sram_models.v $(SIM_BENCH) eco/small_cull/clear_small.py
-	@rm -rf $(RELEASED_DIR)
-	@mkdir -p $(RELEASED_DIR)
-	$(RELEASED_PREPARE) $(RELEASED_DIR)/cases > $(RELEASED_DIR)/prepare.log 2>&1 || (cat $(RELEASED_DIR)/prepare.log; exit 1)
-	@failed=0; \
-	$(foreach run,$(SIM_RUNS),start=$$(date +%s); \
-		$(CHECK_SIM) -nospecify --top vpc_tb $(RELEASED_NETLIST) $(CHECK_CELLS) $(SIM_DIR)/sram_models.v $(SIM_BENCH) \
-			$(SIM_ARGS_$(run)) +cases=$(RELEASED_DIR)/cases +period_ns=$(SIM_PERIOD_NS) > $(RELEASED_DIR)/$(run).log 2>&1; \
-		status=$$?; \
-		$(call check_verdict,$(RELEASED_DIR)/$(run).log,BENCH PASS,$(run) on $(notdir $(RELEASED_NETLIST)));) \
-	echo "checks: $$failed of $(words $(SIM_RUNS)) runs failed on $(RELEASED_NETLIST), $(RELEASED_VERDICT) expected"; \
-	if [ "$(RELEASED_VERDICT)" = pass ]; then [ $$failed -eq 0 ]; else [ $$failed -gt 0 ]; fi
-
-# Show that the test fails on the same netlist with the released cases as they are
-# Some RASTER packets of those cases set bit 3, which the netlist honors.
-check-small-cull-released-damaged:
-	$(MAKE) --no-print-directory check-small-cull-released RELEASED_VERDICT=fail RELEASED_PREPARE="cp -r tests/cases"
-
-.PHONY: check-small-cull-released check-small-cull-released-damaged

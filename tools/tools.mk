@@ -40,19 +40,6 @@ $(SYNTH_NETLIST): $(call content,tools/synth.tcl constraints/vpc_top.func.sdc $(
 
 synth: $(SYNTH_NETLIST)
 
-# Synthesize the logic that the small-triangle cull ECO adds, alone
-# Its inputs and outputs are taken at a fifth of the period each, which
-# leaves the comparators about 270 ps, a third of the 1.2 GHz grade's cycle.
-SMALL_CULL_LOGIC = $(BUILD)/small_cull/logic/logic.v
-SMALL_CULL_LOGIC_PERIOD = 450
-
-$(SMALL_CULL_LOGIC): $(call content,tools/eco_logic.tcl eco/small_cull/logic.sv)
-	@mkdir -p $(dir $@)
-	@echo "synth: ECO logic, log in $(dir $@)logic.log"
-	$(SYNTH) tools/eco_logic.tcl $@ vpc_small_cull_logic $(SMALL_CULL_LOGIC_PERIOD) eco/small_cull/logic.sv \
-		> $(dir $@)logic.log 2>&1 || (tail -20 $(dir $@)logic.log; exit 1)
-	@grep -h "cells$$" $(dir $@)logic.log
-
 # Prove the netlist equal to the RTL
 # eqcheck refuses a path through a symbolic link and inputs in its working folder,
 # so the job runs in the resolved build folder with its inputs one folder below.
