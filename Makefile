@@ -30,11 +30,8 @@ $(CONTENT_DIR)/%.sha1: FORCE
 # and no violation left (make cell-trial, runs/c1.rst). The other
 # fractional-drive cells stay barred. Its ECO stage repairs hold to 9 ps,
 # because sign-off read the port inputs' hold up to 4.1 ps below that stage
-# in run u1 (runs/u1.rst).
-# The small-triangle cull ECO pads the hold of its new paths to
-# SMALL_CULL_HOLD_MARGIN on its own extraction: 12 ps in the 1.066 GHz grade,
-# where sign-off read a new scan link between two clock branches 5 ps below
-# the stage (run k4), and the grade's ECO margin of 9 ps in the 1.2 GHz one.
+# in run u1 (runs/u1.rst). The 1.066 GHz grade draws the same straps, which
+# feed the rail ends beside the SRAMs from both sides (runs/g1.rst).
 # These settings are set here, not taken from the environment, because a
 # make of one grade exports them to the make of the other that it calls.
 GRADE ?= 1066
@@ -48,7 +45,6 @@ SRAM_STRAPS := 1
 SRAM_CLOCK_OFFSET := -40
 HOLD_CELLS := $(foreach size,1 2 3 4,$(foreach flavor,R L,HB$(size)xp67_ASAP7_75t_$(flavor)))
 ECO_HOLD_MARGIN := 9.0
-SMALL_CULL_HOLD_MARGIN := 9.0
 CLK_PERIOD_PS ?= 833
 CHECK_DIR ?= $(GRADE_DIR)/checks
 HANDOFF_DIR ?= $(GRADE_DIR)/handoff
@@ -67,7 +63,6 @@ SRAM_STRAPS := 1
 SRAM_CLOCK_OFFSET :=
 HOLD_CELLS :=
 ECO_HOLD_MARGIN := 3.0
-SMALL_CULL_HOLD_MARGIN := 12.0
 else
 $(error GRADE is 1066 or 1200, not $(GRADE))
 endif
@@ -126,7 +121,7 @@ LAYOUT_NETLIST_PREREQUISITE := $(SYNTH_NETLIST)
 else
 $(error DERIVATIVE is released or compact, not $(DERIVATIVE))
 endif
-export LAYOUT_VTS SRAM_STRAPS SRAM_CLOCK_OFFSET SRAM_CLOCK_BUFFER HOLD_CELLS ECO_HOLD_MARGIN SMALL_CULL_HOLD_MARGIN SRAM_ARRANGEMENT GRID_PITCH
+export LAYOUT_VTS SRAM_STRAPS SRAM_CLOCK_OFFSET SRAM_CLOCK_BUFFER HOLD_CELLS ECO_HOLD_MARGIN SRAM_ARRANGEMENT GRID_PITCH
 
 # Layout settings
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -274,33 +269,6 @@ check-eco-damaged: $(LAYOUT_DIR)/final.odb flow/eco.tcl $(ECO_REPAIR_HOOK) tests
 
 .PHONY: check-eco-damaged
 
-# Show that the power-grid ECO stops on a layout that misses timing
-# tests/eco/damage.tcl slows the three worst setup paths at SS of a copy of
-# the routed layout. The stage must draw its straps and route, then stop on
-# the setup miss, which it reports and does not repair, and write no database.
-GRID_CHECK_DIR = $(CHECK_DIR)/grid_eco
-
-check-grid-eco-damaged: $(LAYOUT_DIR)/final.odb flow/grid_eco.tcl $(ECO_REPAIR_HOOK) tests/eco/damage.tcl
-	rm -rf $(GRID_CHECK_DIR)
-	mkdir -p $(GRID_CHECK_DIR)/damaged/reports
-	cp $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(GRID_CHECK_DIR)/damaged/
-	@echo "check-grid-eco-damaged: damaging a copy of the routed layout, log in $(GRID_CHECK_DIR)/damaged/damage.log"
-	@RESULTS_DIR=$(GRID_CHECK_DIR)/damaged REPORTS_DIR=$(GRID_CHECK_DIR)/damaged/reports $(PNR_RUN) tests/eco/damage.tcl \
-		> $(GRID_CHECK_DIR)/damaged/damage.log 2>&1 || (tail -20 $(GRID_CHECK_DIR)/damaged/damage.log; exit 1)
-	@grep "^damage:" $(GRID_CHECK_DIR)/damaged/damage.log | grep -v "removed hold"
-	@echo "check-grid-eco-damaged: running the stage on it, log in $(GRID_CHECK_DIR)/damaged/grid_eco.log"
-	@if GRID_START=$(GRID_CHECK_DIR)/damaged/final.odb GRID_START_SPEF=$(GRID_CHECK_DIR)/damaged/final.spef \
-		GRID_DIR=$(GRID_CHECK_DIR)/damaged $(PNR_RUN) flow/grid_eco.tcl > $(GRID_CHECK_DIR)/damaged/grid_eco.log 2>&1; then \
-		echo "check-grid-eco-damaged: the stage passed the damaged copy"; exit 1; \
-	fi
-	@grep "^miss:\|^ECO\|straps, " $(GRID_CHECK_DIR)/damaged/reports/grid_eco.rpt
-	@grep -q "^miss: func ss setup of clk" $(GRID_CHECK_DIR)/damaged/reports/grid_eco.rpt \
-		|| (echo "check-grid-eco-damaged: the stage did not stop on the setup miss at SS"; tail -5 $(GRID_CHECK_DIR)/damaged/grid_eco.log; exit 1)
-	@test ! -e $(GRID_CHECK_DIR)/damaged/grid_eco.odb || (echo "check-grid-eco-damaged: the stage wrote grid_eco.odb"; exit 1)
-	@echo "check-grid-eco-damaged: the stage stopped on the damaged copy's setup miss, as it must"
-
-.PHONY: check-grid-eco-damaged
-
 # GDS of the final layout
 # KLayout merges it, since the router writes no GDS of its own here.
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -319,40 +287,6 @@ $(LAYOUT_DIR)/eco.gds: $(LAYOUT_DIR)/eco.def $(call content,flow/gds.py)
 	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --vts "$(LAYOUT_VTS)" --def $< --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 		|| (tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1)
 	@tail -2 $(LAYOUT_DIR)/logs/gds.log
-
-# Power-grid ECO of the released layout
-# Release 1.1 adds supply metal beside the SRAMs to release 1.0's final
-# layout and routes the nets that it blocks again, in a build folder of its
-# own, so that the stages above still build release 1.0 unchanged.
-GRID_DIR ?= $(BUILD)/grid_eco
-
-$(GRID_DIR)/grid_eco.odb: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.spef $(call content,flow/grid_eco.tcl $(POST_PLACE_SETTINGS) $(ECO_REPAIR_HOOK))
-	@mkdir -p $(GRID_DIR)/logs
-	@echo "layout: grid_eco, log in $(GRID_DIR)/logs/grid_eco.log"
-	GRID_START=$(LAYOUT_DIR)/eco.odb GRID_START_SPEF=$(LAYOUT_DIR)/eco.spef GRID_DIR=$(GRID_DIR) \
-		$(PNR_RUN) flow/grid_eco.tcl > $(GRID_DIR)/logs/grid_eco.log 2>&1 || (tail -30 $(GRID_DIR)/logs/grid_eco.log; exit 1)
-	@grep -h "straps, \|nets have wires\|largest loss\|router violations\|ECO of vpc_top" $(GRID_DIR)/reports/grid_eco.rpt
-
-$(GRID_DIR)/grid_eco.def $(GRID_DIR)/grid_eco.spef: $(GRID_DIR)/grid_eco.odb
-
-$(GRID_DIR)/grid_eco.gds: $(GRID_DIR)/grid_eco.def $(call content,flow/gds.py)
-	@echo "gds: $@, log in $(GRID_DIR)/logs/gds.log"
-	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --vts "$(LAYOUT_VTS)" --def $< --out $@ > $(GRID_DIR)/logs/gds.log 2>&1 \
-		|| (tail -20 $(GRID_DIR)/logs/gds.log; exit 1)
-	@tail -2 $(GRID_DIR)/logs/gds.log
-
-# Clock reports of the power-grid ECO's layout, such as reports/clock_grid_eco.SS.rpt
-$(GRID_DIR)/reports/clock_grid_eco.%.rpt: $(GRID_DIR)/grid_eco.odb $(GRID_DIR)/grid_eco.spef $(call content,flow/clock_report.tcl)
-	CLOCK_STAGE=grid_eco CLOCK_CORNER=$* RESULTS_DIR=$(GRID_DIR) REPORTS_DIR=$(GRID_DIR)/reports \
-		$(PNR_RUN) flow/clock_report.tcl > $(GRID_DIR)/logs/clock_grid_eco.$*.log 2>&1 \
-		|| (tail -20 $(GRID_DIR)/logs/clock_grid_eco.$*.log; exit 1)
-	@cat $@
-
-GRID_CLOCK_REPORTS = $(foreach corner,SS TT FF,$(GRID_DIR)/reports/clock_grid_eco.$(corner).rpt)
-
-grid-eco: $(GRID_DIR)/grid_eco.gds $(GRID_DIR)/grid_eco.v $(GRID_CLOCK_REPORTS)
-
-.PHONY: grid-eco
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
@@ -380,23 +314,6 @@ $(PICTURE): $(LAYOUT_DIR)/$(PICTURE_STAGE).odb $(call content,flow/picture.tcl)
 
 picture: $(PICTURE)
 
-# Picture of one SRAM edge that the power-grid ECO changed, beside the same place before it
-# The area is the north end of u_pos_buf.u_ram3's east side, 8 x 7.8 um.
-# ImageMagick's montage puts the two side by side.
-GRID_PICTURE_AREA ?= 177 124 185 131.8
-
-grid-picture: $(GRID_DIR)/grid_eco.def $(LAYOUT_DIR)/eco.def $(call content,flow/picture.tcl)
-	@for stage in $(LAYOUT_DIR)/eco $(GRID_DIR)/grid_eco; do \
-		QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$stage.def PICTURE_PNG=$$stage.edge.png PICTURE_AREA="$(GRID_PICTURE_AREA)" \
-			taskset -c $(CPUS) openroad -exit -no_init flow/picture.tcl > $$stage.edge.log 2>&1 \
-			|| { tail -20 $$stage.edge.log; exit 1; }; \
-		echo "picture: $$stage.edge.png"; \
-	done
-	montage -label "release 1.0" $(LAYOUT_DIR)/eco.edge.png -label "release 1.1" $(GRID_DIR)/grid_eco.edge.png \
-		-tile 2x1 -geometry 320x320+4+4 -font DejaVu-Sans -pointsize 14 $(GRID_DIR)/grid_eco_edge.png
-	@echo "picture: $(GRID_DIR)/grid_eco_edge.png, the two side by side"
-
-.PHONY: grid-picture
 
 # Setup endpoints of a routed layout by slack, path group and unit, with the file read
 # ENDPOINT_DB names the layout, and its SPEF lies beside it. With GRADE=1200
@@ -542,15 +459,7 @@ check-clock-damaged: $(LAYOUT_DIR)/reports/clock_eco.SS.rpt flow/check_clock.py
 	if [ -n "$$missed" ]; then echo "check-clock-damaged: the late tree was not caught:$$missed"; exit 1; fi; \
 	echo "check-clock-damaged: the damaged report failed the check, as it must"
 
-# Hold the power-grid ECO's layout to the same targets
-check-floorplan-grid: $(GRID_DIR)/grid_eco.def flow/check_floorplan.py
-	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) --layout $(GRID_DIR)/grid_eco.def \
-		--pin-order $(LAYOUT_DIR)/vpc_top.pins
-
-check-clock-grid: $(GRID_CLOCK_REPORTS) flow/check_clock.py
-	python3 flow/check_clock.py --stage grid_eco $(GRID_CLOCK_REPORTS)
-
-.PHONY: check-clock check-clock-damaged check-floorplan-final check-floorplan-grid check-clock-grid
+.PHONY: check-clock check-clock-damaged check-floorplan-final
 
 # Scan shift and four-state reset tests (check-scan, check-xprop and their damaged twins)
 include tools/checks.mk
@@ -627,29 +536,19 @@ check-lef-1200-damaged: views/vpc_top.lef tests/grade/compare_lef.py
 
 .PHONY: check-limits-1200 check-limits-1200-damaged check-lef-1200 check-lef-1200-damaged
 
-# Sign-off of every release
-# The layout is built to GDS with the clock reports of the ECO stages, then
-# the sign-off command and the project's own checks run on release 1.0's
-# layout (the timing ECO's) and on release 1.1's (the power-grid ECO's), on
-# the 1.2 GHz grade's (release 1.3), and on the small-triangle cull ECO of
-# each grade (release 1.4), and on the compact derivative (release 1.5). Every
-# part runs even when another fails, and the target fails when any part does.
-# Only a last line of SIGNOFF PASS counts, since OPEN still leaves pending
-# items. SIGNOFF_FLAGS adds options to the command, such as --record.
+# Sign-off of every configuration
+# Each grade's layout is built to GDS with the clock reports of its ECO stage,
+# then the sign-off command and the project's own checks run on it, and on the
+# compact derivative. Every part runs even when another fails, and the target
+# fails when any part does. Only a last line of SIGNOFF PASS counts, since
+# OPEN still leaves pending items. SIGNOFF_FLAGS adds options to the command,
+# such as --record.
 FINAL_DEF = $(LAYOUT_DIR)/eco.def
 FINAL_NETLIST = $(LAYOUT_DIR)/eco.v
-GRID_DEF = $(GRID_DIR)/grid_eco.def
-GRID_NETLIST = $(GRID_DIR)/grid_eco.v
 SIGNOFF_LOG = $(LAYOUT_DIR)/logs/signoff.log
-GRID_SIGNOFF_LOG = $(GRID_DIR)/logs/signoff.log
-SIGNOFF_STEPS := signoff-run check-floorplan-final check-clock check-slvt check-scan check-xprop \
-	signoff-run-grid check-floorplan-grid check-clock-grid check-slvt-grid check-scan-grid check-xprop-grid
 SIGNOFF_ARGS_check-slvt := SLVT_DEF=$(FINAL_DEF)
 SIGNOFF_ARGS_check-scan := SCAN_NETLIST=$(FINAL_NETLIST) SCAN_RECORD=$(LAYOUT_DIR)/scan_chains_cts.txt
 SIGNOFF_ARGS_check-xprop := XPROP_NETLIST=$(FINAL_NETLIST)
-SIGNOFF_ARGS_check-slvt-grid := SLVT_DEF=$(GRID_DEF)
-SIGNOFF_ARGS_check-scan-grid := SCAN_NETLIST=$(GRID_NETLIST) SCAN_RECORD=$(LAYOUT_DIR)/scan_chains_cts.txt
-SIGNOFF_ARGS_check-xprop-grid := XPROP_NETLIST=$(GRID_NETLIST)
 
 # Run the command on one configuration, keeping its log
 define signoff_command
@@ -666,42 +565,25 @@ endef
 signoff-run:
 	$(call signoff_command,$(SIGNOFF_CONFIG),$(SIGNOFF_LOG))
 
-signoff-run-grid:
-	$(call signoff_command,$(SIGNOFF_GRID_CONFIG),$(GRID_SIGNOFF_LOG))
-
-# Run a netlist or layout check again on the power-grid ECO's outputs
-check-slvt-grid check-scan-grid check-xprop-grid:
-	$(MAKE) --no-print-directory $(subst -grid,,$@) $(SIGNOFF_ARGS_$@)
+SIGNOFF_LAYOUTS := GRADE=1066 GRADE=1200 DERIVATIVE=compact
 
 signoff:
 	@failed=""; \
-	echo "signoff: building both layouts of the 1.066 GHz grade to GDS and the clock reports of the ECO stages"; \
-	if $(MAKE) -k gds eco grid-eco; then \
-		$(foreach step,$(SIGNOFF_STEPS),echo "signoff: $(step) $(SIGNOFF_ARGS_$(step))"; \
-			$(MAKE) $(step) $(SIGNOFF_ARGS_$(step)) || failed="$$failed $(step)";) \
-	else \
-		failed=" the 1.066 GHz layouts, so their own checks did not run"; \
-		$(MAKE) signoff-run || failed="$$failed, signoff-run"; \
-		$(MAKE) signoff-run-grid || failed="$$failed, signoff-run-grid"; \
-	fi; \
-	echo "signoff: building the 1.2 GHz grade to GDS and the clock reports of its ECO stage"; \
-	if $(MAKE) -k GRADE=1200 gds eco; then \
-		$(MAKE) GRADE=1200 signoff-grade || failed="$$failed the 1.2 GHz grade"; \
-	else \
-		failed="$$failed the 1.2 GHz layout, so its own checks did not run"; \
-		$(MAKE) GRADE=1200 signoff-run || failed="$$failed, its signoff-run"; \
-	fi; \
-	echo "signoff: the small-triangle cull ECO of both grades"; \
-	$(MAKE) signoff-small-cull || failed="$$failed the 1.066 GHz grade's ECO"; \
-	$(MAKE) GRADE=1200 signoff-small-cull || failed="$$failed the 1.2 GHz grade's ECO"; \
-	echo "signoff: the compact derivative"; \
-	$(MAKE) DERIVATIVE=compact signoff-compact || failed="$$failed the compact derivative"; \
+	for layout in $(SIGNOFF_LAYOUTS); do \
+		echo "signoff: building $$layout to GDS and the clock reports of its ECO stage"; \
+		if $(MAKE) -k $$layout gds eco; then \
+			$(MAKE) $$layout signoff-grade || failed="$$failed $$layout"; \
+		else \
+			failed="$$failed $$layout (the layout, so its own checks did not run)"; \
+			$(MAKE) $$layout signoff-run || failed="$$failed, its signoff-run"; \
+		fi; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS in all six configurations and every own check passed"
+	echo "signoff: SIGNOFF PASS in all three configurations and every own check passed"
 
-# Sign-off of one grade's routed layout and its own checks, each run even when another fails
+# Sign-off of one layout and its own checks, each run even when another fails
 # The 1.2 GHz grade adds the comparison of its limits and of its abstract with
-# release 1.1's.
+# the 1.066 GHz grade's.
 GRADE_SIGNOFF_STEPS := signoff-run check-floorplan-final check-clock check-slvt check-scan check-xprop
 GRADE_CHECKS_1200 := check-limits-1200 check-lef-1200
 
@@ -709,22 +591,22 @@ signoff-grade:
 	@failed=""; \
 	$(foreach step,$(GRADE_SIGNOFF_STEPS) $(GRADE_CHECKS_$(GRADE)),echo "signoff: $(step) $(SIGNOFF_ARGS_$(step))"; \
 		$(MAKE) $(step) $(SIGNOFF_ARGS_$(step)) || failed="$$failed $(step)";) \
-	if [ -n "$$failed" ]; then echo "signoff-grade: $(GRADE) failed:$$failed"; exit 1; fi; \
-	echo "signoff-grade: $(GRADE), SIGNOFF PASS and every own check passed"
+	if [ -n "$$failed" ]; then echo "signoff-grade: $(SIGNOFF_CONFIG) failed:$$failed"; exit 1; fi; \
+	echo "signoff-grade: $(SIGNOFF_CONFIG), SIGNOFF PASS and every own check passed"
 
-.PHONY: signoff signoff-grade signoff-run signoff-run-grid check-slvt-grid check-scan-grid check-xprop-grid
+.PHONY: signoff signoff-grade signoff-run
 
 # Hand-off views of the routed layout
-# Every view comes from one database with its parasitics and netlist, release
-# 1.1's grid_eco.* unless HANDOFF_DB, HANDOFF_SPEF and HANDOFF_NETLIST name
-# others. Files that serve only the checks go to HANDOFF_WORK.
+# Every view comes from one database with its parasitics and netlist, the
+# ECO stage's unless HANDOFF_DB, HANDOFF_SPEF and HANDOFF_NETLIST name others.
+# Files that serve only the checks go to HANDOFF_WORK.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
-HANDOFF_DB ?= $(GRID_DIR)/grid_eco.odb
-HANDOFF_SPEF ?= $(GRID_DIR)/grid_eco.spef
-HANDOFF_NETLIST ?= $(GRID_DIR)/grid_eco.v
-HANDOFF_DEF ?= $(GRID_DIR)/grid_eco.def
-HANDOFF_GDS ?= $(GRID_DIR)/grid_eco.gds
+HANDOFF_DB ?= $(LAYOUT_DIR)/eco.odb
+HANDOFF_SPEF ?= $(LAYOUT_DIR)/eco.spef
+HANDOFF_NETLIST ?= $(LAYOUT_DIR)/eco.v
+HANDOFF_DEF ?= $(LAYOUT_DIR)/eco.def
+HANDOFF_GDS ?= $(LAYOUT_DIR)/eco.gds
 HANDOFF_PINS ?= $(LAYOUT_DIR)/vpc_top.pins
 HANDOFF_NAME = $(notdir $(HANDOFF_DB))
 HANDOFF_CORNERS := SS FF
@@ -904,14 +786,11 @@ compare-views: flow/compare_models.py flow/liberty.py
 
 .PHONY: compare-views
 
-# Build the released views ahead of release 1.1's sign-off run, which holds
-# views/ equal to them
+# Build the released views ahead of the sign-off run, which holds the
+# committed views equal to them
 # A view that fails to build is left for the run to report, so that the rest of
 # the run still goes ahead.
-signoff-run-grid: handoff-released
-ifeq ($(GRADE),1200)
 signoff-run: handoff-released
-endif
 
 handoff-released:
 	-$(MAKE) --no-print-directory $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS))
@@ -980,162 +859,28 @@ handoff-damaged: $(HANDOFF_VIEWS) flow/check_handoff.py $(HANDOFF_WORK)/vpc_top.
 
 .PHONY: handoff handoff-damaged handoff-views-check handoff-sdc-check handoff-model-check handoff-top handoff-released views
 
-# Small-triangle cull ECO of both grades (release 1.4)
-# The change lives in eco/small_cull/. Its patches are applied to a copy of
-# rtl/, model/ and tb/ under the build folder, whose case generator then
-# writes the cases again, so that the checkout still builds releases 1.0 to
-# 1.3. The ECO stage adds the logic of eco/small_cull/logic.sv, synthesized
-# alone, to the released routed database of the grade: release 1.1's layout
-# (the power-grid ECO's) for the 1.066 GHz grade, release 1.3's for the
-# 1.2 GHz grade.
-SMALL_CULL_DIR := $(BUILD)/small_cull
-SMALL_CULL_SRC := $(SMALL_CULL_DIR)/src
-SMALL_CULL_PATCHES := $(sort $(wildcard eco/small_cull/*.patch))
-SMALL_CULL_RELEASED_RTL := rtl/vpc_pkg.sv $(filter-out rtl/vpc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SMALL_CULL_SOURCES := $(SMALL_CULL_RELEASED_RTL) $(sort $(wildcard model/*.py)) tb/vpc_tb.sv tb/vpc_tb_axi_memory.sv
-SMALL_CULL_RTL := $(addprefix $(SMALL_CULL_SRC)/,$(SMALL_CULL_RELEASED_RTL))
-SMALL_CULL_SYNTH := $(SMALL_CULL_DIR)/synth/vpc_top.synth.v
-SMALL_CULL_CASES := $(SMALL_CULL_SRC)/tests/cases
-ifeq ($(GRADE),1200)
-SMALL_CULL_START := $(LAYOUT_DIR)/eco
-SMALL_CULL_ECO_DIR := $(GRADE_DIR)/small_cull
-SMALL_CULL_CONFIG := signoff/vpc_top_1200_small_cull.toml
-else
-SMALL_CULL_START := $(GRID_DIR)/grid_eco
-SMALL_CULL_ECO_DIR := $(SMALL_CULL_DIR)/layout
-SMALL_CULL_CONFIG := signoff/vpc_top_small_cull.toml
-endif
-
-# Copy the sources, apply the patches and write the cases with the patched generator
-$(SMALL_CULL_SRC)/applied: $(call content,$(SMALL_CULL_PATCHES) $(SMALL_CULL_SOURCES))
-	@rm -rf $(SMALL_CULL_SRC)
-	@mkdir -p $(SMALL_CULL_SRC)/tests
-	cp -r rtl model tb $(SMALL_CULL_SRC)/
-	cp -r tests/cases $(SMALL_CULL_SRC)/tests/
-	@for patch in $(SMALL_CULL_PATCHES); do \
-		echo "small-cull: applying $$patch"; \
-		patch -s -p1 -d $(SMALL_CULL_SRC) < $$patch || exit 1; \
-	done
-	cd $(SMALL_CULL_SRC) && PYTHONPYCACHEPREFIX=$(abspath $(SMALL_CULL_DIR))/pycache python3 model/gen_cases.py > ../gen_cases.log 2>&1 \
-		|| (tail -20 $(SMALL_CULL_DIR)/gen_cases.log; exit 1)
-	@echo "$(SMALL_CULL_PATCHES)" > $@
-
-# Describe the patched design for sign-off
-$(SMALL_CULL_DIR)/design.json: $(call content,design.json eco/small_cull/design_json.py)
-	@mkdir -p $(dir $@)
-	python3 eco/small_cull/design_json.py --design design.json --source $(SMALL_CULL_SRC) --out $@
-
-small-cull-sources: $(SMALL_CULL_SRC)/applied $(SMALL_CULL_DIR)/design.json
-
-# Run the patched model's tests
-small-cull-model: $(SMALL_CULL_SRC)/applied
-	@echo "small-cull: tests of the patched model"
-	cd $(SMALL_CULL_SRC) && PYTHONPYCACHEPREFIX=$(abspath $(SMALL_CULL_DIR))/pycache python3 -m unittest discover -s model
-
-# Synthesize the patched RTL, the netlist that equivalence proves the ECO layouts against
-# A make of its own runs the synthesis target with the patched files, and
-# synthesizes again only when their content has changed.
-small-cull-synth: $(SMALL_CULL_SRC)/applied
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(SMALL_CULL_DIR)/synth RTL_FILES="$(SMALL_CULL_RTL)"
-
-# ECO stage on the grade's released layout
-# It depends on the content of the built netlists, each built first.
-$(call content,$(SMALL_CULL_LOGIC)): $(SMALL_CULL_LOGIC)
-$(call content,$(SMALL_CULL_SYNTH)): small-cull-synth
-
-SMALL_CULL_TABLES := eco/small_cull/taps.tsv eco/small_cull/registers.tsv
-SMALL_CULL_DAMAGE ?=
-
-# Record the stage's own setting, so that a change of it runs the stage again
-$(SMALL_CULL_ECO_DIR)/settings.txt: FORCE
-	@mkdir -p $(dir $@)
-	@echo "SMALL_CULL_HOLD_MARGIN=$(SMALL_CULL_HOLD_MARGIN)" | cmp -s - $@ || echo "SMALL_CULL_HOLD_MARGIN=$(SMALL_CULL_HOLD_MARGIN)" > $@
-
-$(SMALL_CULL_ECO_DIR)/small_cull.odb: $(SMALL_CULL_ECO_DIR)/settings.txt \
-		$(SMALL_CULL_START).odb $(SMALL_CULL_START).spef $(LAYOUT_DIR)/scan_chains_cts.txt \
-		$(call content,$(SMALL_CULL_LOGIC) $(SMALL_CULL_SYNTH) flow/small_cull_eco.tcl $(SMALL_CULL_TABLES) $(POST_PLACE_SETTINGS) $(ECO_REPAIR_HOOK))
-	@mkdir -p $(SMALL_CULL_ECO_DIR)/logs
-	@echo "layout: small_cull ECO of $(SMALL_CULL_START).odb, log in $(SMALL_CULL_ECO_DIR)/logs/small_cull.log"
-	ECO_START=$(SMALL_CULL_START).odb ECO_START_SPEF=$(SMALL_CULL_START).spef ECO_START_CHAINS=$(LAYOUT_DIR)/scan_chains_cts.txt \
-		ECO_DIR=$(SMALL_CULL_ECO_DIR) ECO_LOGIC=$(SMALL_CULL_LOGIC) ECO_SYNTH=$(SMALL_CULL_SYNTH) \
-		ECO_TAPS=eco/small_cull/taps.tsv ECO_REGISTERS=eco/small_cull/registers.tsv \
-		$(PNR_RUN) flow/small_cull_eco.tcl > $(SMALL_CULL_ECO_DIR)/logs/small_cull.log 2>&1 \
-		|| (tail -30 $(SMALL_CULL_ECO_DIR)/logs/small_cull.log; exit 1)
-	@grep -h "^ECO of\|registers added\|logic cells added\|stitched\|^worst\|slack, func" $(SMALL_CULL_ECO_DIR)/reports/small_cull.rpt
-
-$(SMALL_CULL_ECO_DIR)/small_cull.def $(SMALL_CULL_ECO_DIR)/small_cull.spef $(SMALL_CULL_ECO_DIR)/scan_chains.txt: $(SMALL_CULL_ECO_DIR)/small_cull.odb
-
-# The GDS depends on the database too, whose recipe writes the DEF, because
-# make does not read the DEF's date again once it has read it.
-$(SMALL_CULL_ECO_DIR)/small_cull.gds: $(SMALL_CULL_ECO_DIR)/small_cull.odb $(SMALL_CULL_ECO_DIR)/small_cull.def $(call content,flow/gds.py)
-	@echo "gds: $@, log in $(SMALL_CULL_ECO_DIR)/logs/gds.log"
-	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --vts "$(LAYOUT_VTS)" --def $(SMALL_CULL_DEF) --out $@ > $(SMALL_CULL_ECO_DIR)/logs/gds.log 2>&1 \
-		|| (tail -20 $(SMALL_CULL_ECO_DIR)/logs/gds.log; exit 1)
-	@tail -2 $(SMALL_CULL_ECO_DIR)/logs/gds.log
-
-# Clock reports of the ECO's layout, such as reports/clock_small_cull.SS.rpt
-$(SMALL_CULL_ECO_DIR)/reports/clock_small_cull.%.rpt: $(SMALL_CULL_ECO_DIR)/small_cull.odb $(SMALL_CULL_ECO_DIR)/small_cull.spef $(call content,flow/clock_report.tcl)
-	CLOCK_STAGE=small_cull CLOCK_CORNER=$* RESULTS_DIR=$(SMALL_CULL_ECO_DIR) REPORTS_DIR=$(SMALL_CULL_ECO_DIR)/reports \
-		$(PNR_RUN) flow/clock_report.tcl > $(SMALL_CULL_ECO_DIR)/logs/clock_small_cull.$*.log 2>&1 \
-		|| (tail -20 $(SMALL_CULL_ECO_DIR)/logs/clock_small_cull.$*.log; exit 1)
-	@cat $@
-
-SMALL_CULL_CLOCK_REPORTS = $(foreach corner,SS TT FF,$(SMALL_CULL_ECO_DIR)/reports/clock_small_cull.$(corner).rpt)
-
-small-cull-eco: $(SMALL_CULL_ECO_DIR)/small_cull.gds $(SMALL_CULL_ECO_DIR)/small_cull.v $(SMALL_CULL_CLOCK_REPORTS)
-
-# Show that the stage stops on its own rules
-# tests/eco/small_cull_damage.tcl moves a released cell, puts a buffer on a
-# clock net and takes a new register out of its chain, after the new cells are
-# placed. The stage must name all three faults and write no database.
-SMALL_CULL_CHECK_DIR = $(CHECK_DIR)/small_cull
-
-check-small-cull-damaged: $(SMALL_CULL_START).odb $(SMALL_CULL_START).spef $(LAYOUT_DIR)/scan_chains_cts.txt $(SMALL_CULL_LOGIC) \
-		small-cull-synth flow/small_cull_eco.tcl $(SMALL_CULL_TABLES) tests/eco/small_cull_damage.tcl
-	rm -rf $(SMALL_CULL_CHECK_DIR)
-	mkdir -p $(SMALL_CULL_CHECK_DIR)
-	@echo "check-small-cull-damaged: running the stage with damage, log in $(SMALL_CULL_CHECK_DIR)/small_cull.log"
-	@if ECO_START=$(SMALL_CULL_START).odb ECO_START_SPEF=$(SMALL_CULL_START).spef ECO_START_CHAINS=$(LAYOUT_DIR)/scan_chains_cts.txt \
-		ECO_DIR=$(SMALL_CULL_CHECK_DIR) ECO_LOGIC=$(SMALL_CULL_LOGIC) ECO_SYNTH=$(SMALL_CULL_SYNTH) \
-		ECO_TAPS=eco/small_cull/taps.tsv ECO_REGISTERS=eco/small_cull/registers.tsv ECO_DAMAGE=tests/eco/small_cull_damage.tcl \
-		$(PNR_RUN) flow/small_cull_eco.tcl > $(SMALL_CULL_CHECK_DIR)/small_cull.log 2>&1; then \
-		echo "check-small-cull-damaged: the stage passed the damaged layout"; exit 1; \
-	fi
-	@grep "^damage:" $(SMALL_CULL_CHECK_DIR)/small_cull.log
-	@grep "^fault:" $(SMALL_CULL_CHECK_DIR)/reports/small_cull.rpt
-	@missed=""; \
-	for fault in "released cell .* moved" "clock net .* gained" "new cell .* on clock net" "is in no chain\|is not stitched"; do \
-		grep -q "^fault: .*\($$fault\)" $(SMALL_CULL_CHECK_DIR)/reports/small_cull.rpt || missed="$$missed, $$fault"; \
-	done; \
-	if [ -n "$$missed" ]; then echo "check-small-cull-damaged: not caught$$missed"; exit 1; fi
-	@test ! -e $(SMALL_CULL_CHECK_DIR)/small_cull.odb || (echo "check-small-cull-damaged: the stage wrote small_cull.odb"; exit 1)
-	@echo "check-small-cull-damaged: the stage stopped on the moved cell, the clock buffer and the unstitched register, as it must"
-
-.PHONY: small-cull-sources small-cull-model small-cull-synth small-cull-eco check-small-cull-damaged
-
 # Show that the bench catches a compute reset that leaves small set
 # tests/small_cull/drop_small_reset.patch takes the reset of
-# u_vtx_in.small_cull out of a copy of the patched RTL. Both reset runs
-# interrupt reset_a, which sets small, with a compute reset and then send
-# reset_b, whose first two triangles only small = 0 passes. Each run must
-# fail on reset_b's first record.
-SMALL_CULL_RESET_DIR = $(SMALL_CULL_DIR)/reset_damaged
-SMALL_CULL_RESET_RUNS := reset_compute reset_both
-SMALL_CULL_RESET_RTL = $(addprefix $(SMALL_CULL_RESET_DIR)/,$(SMALL_CULL_RELEASED_RTL))
+# u_vtx_in.small_cull out of a copy of the RTL. Both reset runs interrupt
+# reset_a, which sets small, with a compute reset and then send reset_b, whose
+# first two triangles only small = 0 passes. Each run must fail on reset_b's
+# first record.
+SMALL_RESET_DIR = $(CHECK_DIR)/small_reset
+SMALL_RESET_RUNS := reset_compute reset_both
+SMALL_RESET_RTL = $(addprefix $(SMALL_RESET_DIR)/,$(SIM_RTL))
 
-check-small-cull-reset-damaged: $(SMALL_CULL_SRC)/applied $(SIM_DIR)/sram_models.v tools/sim_icg.v tests/small_cull/drop_small_reset.patch
-	@rm -rf $(SMALL_CULL_RESET_DIR)
-	@mkdir -p $(SMALL_CULL_RESET_DIR)
-	cp -r $(SMALL_CULL_SRC)/rtl $(SMALL_CULL_RESET_DIR)/
-	patch -s -p1 -d $(SMALL_CULL_RESET_DIR) < tests/small_cull/drop_small_reset.patch
+check-small-cull-reset-damaged: $(SIM_RTL) $(SIM_DIR)/sram_models.v tools/sim_icg.v tests/small_cull/drop_small_reset.patch
+	@rm -rf $(SMALL_RESET_DIR)
+	@mkdir -p $(SMALL_RESET_DIR)
+	cp -r rtl $(SMALL_RESET_DIR)/
+	patch -s -p1 -d $(SMALL_RESET_DIR) < tests/small_cull/drop_small_reset.patch
 	@missed=""; \
-	$(foreach run,$(SMALL_CULL_RESET_RUNS),echo "check-small-cull-reset-damaged: $(run) ($(SIM_ARGS_$(run))) on the damaged copy, log in $(SMALL_CULL_RESET_DIR)/$(run).log"; \
+	$(foreach run,$(SMALL_RESET_RUNS),echo "check-small-cull-reset-damaged: $(run) ($(SIM_ARGS_$(run))) on the damaged copy, log in $(SMALL_RESET_DIR)/$(run).log"; \
 		start=$$(date +%s); \
-		$(CHECK_SIM) --top vpc_tb $(SMALL_CULL_RESET_RTL) tools/sim_icg.v $(SIM_DIR)/sram_models.v \
-			$(addprefix $(SMALL_CULL_SRC)/,$(SIM_BENCH)) $(SIM_ARGS_$(run)) +cases=$(SMALL_CULL_CASES) \
-			+period_ns=$(SIM_PERIOD_NS) > $(SMALL_CULL_RESET_DIR)/$(run).log 2>&1; \
+		$(CHECK_SIM) --top vpc_tb $(SMALL_RESET_RTL) tools/sim_icg.v $(SIM_DIR)/sram_models.v \
+			$(SIM_BENCH) $(SIM_ARGS_$(run)) +period_ns=$(SIM_PERIOD_NS) > $(SMALL_RESET_DIR)/$(run).log 2>&1; \
 		status=$$?; \
-		verdict=$$(grep -m1 "^BENCH " $(SMALL_CULL_RESET_DIR)/$(run).log); \
+		verdict=$$(grep -m1 "^BENCH " $(SMALL_RESET_DIR)/$(run).log); \
 		if [ $$status -ne 0 ] && echo "$$verdict" | grep -q "^BENCH FAIL case reset_b: record 0 "; then \
 			echo "check-small-cull-reset-damaged: $(run) caught it in $$(( $$(date +%s) - start )) s: $$verdict"; \
 		else \
@@ -1147,109 +892,6 @@ check-small-cull-reset-damaged: $(SMALL_CULL_SRC)/applied $(SIM_DIR)/sram_models
 
 .PHONY: check-small-cull-reset-damaged
 
-# Power of the ECO's layout with small = 0
-# The sign-off command's power check runs the released workload, from a copy
-# of the released cases with bit 3 of RASTER cleared, in a folder of its own.
-SMALL_CULL_RELEASED_CASES := $(SMALL_CULL_DIR)/released_cases
-
-$(SMALL_CULL_RELEASED_CASES)/README.rst: $(call content,eco/small_cull/clear_small.py)
-	@rm -rf $(SMALL_CULL_RELEASED_CASES)
-	python3 eco/small_cull/clear_small.py --source tests/cases $(SMALL_CULL_RELEASED_CASES) | tail -1
-
-small-cull-power-off: $(SMALL_CULL_RELEASED_CASES)/README.rst
-	@echo "signoff: power of $(SMALL_CULL_DEF) with small = 0, log in $(SMALL_CULL_ECO_DIR)/logs/power_off.log"
-	signoff run $(SMALL_CULL_CONFIG) -D build=$(BUILD) -D power_cases=small_cull/released_cases --only power \
-		--out $(SMALL_CULL_ECO_DIR)/power_off > $(SMALL_CULL_ECO_DIR)/logs/power_off.log 2>&1 \
-		|| (tail -20 $(SMALL_CULL_ECO_DIR)/logs/power_off.log; exit 1)
-	@grep "^figures:" $(SMALL_CULL_ECO_DIR)/logs/power_off.log | tr ' ' '\n' | grep "power_mw"
-
-.PHONY: small-cull-power-off
-
-# Worst paths through the ECO's logic in each mode and corner, such as reports/new_logic_paths.rpt
-small-cull-paths: $(SMALL_CULL_ECO_DIR)/small_cull.odb flow/new_logic_paths.tcl flow/corners.tcl
-	RESULTS_DIR=$(SMALL_CULL_ECO_DIR) PATHS_REPORT=$(SMALL_CULL_ECO_DIR)/reports/new_logic_paths.rpt \
-		$(PNR_RUN) flow/new_logic_paths.tcl > $(SMALL_CULL_ECO_DIR)/logs/new_logic_paths.log 2>&1 \
-		|| (tail -20 $(SMALL_CULL_ECO_DIR)/logs/new_logic_paths.log; exit 1)
-	@cat $(SMALL_CULL_ECO_DIR)/reports/new_logic_paths.rpt
-
-.PHONY: small-cull-paths
-
-# Hold the ECO's layout to the floorplan and clock targets
-SMALL_CULL_DEF = $(SMALL_CULL_ECO_DIR)/small_cull.def
-SMALL_CULL_NETLIST = $(SMALL_CULL_ECO_DIR)/small_cull.v
-
-check-floorplan-small-cull: $(SMALL_CULL_DEF) flow/check_floorplan.py
-	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) --layout $(SMALL_CULL_DEF) --pin-order $(LAYOUT_DIR)/vpc_top.pins
-
-check-clock-small-cull: $(SMALL_CULL_CLOCK_REPORTS) flow/check_clock.py
-	python3 flow/check_clock.py --stage small_cull --clk-period $(CLK_PERIOD_PS) $(SMALL_CULL_CLOCK_REPORTS)
-
-# Hand-off views of the ECO's layout, in a folder of their own
-SMALL_CULL_VIEWS_1066 := views/small_cull
-SMALL_CULL_VIEWS_1200 := views/grade_1200_small_cull
-SMALL_CULL_HANDOFF_ARGS = HANDOFF_DB=$(SMALL_CULL_ECO_DIR)/small_cull.odb HANDOFF_SPEF=$(SMALL_CULL_ECO_DIR)/small_cull.spef \
-	HANDOFF_NETLIST=$(SMALL_CULL_NETLIST) HANDOFF_DEF=$(SMALL_CULL_DEF) HANDOFF_GDS=$(SMALL_CULL_ECO_DIR)/small_cull.gds \
-	HANDOFF_DIR=$(SMALL_CULL_ECO_DIR)/handoff HANDOFF_WORK=$(SMALL_CULL_ECO_DIR)/handoff_work VIEWS_DIR=$(SMALL_CULL_VIEWS_$(GRADE))
-
-small-cull-handoff: small-cull-eco
-	$(MAKE) --no-print-directory handoff $(SMALL_CULL_HANDOFF_ARGS)
-
-small-cull-views: small-cull-eco
-	$(MAKE) --no-print-directory views $(SMALL_CULL_HANDOFF_ARGS)
-
-# Sign-off of the grade's ECO layout and its own checks, each run even when another fails
-SMALL_CULL_STEPS := signoff-run check-floorplan-small-cull check-clock-small-cull check-slvt check-scan check-xprop \
-	check-small-cull-released check-small-cull-released-damaged check-small-cull-damaged
-SMALL_CULL_ARGS_signoff-run = SIGNOFF_CONFIG=$(SMALL_CULL_CONFIG) SIGNOFF_LOG=$(SMALL_CULL_ECO_DIR)/logs/signoff.log
-SMALL_CULL_ARGS_check-slvt = SLVT_DEF=$(SMALL_CULL_DEF)
-SMALL_CULL_ARGS_check-scan = SCAN_NETLIST=$(SMALL_CULL_NETLIST) SCAN_RECORD=$(SMALL_CULL_ECO_DIR)/scan_chains.txt \
-	CHECK_DIR=$(SMALL_CULL_ECO_DIR)/checks
-SMALL_CULL_ARGS_check-xprop = XPROP_NETLIST=$(SMALL_CULL_NETLIST) SIM_RTL="$(SMALL_CULL_RTL)" CHECK_DIR=$(SMALL_CULL_ECO_DIR)/checks
-SMALL_CULL_ARGS_check-small-cull-released = RELEASED_NETLIST=$(SMALL_CULL_NETLIST) CHECK_DIR=$(SMALL_CULL_ECO_DIR)/checks
-SMALL_CULL_ARGS_check-small-cull-released-damaged = $(SMALL_CULL_ARGS_check-small-cull-released)
-
-signoff-small-cull:
-	@failed=""; \
-	echo "signoff: building the $(GRADE) grade's small-triangle cull ECO and its views"; \
-	$(MAKE) small-cull-sources small-cull-eco || { echo "signoff-small-cull: $(GRADE) failed: the ECO layout, so nothing was judged"; exit 1; }; \
-	$(MAKE) -k $(addprefix $(SMALL_CULL_ECO_DIR)/handoff/,$(RELEASED_VIEWS)) $(SMALL_CULL_HANDOFF_ARGS) || true; \
-	$(foreach step,$(SMALL_CULL_STEPS),echo "signoff: $(step) $(SMALL_CULL_ARGS_$(step))"; \
-		$(MAKE) $(step) $(SMALL_CULL_ARGS_$(step)) || failed="$$failed $(step)";) \
-	if [ -n "$$failed" ]; then echo "signoff-small-cull: $(GRADE) failed:$$failed"; exit 1; fi; \
-	echo "signoff-small-cull: $(GRADE), SIGNOFF PASS and every own check passed"
-
-.PHONY: check-floorplan-small-cull check-clock-small-cull small-cull-handoff small-cull-views signoff-small-cull
-
-# Sign-off of the compact derivative and its own checks (release 1.5)
-# The layout is built to GDS with the clock reports of its ECO stage and its
-# views, then the sign-off command and the project's own checks run on it,
-# each even when another fails. The released bench also runs on its netlist
-# with the cases' small bit cleared, as on the ECO layouts of release 1.4.
-COMPACT_STEPS := signoff-run check-floorplan-final check-clock check-slvt check-scan check-xprop \
-	check-small-cull-released check-small-cull-released-damaged
-COMPACT_ARGS_check-slvt = SLVT_DEF=$(FINAL_DEF)
-COMPACT_ARGS_check-scan = SCAN_NETLIST=$(FINAL_NETLIST) SCAN_RECORD=$(LAYOUT_DIR)/scan_chains_cts.txt
-COMPACT_ARGS_check-xprop = XPROP_NETLIST=$(FINAL_NETLIST) SIM_RTL="$(SMALL_CULL_RTL)"
-COMPACT_ARGS_check-small-cull-released = RELEASED_NETLIST=$(FINAL_NETLIST)
-COMPACT_ARGS_check-small-cull-released-damaged = $(COMPACT_ARGS_check-small-cull-released)
-
-ifeq ($(DERIVATIVE),compact)
-signoff-compact:
-	@failed=""; \
-	echo "signoff: building the compact derivative to GDS, with its clock reports and views"; \
-	$(MAKE) small-cull-sources gds eco || { echo "signoff-compact: failed: the layout, so nothing was judged"; exit 1; }; \
-	$(MAKE) -k $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) || true; \
-	$(foreach step,$(COMPACT_STEPS),echo "signoff: $(step) $(COMPACT_ARGS_$(step))"; \
-		$(MAKE) $(step) $(COMPACT_ARGS_$(step)) || failed="$$failed $(step)";) \
-	if [ -n "$$failed" ]; then echo "signoff-compact: failed:$$failed"; exit 1; fi; \
-	echo "signoff-compact: SIGNOFF PASS and every own check passed"
-else
-signoff-compact:
-	$(MAKE) DERIVATIVE=compact signoff-compact
-endif
-
-.PHONY: signoff-compact
-
 # Layout part of continuous integration: the flow through detailed placement,
 # then the floorplan, pin and scan check and its failures on damaged copies
 ci-layout: check-floorplan check-floorplan-damaged
@@ -1257,14 +899,13 @@ ci-layout: check-floorplan check-floorplan-damaged
 # Lock and design checks of the compact derivative's configuration, and its
 # flow through detailed placement with its floorplan check and the check's
 # failures on damaged copies
-ci-compact: small-cull-sources
+ci-compact:
 	@echo "ci: sign-off of the compact derivative's configuration (lock,design)"
 	signoff run signoff/vpc_top_compact.toml --only lock,design
 	$(MAKE) DERIVATIVE=compact check-floorplan check-floorplan-damaged
 
 # Continuous integration
 SIGNOFF_CONFIG ?= signoff/vpc_top.toml
-SIGNOFF_GRID_CONFIG := signoff/vpc_top_grid.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
 
@@ -1273,22 +914,14 @@ ci-model:
 	@echo "ci: model tests"
 	PYTHONPYCACHEPREFIX=$(BUILD)/pycache python3 -m unittest discover -s model
 
-# Apply the small-triangle cull patches, test the patched model and run
-# sign-off on the patched sources (lock, design and bench)
-ci-small-cull: small-cull-sources
-	$(MAKE) small-cull-model
-	$(MAKE) check-small-cull-reset-damaged
-	@echo "ci: sign-off of the patched sources (lock,design,bench)"
-	signoff run $(SMALL_CULL_CONFIG) --only lock,design,bench
-
-# Run sign-off on the sources: lock, design, bench and mutants, and the lock
-# and design checks of release 1.1's configuration and of the 1.2 GHz grade's. The design check is run
-# with the lock so that the second run judges something where the locked
-# limits are not beside the checkout, as a run that judges nothing fails.
+# Run sign-off on the sources: lock, design, bench, mutants and coverage, and
+# the lock and design checks of the 1.2 GHz grade's configuration. The design
+# check is run with the lock so that the second run judges something where
+# the locked limits are not beside the checkout, as a run that judges nothing
+# fails.
 ci-signoff:
 	@echo "ci: sign-off of the sources ($(CI_SIGNOFF_CHECKS))"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
-	signoff run $(SIGNOFF_GRID_CONFIG) --only lock,design
 	signoff run signoff/vpc_top_1200.toml --only lock,design
 
 # Prove the placed netlist equal to the RTL
@@ -1304,14 +937,15 @@ ci-early: $(LAYOUT_DIR)/detail_place.odb
 # Shift every scan chain, simulate the reset in four states and count SLVT, each also on a damaged input
 ci-checks: check-scan check-scan-damaged check-xprop check-xprop-damaged check-slvt check-slvt-damaged
 
-# Run the workload at the other register-file depths and the 2^20 limit case in the simulator
-ci-sim: sim-depths sim-limit
+# Run the workload at the other register-file depths and the 2^20 limit case
+# in the simulator, and the reset runs on RTL that leaves small set
+ci-sim: sim-depths sim-limit check-small-cull-reset-damaged
 
 # Hold the 1.2 GHz grade's limits and committed abstract to the 1.066 GHz grade's
 ci-grade: check-limits-1200 check-limits-1200-damaged check-lef-1200-damaged
 	$(MAKE) check-lef-1200 LEF_1200=views/grade_1200/vpc_top.lef
 
-ci: ci-model ci-signoff ci-small-cull ci-compact ci-sim ci-layout ci-checks ci-grade ci-equiv ci-early
+ci: ci-model ci-signoff ci-compact ci-sim ci-layout ci-checks ci-grade ci-equiv ci-early
 	@echo "ci: all steps passed"
 
 # Place and route chains of the kit's delay cells, with BUFx2 as the control,
@@ -1335,4 +969,4 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 .PHONY: floorplan pdn scan_insert place scan_stitch detail_place report layout cts route eco gds picture \
-	check-floorplan check-floorplan-damaged ci ci-layout ci-model ci-signoff ci-small-cull ci-compact ci-sim ci-checks ci-grade ci-equiv ci-early clean-layout
+	check-floorplan check-floorplan-damaged ci ci-layout ci-model ci-signoff ci-compact ci-sim ci-checks ci-grade ci-equiv ci-early clean-layout

@@ -1,24 +1,19 @@
 include = ["signoff/vpc_top_compact.limits.toml", "signoff/vpc_top.common.toml"]
-design = "$build/small_cull/design.json"
+design = "design.json"
 
-# The build folder of the make run that made the layout (-D build=FOLDER),
-# the cases of the power run and the constraints of the 1.066 GHz grade
+# The build folder of the make run that made the layout (-D build=FOLDER)
+# and the constraints of the 1.066 GHz grade
 [vars]
 build = "build"
 func_sdc = "constraints/vpc_top.func.sdc"
 shift_sdc = "constraints/vpc_top.shift.sdc"
-power_cases = "small_cull/src/tests/cases"
 
-# Release 1.5: the compact derivative, a full layout of the patched RTL at
-# 60% starting utilization after its timing ECO (make DERIVATIVE=compact)
+# The compact derivative, a layout of the grades' netlist at 60% starting
+# utilization after its timing ECO (make DERIVATIVE=compact)
 [files]
-synth = "$build/small_cull/synth/vpc_top.synth.v"
+synth = "$build/synth/vpc_top.synth.v"
 def = "$build/compact/layout/eco.def"
 gds = "$build/compact/layout/eco.gds"
-
-# Run the patched workload for power, with small set
-[power]
-workload = "+test=workload +cases=$build/$power_cases"
 
 # Views of the derivative, refreshed from its build by make DERIVATIVE=compact views
 [[rebuilt]]
