@@ -329,13 +329,14 @@ make_fence operand_region INCLUSIVE \
   [list $file_left [expr {$file_bottom - $operand_height}] $file_right $file_bottom] $operand_cells
 
 # Put the pass-through stages in the columns by the west and east edges, with
-# the pass-through's reset synchronizer beside the east stage that it gates
+# the second stage of the pass-through's reset synchronizer beside the east
+# stage, whose valid it gates
 make_fence passthrough_west INCLUSIVE \
   [list [expr {$core_left + $column_gap}] $bus_bottom [expr {$core_left + $column_gap + $west_column}] $bus_top] \
   [cells_matching u_pt.u_stage0.*]
 make_fence passthrough_east INCLUSIVE \
   [list [expr {$core_right - $column_gap - $column_width}] $bus_bottom [expr {$core_right - $column_gap}] $bus_top] \
-  [concat [cells_matching u_pt.u_stage1.*] [cells_matching u_pt.u_reset.*]]
+  [concat [cells_matching u_pt.u_stage1.*] [cells_matching u_pt.u_reset.u_sync.stage2*]]
 
 # Place the pins by edge in a fixed order
 # North and south pins are on M5 (scan on M7), east and west pins on M4, and the

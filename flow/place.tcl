@@ -212,6 +212,28 @@ if {[info exists ::env(SRAM_ARRANGEMENT)] && $::env(SRAM_ARRANGEMENT) eq "index_
   puts "AXI output registers and the cells after them moved to the rows of their pins: $moved"
 }
 
+# Put the pass-through's first reset stage beside the block's own
+# The two synchronizers of rst_n then sample one net a site apart, so that
+# they take a reset at the same edge. The pass-through's second stage stays
+# in the east column by pt_out_valid, whose gate it drives.
+set first_stage ""
+set pass_first_stage ""
+foreach inst [$block getInsts] {
+  if {[string match {u_rst_clk.u_sync.stage1*} [$inst getName]]} {
+    set first_stage $inst
+  } elseif {[string match {u_pt.u_reset.u_sync.stage1*} [$inst getName]]} {
+    set pass_first_stage $inst
+  }
+}
+if {$first_stage eq "" || $pass_first_stage eq ""} {
+  error "the first stages of the compute reset synchronizers were not found"
+}
+lassign [$first_stage getLocation] x y
+$pass_first_stage setOrient [$first_stage getOrient]
+$pass_first_stage setLocation [expr {$x + [[$first_stage getMaster] getWidth]}] $y
+puts [format "pass-through reset stage moved beside %s at %.3f %.3f" [$first_stage getName] \
+  [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
 # Stop on an endpoint that no constraint times
 # Scan inputs are left out, because the chains are stitched only after this
 # stage.
