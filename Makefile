@@ -892,6 +892,59 @@ check-small-cull-reset-damaged: $(SIM_RTL) $(SIM_DIR)/sram_models.v tools/sim_ic
 
 .PHONY: check-small-cull-reset-damaged
 
+# Check the pass-through across compute resets
+# tests/pt_reset/vpc_pt_reset_tb.sv offers a beat in every cycle through
+# twelve compute resets and one of both domains, and compares pt_out_valid
+# and pt_out_data at every clk edge, including the beat taken in the first
+# cycle after each reset, which the main bench does not reach.
+PT_RESET_DIR = $(CHECK_DIR)/pt_reset
+PT_RESET_BENCH := tests/pt_reset/vpc_pt_reset_tb.sv
+
+check-pt-reset: $(SIM_RTL) tools/sim_icg.v $(SIM_DIR)/sram_models.v $(PT_RESET_BENCH)
+	@mkdir -p $(PT_RESET_DIR)
+	@echo "check-pt-reset: pass-through reset test of the RTL, log in $(PT_RESET_DIR)/rtl.log"
+	@start=$$(date +%s); failed=0; \
+	$(CHECK_SIM) --top vpc_pt_reset_tb $(SIM_RTL) tools/sim_icg.v $(SIM_DIR)/sram_models.v $(PT_RESET_BENCH) \
+		> $(PT_RESET_DIR)/rtl.log 2>&1; \
+	status=$$?; \
+	grep "^pt_reset: .* edges checked" $(PT_RESET_DIR)/rtl.log; \
+	$(call check_verdict,$(PT_RESET_DIR)/rtl.log,PT_RESET PASS,pass-through reset test of the RTL); \
+	[ $$failed -eq 0 ]
+
+# Show that the pass-through reset test catches a late release and a missing gate
+# late_release.patch holds the pass-through's reset one edge longer, so the
+# beat of the first cycle after each reset is lost. early_gate.patch takes
+# pt_out_valid straight from the east stage, so it is 1 at the first edge of
+# each reset. Each copy must fail with its own reason.
+PT_RESET_PATCHES := late_release early_gate
+PT_RESET_REASON_late_release := pt_out_valid is 0, but the beat taken at edge [0-9]+, in the first cycle after
+PT_RESET_REASON_early_gate := pt_out_valid is 1 while .* is in effect
+PT_RESET_RTL = $(addprefix $(PT_RESET_DIR)/$(1)/,$(SIM_RTL))
+
+check-pt-reset-damaged: $(SIM_RTL) tools/sim_icg.v $(SIM_DIR)/sram_models.v $(PT_RESET_BENCH) $(foreach patch,$(PT_RESET_PATCHES),tests/pt_reset/$(patch).patch)
+	@missed=""; \
+	$(foreach patch,$(PT_RESET_PATCHES),rm -rf $(PT_RESET_DIR)/$(patch); \
+		mkdir -p $(PT_RESET_DIR)/$(patch); \
+		cp -r rtl $(PT_RESET_DIR)/$(patch)/; \
+		patch -s -p1 -d $(PT_RESET_DIR)/$(patch) < tests/pt_reset/$(patch).patch || exit 1; \
+		echo "check-pt-reset-damaged: $(patch) on a copy of the RTL, log in $(PT_RESET_DIR)/$(patch).log"; \
+		start=$$(date +%s); \
+		$(CHECK_SIM) --top vpc_pt_reset_tb $(call PT_RESET_RTL,$(patch)) tools/sim_icg.v $(SIM_DIR)/sram_models.v \
+			$(PT_RESET_BENCH) > $(PT_RESET_DIR)/$(patch).log 2>&1; \
+		status=$$?; \
+		verdict=$$(grep -m1 "^PT_RESET " $(PT_RESET_DIR)/$(patch).log); \
+		if [ $$status -ne 0 ] && echo "$$verdict" | grep -Eq "^PT_RESET FAIL edge [0-9]+: $(PT_RESET_REASON_$(patch))"; then \
+			echo "check-pt-reset-damaged: $(patch) caught in $$(( $$(date +%s) - start )) s: $$verdict"; \
+			grep "^pt_reset: [0-9]* faults" $(PT_RESET_DIR)/$(patch).log; \
+		else \
+			echo "check-pt-reset-damaged: $(patch) missed (exit $$status): $${verdict:-no verdict}"; \
+			missed="$$missed $(patch)"; \
+		fi;) \
+	if [ -n "$$missed" ]; then echo "check-pt-reset-damaged: not caught by$$missed"; exit 1; fi; \
+	echo "check-pt-reset-damaged: both damaged copies failed with their own reason, as they must"
+
+.PHONY: check-pt-reset check-pt-reset-damaged
+
 # Layout part of continuous integration: the flow through detailed placement,
 # then the floorplan, pin and scan check and its failures on damaged copies
 ci-layout: check-floorplan check-floorplan-damaged
@@ -938,8 +991,9 @@ ci-early: $(LAYOUT_DIR)/detail_place.odb
 ci-checks: check-scan check-scan-damaged check-xprop check-xprop-damaged check-slvt check-slvt-damaged
 
 # Run the workload at the other register-file depths and the 2^20 limit case
-# in the simulator, and the reset runs on RTL that leaves small set
-ci-sim: sim-depths sim-limit check-small-cull-reset-damaged
+# in the simulator, the reset runs on RTL that leaves small set, and the
+# pass-through across compute resets with its damaged copies
+ci-sim: sim-depths sim-limit check-small-cull-reset-damaged check-pt-reset check-pt-reset-damaged
 
 # Hold the 1.2 GHz grade's limits and committed abstract to the 1.066 GHz grade's
 ci-grade: check-limits-1200 check-limits-1200-damaged check-lef-1200-damaged
