@@ -10,9 +10,18 @@
 # trim_setup_room of setup over the worst, since that net then carries the
 # buffer's wire and loads. Buffers are judged one at a time with the timing
 # updated, so that the buffers of one chain are judged in turn.
+# The room counts from the scene's worst hold slack where that is above the
+# margin, because the ECO stage refuses a layout whose worst slack got worse,
+# and a trim down to the margin took run v2's worst hold at FF from 8.7 to
+# 8.4 ps.
 set trim_room 5.0
 set trim_setup_room 30.0
 set trim_worst_setup [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::time_sta_ui [sta::worst_slack_scene $scene max]}]]
+set trim_floor {}
+foreach scene [sta::scenes] {
+  set worst_hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  dict set trim_floor $scene [expr {max($hold_margin, $worst_hold) + $trim_room}]
+}
 
 # Slack of the worst hold path through a buffer in one scene, and the buffer's
 # delay on it, or none where the scene times no path through it
@@ -52,7 +61,7 @@ foreach cell [lsort [lmap cell [get_cells -quiet {hold* eco_hold*}] {get_full_na
       continue
     }
     incr timed
-    if {$found eq "" || [lindex $found 0] - [lindex $found 1] < $hold_margin + $trim_room} {
+    if {$found eq "" || [lindex $found 0] - [lindex $found 1] < [dict get $trim_floor $scene]} {
       set keep 1
       break
     }
@@ -75,4 +84,4 @@ foreach cell [lsort [lmap cell [get_cells -quiet {hold* eco_hold*}] {get_full_na
   remove_buffers $object
   incr trimmed
 }
-puts "trim_hold: $trimmed of $judged hold buffers taken out, each with $trim_room ps of hold over the $hold_margin ps margin left in every scene"
+puts "trim_hold: $trimmed of $judged hold buffers taken out, each with $trim_room ps of hold over the $hold_margin ps margin or the scene's worst hold left in every scene"
