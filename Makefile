@@ -273,14 +273,11 @@ check-eco-damaged: $(LAYOUT_DIR)/final.odb flow/eco.tcl $(ECO_REPAIR_HOOK) tests
 # KLayout merges it, since the router writes no GDS of its own here.
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-# The compact derivative's GDS depends on the content of the database's DEF,
-# whose stamp is taken after the ECO stage has run, because make may read the
-# DEF's date before that stage writes it (run k2). The released rules stay as
-# they were.
-ifeq ($(DERIVATIVE),compact)
+# The GDS depends on the content of the database's DEF, whose stamp is taken
+# after the ECO stage has run, because make may read the DEF's date before
+# that stage writes it (runs k2 and v2).
 $(LAYOUT_DIR)/eco.gds: $(call content,$(LAYOUT_DIR)/eco.def)
 $(call content,$(LAYOUT_DIR)/eco.def): $(LAYOUT_DIR)/eco.odb
-endif
 
 $(LAYOUT_DIR)/eco.gds: $(LAYOUT_DIR)/eco.def $(call content,flow/gds.py)
 	@echo "gds: $@, log in $(LAYOUT_DIR)/logs/gds.log"
