@@ -31,7 +31,9 @@ $(CONTENT_DIR)/%.sha1: FORCE
 # fractional-drive cells stay barred. Its ECO stage repairs hold to 9 ps,
 # because sign-off read the port inputs' hold up to 4.1 ps below that stage
 # in run u1 (runs/u1.rst). The 1.066 GHz grade draws the same straps, which
-# feed the rail ends beside the SRAMs from both sides (runs/g1.rst).
+# feed the rail ends beside the SRAMs from both sides (runs/g1.rst), and
+# repairs hold to the same 9 ps, since sign-off read its port inputs' hold
+# 3.5 ps below that stage in run v2 (+0.4 ps at FF).
 # These settings are set here, not taken from the environment, because a
 # make of one grade exports them to the make of the other that it calls.
 GRADE ?= 1066
@@ -62,7 +64,7 @@ LAYOUT_VTS := RVT LVT
 SRAM_STRAPS := 1
 SRAM_CLOCK_OFFSET :=
 HOLD_CELLS :=
-ECO_HOLD_MARGIN := 3.0
+ECO_HOLD_MARGIN := 9.0
 else
 $(error GRADE is 1066 or 1200, not $(GRADE))
 endif
@@ -92,6 +94,9 @@ GRID_PITCH := 8.64
 # need (run n5) and pads hold misses at their own pins before the stage's
 # repair (run m3).
 ECO_EDITS := flow/trim_hold_buffers.tcl flow/pad_hold_ends.tcl
+# Its ECO repair keeps a hold margin of 3 ps, with which sign-off read +7.8 ps
+# at FF in run v2.
+ECO_HOLD_MARGIN := 3.0
 # From release 1.6 it clocks its SRAMs about 90 ps before the registers' mean
 # at SS, from buffers beside the tree nets that they hang on, and its hold
 # repair may use the kit's delay cells, as the 1.2 GHz grade's does (runs h4
