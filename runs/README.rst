@@ -57,6 +57,13 @@ n3        ``a60c262`` + ECO routed, compact  32        +3.9 (fl)  0.0        +9.
 n4        ``a60c262`` + ECO routed, compact  32        +52.6 (fl) 0.0        +3.1 (fl)   0        n/a   43,530    n/a
 n5        ``a60c262`` + ECO compact, signoff 32        +49.0      0.0        +7.6        0        0     43,369    7,696
 r17       ``a60c262`` + ECO sign-off, all 6  32        +49.0      0.0        +7.6        0        0     43,369    7,696
+v1 1066   ``e0bfc94``       ECO stage        32        +32.3 (fl) 0.0        +3.6 (fl)   0        n/a   45,429    n/a
+v1 1200   ``e0bfc94``       ECO stage        32        +24.2 (fl) 0.0        +9.3 (fl)   0        n/a   44,131    n/a
+v1 comp.  ``e0bfc94``       ECO stage        32        +31.5 (fl) 0.0        +3.6 (fl)   0        n/a   43,610    n/a
+v2 1066   ``036ab46``       sign-off, OPEN   32        +35.5      0.0        +0.4        0        0     46,037    7,792
+v2 1200   ``036ab46``       sign-off, OPEN   32        +21.0      0.0        +6.0        0        0     43,909    7,620
+v2 comp.  ``036ab46``       sign-off, OPEN   32        +28.8      0.0        +7.8        0        0     43,979    7,655
+v3 1066   ``036ab46``       sign-off, OPEN   32        +35.4      0.0        +2.4        0        0     46,042    7,793
 ========= ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 t1 timed release 1.1's layout against the 1.2 GHz grade's constraints, with
@@ -120,14 +127,22 @@ Run b1 ran two bench runs and no flow, so it has no row. It showed with
 ``make check-small-cull-reset-damaged`` that reset_compute and reset_both
 fail on a copy of the patched RTL whose compute reset leaves ``small`` set.
 
-``signoff.csv`` holds the main figures of run r8, written by ``signoff run
-signoff/vpc_top.toml --record``, those of run g1 under ``vpc_top_grid``,
-written by ``signoff run signoff/vpc_top_grid.toml --record``, and those of
-run u2 under ``vpc_top_1200`` (release 1.3's grade, in place of run q2's
-rows of release 1.2), written by ``signoff run
-signoff/vpc_top_1200.toml --record``, and those of release 1.4's ECO
-layouts under ``vpc_top_small_cull`` (run k5) and
-``vpc_top_1200_small_cull`` (run k4's layout, recorded at k5's commit), and
-those of the compact derivative under ``vpc_top_compact`` (run n5, in place of run m3's). The
-sign-off
-command compares every later run of each configuration with its rows.
+Run b2 ran the bench in the simulator on the mended RTL and on copies
+without each mend, and no flow, so it has no row. Runs v1 to v3 laid out the
+three configurations of release 1.7 from one synthesized netlist of the
+merged RTL (``comp.`` is the compact derivative). v1 stopped after the ECO
+stage, when the pass-through's synchronizer was found to sample ``rst_n``
+apart from the block's; v2 signed off all three with that fixed, and v3 the
+1.066 GHz grade again with a hold margin of 9 ps. Their RTL commit is that
+of the RTL and scripts they ran; v2's compact derivative and v3 ran later
+scripts, which their records give. OPEN marks a sign-off whose only open
+items are the latency miss in ``tb/pending``.
+
+``signoff.csv`` holds the main figures that ``signoff run ... --record``
+wrote: under ``vpc_top`` those of run v3, under ``vpc_top_1200`` and
+``vpc_top_compact`` those of run v2, each in place of the rows of the
+configuration's earlier layout, and under ``vpc_top_grid``,
+``vpc_top_small_cull`` and ``vpc_top_1200_small_cull`` those of runs g1, k5
+and k4 (the configurations in ``eco/``, which run at commit ``89c528e``).
+The sign-off command compares every later run of each configuration with
+its rows.
