@@ -154,12 +154,30 @@ batch. Within a batch the vertices are numbered from 0, and these batch-local
 numbers are the indices on the index port.
 
 A batch holds at most ``VRF_DEPTH`` vertices (32 in this build). Sustained
-full rate needs at most ``VRF_DEPTH``/2 vertices a batch. A batch needs at
+full rate needs at most ``VRF_DEPTH``/2 vertices a batch, and at least 5. The
+four batch descriptors are each held from the batch's first vertex until its
+last triangle reaches T8, about n + 11 cycles, so batches of n vertices and n
+triangles run at these shares of full rate, at ``VRF_DEPTH`` 32 and 40:
+
+=========== ==============
+n           Share
+=========== ==============
+1           0.333
+2           0.615
+3           0.75 to 0.857
+4           0.941 to 1.0
+5 or more   1.0
+=========== ==============
+
+A batch needs at
 least one vertex and one triangle. A batch without a real triangle is closed
 by a degenerate one, such as (0, 0, 0), which is culled as zero-area.
 
 The two ports are independent. The indices of a batch may arrive before, with
-or after its vertices. A triangle waits at the port, with ``idx_ready`` low,
+or after its vertices. The file holds the vertices of every batch whose
+triangles have not yet passed, so an upstream must never hold a batch's
+triangles back until later batches' vertices are taken: once those batches
+exceed ``VRF_DEPTH`` vertices, both ports wait for ever. A triangle waits at the port, with ``idx_ready`` low,
 until every vertex that it names has been written, or until its batch is
 complete. A vertex is written two cycles after it is taken.
 
@@ -267,11 +285,11 @@ bits). A triangle is culled when any of these holds:
    pixel center under any fill rule.
 
 The rules use the batch's own SCISSOR and RASTER state. Only the first two
-set an error flag.
+set an error flag. A triangle that breaks both sets only ``stat_error[0]``.
 
-Builds. The ``small`` field is honored by the layouts of release 1.4, which add
-the rule to releases 1.1 and 1.3 by an ECO. Releases 1.0 to 1.3 ignore bit 3 of
-RASTER, and behave as release 1.4 does with ``small`` = 0.
+Builds. The ``small`` field is honored from release 1.4 on. Releases 1.0 to
+1.3 ignore bit 3 of RASTER, and behave as later releases do with ``small`` =
+0.
 
 Tiler record
 ------------
@@ -296,15 +314,25 @@ scissor. Records leave in the order of the triangles.
 
 Latency. Without back-pressure, a triangle's record is offered at most 9 cycles
 after the later of two edges: the one that takes its indices, and the one that
-takes the last of its batch's vertices that it names. With all its vertices
-written at least one cycle earlier it is offered after 8. Back-pressure is
-``tri_ready`` = 0, and also both index banks busy: a bank closed by IDX_BASE,
-FLUSH or filling waits for every write response of its bursts, so two bank
-closes in quick succession stall the cull pipeline until the older bank is
-free.
+takes the last of its batch's vertices that it names. Indices taken one or
+more edges after that vertex give 8 cycles, and indices taken at the same edge
+or earlier give 9. Back-pressure is ``tri_ready`` = 0 and a fabric that holds
+AW, W or B back.
 
-Back-pressure. ``tri_ready`` = 0 stalls the cull pipeline, which then stops
-taking indices after a few cycles. A full index bank stalls it too.
+The bound is missed where two index banks close in quick succession. A bank
+closed by IDX_BASE, FLUSH or filling is free again only when the write
+response of its last burst has come back through the crossing, and a new
+bank opens only when one is free, so with both banks closed the cull
+pipeline stalls. A record then waits for the older bank and is offered at
+most 9 cycles after the later of its two edges and the edge at which that bank
+is freed. With the tiler always ready and the fabric answering at once,
+records of the draws case are offered up to 21 cycles after their last input,
+and streams of short draws that each start with IDX_BASE up to 23.
+
+Back-pressure. A record that waits at the port with ``tri_ready`` = 0 stalls
+the cull pipeline. Until one waits, triangles are taken and culled as usual,
+and survivors are still taken behind the waiting record until the pipeline
+behind it is full (up to 9 were seen) before ``idx_ready`` falls. A stalled bank change stalls it too (see Latency).
 
 Position stream
 ---------------
@@ -404,7 +432,9 @@ Status
 Output        Meaning
 ============= ================================================================
 stat_idle     1 when no vertex, packet or triangle is in flight, both streams
-              are empty, and every write has had its response
+              are empty, and every write has had its response. It is 0 from
+              the cycle after a beat is taken, and rises at most 7 cycles
+              after the last write response is taken
 stat_error[0] an index at or above the count of its complete batch
 stat_error[1] a batch of more than ``VRF_DEPTH`` vertices
 stat_error[2] an AXI error response
@@ -419,7 +449,8 @@ Errors
 ------
 
 A batch that reaches ``VRF_DEPTH`` vertices without ``vtx_last`` is treated as
-complete. ``stat_error[1]`` is set, and its further vertices are taken and
+complete. ``stat_error[1]`` is set as the first vertex past ``VRF_DEPTH`` is
+taken, and its further vertices are taken and
 dropped, up to and including the one with ``vtx_last``, whether the file has
 room or not. Dropped vertices take no vertex number and are not stored. Its
 triangles are processed against the first ``VRF_DEPTH`` vertices.
@@ -459,18 +490,29 @@ Every register on ``clk`` returns to its reset state: the file, the batches,
 the cull pipeline, both fill sides and every bank are empty, configuration is
 back to its reset values, and the error flags are cleared. Data not yet in
 memory are lost. The fabric side finishes every burst whose address it has
-issued, and drops the rest. ``vtx_ready``, ``idx_ready`` and ``tri_valid`` are
-0 while the synchronized reset is asserted, and both ready outputs are 1 in
-the first cycle after it ends, so an access offered then is taken at once.
-The stream side holds its writes into the crossing until the crossing has
-been cleared on both sides. The pass-through is cleared (``pt_out_valid`` =
-0).
+issued, and drops the rest. A FLUSH taken after the reset does not wait for
+the responses of those bursts, and an error response to one of them does not
+set ``stat_error[2]``. ``vtx_ready``, ``idx_ready``, ``tri_valid`` and
+``pt_out_valid`` are 0 from the edge at which the reset takes effect until it
+ends, and both ready outputs are 1 in the first cycle after it ends, so an
+access offered then is taken at once. A triangle taken in that cycle waits
+inside the block for its vertices, not at the port. The stream side holds its
+writes into the crossing until the crossing has been cleared on both sides.
+The pass-through is cleared: the beat taken at the edge before the reset
+takes effect and every beat taken until it ends are lost, so ``pt_out_valid``
+stays 0 for two edges after the reset ends, and the beat taken in the first
+cycle after it comes out two edges later, as any other.
 
 Fabric reset alone (``aresetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compute side keeps running, and the tiler stream is unchanged. The AXI
-outputs are 0 during the reset and ``axi_bready`` is 0. Every bank from which a
+The compute side keeps running, and the tiler stream is unchanged. Every AXI
+output, ``axi_bready`` included, is 0 from the edge at which the reset takes
+effect until it ends. The outputs follow the synchronized reset, so
+``axi_awvalid`` and ``axi_wvalid`` may stay 1 until the second ``aclk`` edge
+after ``aresetn`` falls, where the AXI rule asks for them to be low while
+ARESETn is low. The subordinate must take no transfer while ``aresetn`` is
+low. One reset by the same ``aresetn`` takes none. Every bank from which a
 burst is unanswered at the reset is written again from its start once the
 reset has ended. The final memory image is complete and exact. The vertex
 and index ports back-pressure while the banks wait.

@@ -36,7 +36,8 @@ Starting utilization           48%, SRAMs included
 Signal layers                  M1 to M7; M8 and M9 carry power only
 SLVT share                     at most 25% of the cells
 Static IR drop                 3% of the supply on each rail
-Throughput                     one vertex and one triangle per ``clk`` cycle
+Throughput                     one vertex and one triangle per ``clk`` cycle,
+                               with batches of 5 to ``VRF_DEPTH``/2 vertices
 ============================== ===============================================
 
 The ready and status outputs of the stream ports carry the 375 ps output
@@ -80,7 +81,8 @@ Placed cells                   at most 96,000
 Signal layers                  M1 to M7; M8 and M9 carry power only
 SLVT share                     at most 25% of the cells
 Static IR drop                 3% of the supply on each rail, 2.0% as a goal
-Throughput                     one vertex and one triangle per ``clk`` cycle
+Throughput                     one vertex and one triangle per ``clk`` cycle,
+                               with batches of 5 to ``VRF_DEPTH``/2 vertices
 ============================== ===============================================
 
 The 2.0% goal is the block's share of the drop, which leaves 1.0% to the GPU
@@ -161,7 +163,10 @@ triangles cannot hang the two ports.
 Sizing. One entry costs about 360 cells (72 flops and their share of four
 read selects). ``VRF_DEPTH`` may be set from 24 to 40. Full rate needs at
 most ``VRF_DEPTH``/2 vertices a batch, so that one batch fills while the
-previous one is culled and packed.
+previous one is culled and packed, and at least 5. Each of the four batch
+descriptors is held from the batch's first vertex until its last triangle
+reaches T8, about n + 11 cycles for n vertices and n triangles, so batches of
+1 to 4 vertices run at 0.33 to 1.0 of full rate (interface page, Batches).
 
 Cull pipeline
 -------------
@@ -173,13 +178,12 @@ T0           indices registered at the port
 T1           presence and range check, physical address registered
 T2           file read, operands registered
 T3           25-bit edge differences, bounding box, z minimum and maximum;
-             in release 1.4 also each end of the box against the center of
-             its pixel
+             each end of the box against the center of its pixel
 T4           radix-4 Booth partial products of the two 25 x 25 signed
              products, reduced to three rows each; scissor compare and tile
-             clamp; in release 1.4 also the pixel-center test of the box
-T5           last carry-save level of both products; in release 1.4 the
-             pixel-center result joins the scissor miss
+             clamp; the pixel-center test of the box
+T5           last carry-save level of both products; the pixel-center
+             result joins the scissor miss
 T6           51-bit signed area, its sign and zero
 T7           cull decision, tile range clamped to the scissor, record address
 T8           tiler record registered at the port, index record to the stream
@@ -189,9 +193,9 @@ T8           tiler record registered at the port, index record to the stream
 check, so a triangle is taken only when it can leave T0 in the next cycle or
 when the pipeline is stalled; a triangle never waits at T0 behind one that
 waits for a later vertex. A record reaches the tiler eight cycles after its
-indices are registered. A
-triangle whose last vertex is in V2 in the cycle that its indices are
-registered waits one cycle at T0 and arrives in nine. ``tri_ready`` is
+indices are registered when they are taken one or more edges after the last
+vertex that they name. Indices taken at the same edge as that vertex or
+earlier find it in V2 or before, wait one cycle at T0, and arrive in nine. ``tri_ready`` is
 registered at the port stage, and back-pressure holds every stage through its
 clock-gated stall enable.
 
@@ -263,8 +267,12 @@ Throughput. Let P be the compressed position bits per vertex and s the share
 of triangles that survive. The drain reads one word or one record a cycle, so
 it keeps up while ``P/128 + s < 1``. The AXI port moves 128 bits at 800 MHz,
 96 bits a compute cycle, so the W channel keeps up while
-``(P + 64 s)/96`` stays below its efficiency, about 0.9 with bursts of 8 to 10
-beats behind a 16-entry FIFO. The sustained workload (P = 40, s = 0.5) needs
+``(P + 64 s)/96`` stays below its efficiency. With 10-beat position bursts
+and 8-beat index bursts, and a subordinate that is always ready and answers 2
+to 8 ``aclk`` cycles after the last beat, W beats fill 0.82 to 0.84 of the
+``aclk`` cycles while the W channel sets the rate. Shorter bursts give less:
+6-word blocks with half the triangles surviving (drain 0.875, W channel 0.83
+by the formula) back-pressure the ports to 0.95 to 0.98 of full rate. The sustained workload (P = 40, s = 0.5) needs
 0.81 of the drain and 0.75 of the W channel. Ten-word blocks without culling
 need 1.6 and 1.5, and the ports then back-pressure.
 
@@ -272,8 +280,15 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``aclk`` are asynchronous. Each reset input is synchronized in its
-own domain (``u_rst_clk``, ``u_rst_aclk``). Every register has a synchronous
-reset or none, because no ASAP7 scan flop has an asynchronous reset.
+own domain (``u_rst_clk``, ``u_rst_aclk``), and the compute reset a second
+time for the pass-through beside its east stage (``u_pt.u_reset``). Every
+register has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous reset. The outputs that must be 0 from the edge at which a reset
+takes effect (the ready outputs, ``tri_valid``, ``pt_out_valid`` and every
+AXI output) are gated with the synchronized reset, since their registers take
+it one edge later. ``pt_out_valid`` has 470 ps of output budget and its pin
+is at the east edge, 200 um from the compute ports that the block's own
+synchronizer serves, hence the second synchronizer.
 
 Every clock-gate enable is forced on while its domain's reset is asserted, so
 that a stalled stage takes its synchronous reset. The clock gates are the
@@ -372,7 +387,8 @@ Power and layers
 Signal routing uses M1 to M7. The grid uses M1 and M2 rails, M5, M6 and M7
 straps, and M8 and M9 straps that carry power only, with the block's supply
 pins on M9. Each SRAM's M4 supply stripes are joined by M5 straps of a macro
-grid. The SRAMs add 3.5 mW each for the 256x128 and 2 mW each for the 256x64.
+grid, and M5 straps beside each SRAM feed the rail ends there from both sides
+(runs/g1.rst). The SRAMs add 3.5 mW each for the 256x128 and 2 mW each for the 256x64.
 Static IR drop is at most 3% of the supply on each rail. The block is one
 level, so the limit is not shared with a level below it, but the GPU top's own
 drop adds to it.
