@@ -162,3 +162,40 @@ D5   The SRAM checks' 50 ps of hold carry no derate,   minor    None in release 
      and with no padding left at SRAM inputs the                FF keeps 24 ps or more on the review's count.
      typical-only view has no margin of its own.
 ==== ================================================= ======== ================================================ ==========================================
+
+Reset gating and drain, release 1.7
+-----------------------------------
+
+The three mends of release 1.7 (the drain's block boundary, the AXI outputs
+and ``pt_out_valid`` gated with the synchronized resets, and the
+pass-through's own synchronizer) were worked through against the
+requirements, the interface page and the RTL before the layouts were
+accepted, cycle by cycle where it mattered, with the bench and copies of the
+RTL in the simulator. The drain's walks, the stage-2 burst assembly, the
+restart after a fabric reset and the AXI handshakes in the first cycle of a
+reset and after it held. The findings and what was done:
+
+==== ================================================= ======== ================================================ ==========================================
+ID   Failing case                                      Severity Fix                                              Covered by
+==== ================================================= ======== ================================================ ==========================================
+E1   The bench compares the pass-through only from     moderate A check of the project's own drives a beat in    ``make check-pt-reset`` and its damaged
+     the fourth edge after a compute reset ends, so a           every cycle through compute resets and checks    twin, in CI
+     copy whose pass-through leaves reset one edge              ``pt_out_valid`` and the data on every edge
+     late lost the first beat and still passed                  from the reset on.
+     reset_compute, reset_both, errors and nocull.
+E2   Two synchronizers of ``rst_n`` 200 um apart       moderate The pass-through's first stage is placed a site  Place stage's report of each layout (runs
+     sample it at instants up to about 100 ps apart,            from the block's own and samples the same net;   v2 and v3); sign-off's crossings item
+     so a reset that falls between them takes effect            only its second stage stands by the east pins.
+     at the pass-through one edge after the other               A shared first stage fails sign-off's
+     ports, or releases it one edge apart.                      synchronizer structure.
+E3   The integration notes name AXI registers that     minor    The notes are read again from the new layouts.   Integration notes of release 1.7
+     the gating renamed (``axi_wdata[118]``,
+     ``axi_awaddr[0]``).
+==== ================================================= ======== ================================================ ==========================================
+
+With both first stages side by side, the two synchronizers can still part
+when ``rst_n`` changes within the skew of their clock pins and their
+aperture, a few picoseconds, where which edge a lone synchronizer takes is
+itself undefined. Finding D1 of release 1.6 is mended in the same layouts:
+the move of the AXI output registers walks up to five cells from each pin,
+through the reset gate.

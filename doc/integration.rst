@@ -29,6 +29,11 @@ Release 1.3 is a new layout of the 1.2 GHz grade with less power and area,
 and keeps the 1.066 GHz builds byte for byte. `Release 1.3 of the grade`_
 gives what the top sees move. Its figures are those of run u2.
 
+Release 1.7 lays out both grades and the compact derivative again from the
+RTL with three port faults mended, with the LEF and pin order of the earlier
+releases. `Release 1.7: new layouts of all three`_ gives what the top sees
+change, and its figures are those of runs v3 (1.066 GHz) and v2.
+
 Release 1.4 adds the small-triangle cull to both grades by an ECO on the
 layouts of releases 1.1 and 1.3, which stay buildable byte for byte.
 `Release 1.4: small-triangle cull`_ gives what the top sees change. Its
@@ -287,6 +292,47 @@ The figures are run n5's sign-off and views, and the moves were read with
 port budget of the 1.066 GHz grade is still met, so the top's constraints
 stand.
 
+Release 1.7: new layouts of all three
+-------------------------------------
+
+Release 1.7 replaces the layouts of the 1.066 GHz grade, the 1.2 GHz grade
+and the compact derivative. The function is release 1.4's with three mends
+at the ports, which the interface page states: every AXI output and
+``pt_out_valid`` are 0 from the edge at which their reset takes effect, and
+a position block is never sent under an index burst's address. What the top
+connects to stays: the outline, the LEF of each (byte for byte but for the
+1.066 GHz file's header line), the pin order files, the supply pins, the
+macro name and the 2.0% share of the drop on each rail. Take the timing
+models and power from ``views/``, ``views/grade_1200/`` and
+``views/compact/``, and time the top again with them.
+
+================== ============================================================
+View               Release 1.7 against releases 1.4 and 1.6
+================== ============================================================
+LEF, pin order     unchanged
+Timing models      the same pins and arcs; at SS 3,958 (1.066 GHz), 4,024
+                   (1.2 GHz) and 3,837 (compact) of the 6,444 tables move by
+                   more than 1 ps
+AXI outputs        later by the reset gate: worst clock-to-output at SS
+                   477.6 ps (``axi_wdata``, from 449.2) at 1.066 GHz, 616.5 ps at 1.2 GHz
+                   (``axi_awvalid``, from 416.0) and 494.3 ps in the
+                   derivative (``axi_wvalid``, from 420.1), within the
+                   port's 712 ps
+Power at TT        56.71 mW, 60.55 mW and 56.34 mW on the workload
+Static IR drop     1.61% and 1.69% at 1.066 GHz, 1.74% and 1.82% at 1.2 GHz,
+                   1.26% and 1.40% in the derivative
+Clock arrivals     ``clk`` at SS 309.7 ps, 34.5 ps, 306.4 ps (skew 45.7 ps) and
+                   316.5 ps (43.3 ps)
+================== ============================================================
+
+The moves were read with ``flow/compare_models.py`` at 4 fF, from the views of
+release 1.4 (runs k5 and k4) and release 1.6 (run n5) to those of runs v3 and
+v2. Every port budget is still met, so the top's constraints stand. The
+registers that drive the AXI outputs are renamed (``u_stream.u_axi.awaddr_q``
+in place of ``axi_awaddr``, and so for each), and each output passes a gate
+of the synchronized fabric reset, whose tree the clock-to-output arcs now
+include.
+
 Placing the copies
 ------------------
 
@@ -487,21 +533,20 @@ register of its clock, the register whose arrival at that corner lies nearest
 the mean of all registers of that clock. The sign-off command's SDC helper
 picks it, and at SS it picks another register than at FF. The hand-off
 constraints name these pins and give their arrivals, with the 5% derates, in
-their header (r8):
+their header (run v3):
 
-====== ======== ============================================================== =============== =========
-Corner Clock    Reference pin                                                  Early, late     Mean
-====== ======== ============================================================== =============== =========
-SS     ``clk``  ``u_cull.t5_tag[0]$_DFF_P_/CLK``                               277.2, 335.5 ps 306.4 ps
-SS     ``aclk`` ``u_stream.u_axi.axi_wdata[118]$_DFF_P_/CLK``                  169.1, 206.6 ps 187.9 ps
-FF     ``clk``  ``u_stream.u_cdc.u_data_fifo.storage[12][122]$_DFFE_PP_/CLK``  156.4, 186.8 ps 171.6 ps
-FF     ``aclk`` ``u_stream.u_axi.axi_wdata[74]$_DFF_P_/CLK``                   93.6, 112.9 ps  103.2 ps
-====== ======== ============================================================== =============== =========
+====== ======== ====================================================================== =============== ========
+Corner Clock    Reference pin                                                          Early, late     Mean
+====== ======== ====================================================================== =============== ========
+SS     ``clk``  ``u_pt.u_stage1.out_data[155]$_DFF_P_/CLK``                            280.4, 336.9 ps 308.6 ps
+SS     ``aclk`` ``u_stream.u_axi.wdata_q[67]$_DFF_P_/CLK``                             167.0, 203.6 ps 185.3 ps
+FF     ``clk``  ``u_stream.u_compress.u_queue.g_entry[1].block_value[18]$_DFF_P_/CLK`` 158.3, 188.5 ps 173.4 ps
+FF     ``aclk`` ``u_stream.u_axi.awlen_q[3]$_DFF_P_/CLK``                              88.4, 105.6 ps  97.4 ps
+====== ======== ====================================================================== =============== ========
 
 These are the router's picks on its own extraction. Sign-off, on its
-extraction, picked other registers of r8, with arrivals of 307.8 ps (``clk``)
-and 187.3 ps (``aclk``) at SS and 173.5 ps and 103.3 ps at FF, all within 2 ps
-of the means above.
+extraction, read the means of run v3 as 309.7 ps (``clk``) and 183.8 ps
+(``aclk``) at SS and 174.8 ps and 96.9 ps at FF, within 2 ps of those above.
 
 Balance the top's trees against the insertion, so that the top's tree reaches
 each copy's ``clk`` and ``aclk`` pins earlier than the top's own registers by
@@ -555,10 +600,15 @@ Reset alone What it does
             error flags are cleared. Data not yet in memory are lost. The
             fabric side finishes the bursts whose addresses it has issued and
             drops the rest. ``vtx_ready``, ``idx_ready``, ``tri_valid`` and
-            ``pt_out_valid`` are 0 during the reset, and both ready outputs are
-            1 in the first cycle after it.
+            ``pt_out_valid`` are 0 from the edge at which the reset takes
+            effect until it ends, and both ready outputs are 1 in the first
+            cycle after it.
 ``aresetn`` The compute side and the tiler stream keep running. Every AXI
-            output, ``axi_bready`` included, is 0 during the reset. Each bank
+            output, ``axi_bready`` included, is 0 from the edge at which the
+            reset takes effect until it ends. Until then, two ``aclk`` edges
+            after ``aresetn`` falls, ``axi_awvalid`` and ``axi_wvalid`` may
+            still be 1, so the subordinate must take no transfer while
+            ``aresetn`` is low. Each bank
             with an unanswered burst is written again from its start once the
             reset has ended, so the memory image ends complete and exact. The
             vertex and index ports back-pressure while the banks wait.
@@ -591,7 +641,8 @@ these offsets joins the bus with straight M6 wires on either side.
 
 The two register stages are the block's own (``u_pt``). Each is 257 bits with
 a clock gate that ``valid`` opens, so its data registers load only on a valid
-beat or during a compute reset, and ``rst_n`` clears the valid of both. Stage
+beat or during a compute reset, and ``rst_n`` clears the valid of both through
+a synchronizer of the pass-through's own beside stage 1 (``u_pt.u_reset``). Stage
 0 stands in a column 2.2 to 4.3 um from the west edge, 20.5 to 112.3 um above
 the south edge, and stage 1 in one 2.2 to 3.8 um from the east edge, 20.5 to
 102.6 um above it, level with the pins (r8). The wires between the stages run
@@ -613,31 +664,31 @@ and for hold ``pt_in_valid`` to the valid register of stage 0.
 Scan
 ----
 
-Every register of the block is a scan flop on one of 16 chains, 10,898 in all.
+Every register of the block is a scan flop on one of 16 chains, 10,910 in all.
 The chains never mix clocks: chains 0 to 13 shift on ``clk`` and chains 14 and
 15 on ``aclk``. Chain ``k`` has its ``scan_in[k]`` and ``scan_out[k]`` pins
-next to each other on the south edge (r8).
+next to each other on the south edge (run v3).
 
 ===== ======== ====== ========================
 Chain Clock    Flops  ``scan_in``, ``scan_out``
                       offsets (um)
 ===== ======== ====== ========================
-0     ``clk``  758    7.632, 7.888
-1     ``clk``  757    20.816, 21.072
-2     ``clk``  757    33.936, 34.192
+0     ``clk``  759    7.632, 7.888
+1     ``clk``  759    20.816, 21.072
+2     ``clk``  758    33.936, 34.192
 3     ``clk``  758    47.056, 47.312
-4     ``clk``  757    60.240, 60.496
+4     ``clk``  758    60.240, 60.496
 5     ``clk``  758    73.360, 73.616
-6     ``clk``  757    86.544, 86.800
-7     ``clk``  757    99.664, 99.920
-8     ``clk``  758    112.848, 113.104
-9     ``clk``  758    125.968, 126.224
-10    ``clk``  757    139.152, 139.408
-11    ``clk``  758    152.272, 152.528
+6     ``clk``  758    86.544, 86.800
+7     ``clk``  758    99.664, 99.920
+8     ``clk``  759    112.848, 113.104
+9     ``clk``  759    125.968, 126.224
+10    ``clk``  758    139.152, 139.408
+11    ``clk``  759    152.272, 152.528
 12    ``clk``  758    165.456, 165.712
-13    ``clk``  757    178.576, 178.832
-14    ``aclk`` 146    191.696, 191.952
-15    ``aclk`` 147    204.880, 205.136
+13    ``clk``  758    178.576, 178.832
+14    ``aclk`` 147    191.696, 191.952
+15    ``aclk`` 146    204.880, 205.136
 ===== ======== ====== ========================
 
 Shift at 100 MHz (10 ns) on both clocks. Because no chain mixes clocks,
@@ -656,35 +707,35 @@ simulation.
 The chains are stitched by location after placement, and the clock tree stage
 orders them again along the built trees, so their order belongs to one layout.
 Each clock's tree is walked depth first and cut into that clock's chains, so
-that neighbours in a chain mostly hang on the same clock net (492 links
-between two clock nets in r8, against 5,780 in the first stitch). The tree
+that neighbours in a chain mostly hang on the same clock net (491 links
+between two clock nets in run v3, against 5,595 in the first stitch). The tree
 stage writes the order to ``scan_chains_cts.txt`` beside the final database.
 ``scan_chains.txt`` beside it holds the first stitch, which no longer matches
-the layout. In the record, a line ``chain 0 clock clk length 758`` is followed
+the layout. In the record, a line ``chain 0 clock clk length 759`` is followed
 by one line for each flop, with its position, ``true`` or ``inverted``, and
 its instance name. Take the record from the same run as the views. No chain
 ends on a synchronizer's first stage.
 
-===== ========================================================== ==========================================================
-Chain First flop, at position 0                                  Last flop, before ``scan_out``
-===== ========================================================== ==========================================================
-0     ``u_stream.u_compress.u_packer.r_vertex[62]$_DFF_P_``      ``u_vtx_in.v0_data[83]$_DFF_P_``
-1     ``u_vtx_in.v0_data[79]$_DFF_P_``                           ``u_vrf.g_entry[18].data[43]$_DFF_P_``
-2     ``u_cull.t4_negated_rows[13]$_DFF_P_``                     ``u_vrf.g_entry[19].data[70]$_DFF_P_``
-3     ``u_vrf.g_entry[18].data[33]$_DFF_P_``                     ``u_cull.t4_negated_rows[66]$_DFF_P_``
-4     ``u_stream.u_idx_buf.write_data[8]$_DFF_P_``               ``u_stream.u_compress.u_packer.pending[56]$_DFF_P_``
-5     ``u_vrf.g_entry[19].data[13]$_DFF_P_``                     ``u_tri_out.rec_addr[8]$_DFF_P_``
-6     ``u_stream.u_compress.u_packer.c_payload[58]$_DFF_P_``     ``u_stream.u_compress.u_packer.r_vertex[40]$_DFF_P_``
-7     ``u_tri_out.rec_addr[5]$_DFF_P_``                          ``u_stream.u_idx_buf.g_intake[0].value[17]$_DFF_P_``
-8     ``u_stream.u_idx_buf.g_intake[0].value[35]$_DFF_P_``       ``u_stream.u_idx_buf.write_data[9]$_DFF_P_``
-9     ``u_stream.u_compress.u_packer.pending[44]$_DFF_P_``       ``u_stream.u_compress.u_packer.bank_slot[35]$_DFFE_PP_``
-10    ``u_stream.u_compress.u_packer.bank_slot[33]$_DFFE_PP_``   ``u_stream.u_cdc.u_data_fifo.storage[11][2]$_DFFE_PP_``
-11    ``u_stream.u_cdc.u_data_fifo.storage[13][14]$_DFFE_PP_``   ``u_pt.u_stage1.out_data[255]$_DFF_P_``
-12    ``u_stream.u_cdc.u_data_fifo.storage[8][2]$_DFFE_PP_``     ``u_stream.u_cdc.u_data_fifo.storage[1][86]$_DFFE_PP_``
-13    ``u_stream.u_cdc.u_data_fifo.storage[9][105]$_DFFE_PP_``   ``u_stream.u_drain.beat_low[32]$_DFF_P_``
-14    ``u_stream.u_axi.axi_awaddr[0]$_DFF_P_``                   ``u_stream.u_cdc.done_count[0]$_DFFE_PP_``
-15    ``u_rst_aclk.u_sync.stage2$_DFF_P_``                       ``u_stream.u_axi.axi_wdata[126]$_DFF_P_``
-===== ========================================================== ==========================================================
+===== ====================================================================== ======================================================================
+Chain First flop, at position 0                                              Last flop, before ``scan_out``
+===== ====================================================================== ======================================================================
+0     ``u_pt.u_stage0.out_data[246]$_DFF_P_``                                ``u_vrf.g_entry[31].data[31]$_DFF_P_``
+1     ``u_tri_out.skid_data[114]$_DFF_P_``                                   ``u_vrf.g_entry[25].data[41]$_DFF_P_``
+2     ``u_vrf.g_entry[25].data[11]$_DFF_P_``                                 ``u_cull.t3_min_y[14]$_DFF_P_``
+3     ``u_stream.u_compress.u_queue.g_entry[2].widths_value[17]$_DFF_P_``    ``u_vrf.g_entry[16].data[17]$_DFF_P_``
+4     ``u_cull.t3_min_y[15]$_DFF_P_``                                        ``u_cull.t4_tag[2]$_DFF_P_``
+5     ``u_vrf.g_entry[31].data[30]$_DFF_P_``                                 ``u_batch.number[67]$_DFFE_PP_``
+6     ``u_vrf.g_entry[16].data[37]$_DFF_P_``                                 ``u_pt.u_stage0.out_data[247]$_DFF_P_``
+7     ``u_batch.number[68]$_DFFE_PP_``                                       ``u_tri_out.skid_data[116]$_DFF_P_``
+8     ``u_cull.t4_tag[1]$_DFF_P_``                                           ``u_stream.u_idx_buf.record_next[14]$_DFFE_PP_``
+9     ``u_stream.u_cdc.u_data_fifo.storage[9][101]$_DFFE_PP_``               ``u_stream.u_cdc.u_command_fifo.storage[3][4]$_DFFE_PP_``
+10    ``u_stream.u_idx_buf.record_next[15]$_DFFE_PP_``                       ``u_stream.u_cdc.u_data_fifo.storage[6][100]$_DFFE_PP_``
+11    ``u_stream.u_cdc.u_data_fifo.storage[6][53]$_DFFE_PP_``                ``u_vrf.g_entry[29].data[49]$_DFF_P_``
+12    ``u_stream.u_drain.idx_mem[1]$_DFFE_PP_``                              ``u_stream.u_cdc.u_data_fifo.storage[11][101]$_DFFE_PP_``
+13    ``u_stream.u_cdc.u_command_fifo.storage[3][3]$_DFFE_PP_``              ``u_stream.u_cdc.u_data_fifo.storage[8][53]$_DFFE_PP_``
+14    ``u_stream.u_axi.wdata_q[108]$_DFF_P_``                                ``u_stream.u_axi.queue_upper[1]$_DFFE_PP_``
+15    ``u_stream.u_axi.awaddr_q[1]$_DFF_P_``                                 ``u_stream.u_axi.wdata_q[115]$_DFF_P_``
+===== ====================================================================== ======================================================================
 
 ``scan_en`` is not timed in either mode. The functional constraints hold it at
 0 and the shift constraints at 1, so its budgets time nothing. Its buffer tree
@@ -715,7 +766,7 @@ the load of the SRAM clock pins on the ``clk`` tree.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1's database (``grid_eco.odb``
+``make handoff`` writes the views of the ECO stage's database (``eco.odb``
 with its SPEF and netlist) into ``build/handoff`` and then runs four checks on
 them, each even when another fails. Make builds the layout first where it is
 missing or out of date. All views describe one database, so take them from one

@@ -1,6 +1,68 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 is not signed off: sign-off ends ``SIGNOFF OPEN`` on
+requirement 6's latency bound alone (see Targets). It takes release 1.4's small-triangle cull into
+``rtl/``, mends three faults that the ports showed, and lays out the
+1.066 GHz grade, the 1.2 GHz grade and the compact derivative again from one
+synthesized netlist. The LEF and pin order of each are those of release 1.6
+(the 1.066 GHz LEF's header line excepted), and the timing models are new.
+
+Changes
+~~~~~~~
+
+- A drain walk that ended within three cycles of a block header read, with
+  the other bank's walk taking one or two reads, left the header's block end
+  set for the next walk of the same bank. That walk then split a block at
+  the old end, switched to a waiting index bank and sent the block's first
+  words under the index burst's address. The header is now dropped once its
+  walk has ended. The nocull case ends with 60 rounds of such bank closes
+  (run b2).
+- The AXI outputs took the fabric reset one edge after it took effect, and
+  ``pt_out_valid`` the compute reset likewise. Both are now gated with the
+  synchronized reset. The gate of ``pt_out_valid`` sits 200 um from the
+  block's synchronizer, beyond its 470 ps output budget, so the
+  pass-through has a synchronizer of its own whose first stage stands beside
+  the block's (runs v1 and v2). ``make check-pt-reset`` checks the
+  pass-through on every edge around a compute reset, which the locked bench
+  does not.
+- The locked bench checks those outputs from the edge at which each reset
+  takes effect and holds every record to the latency bound wherever nothing
+  back-pressures. Draws and instep miss it, and the interface page no
+  longer counts the block's own index-bank wait as back-pressure.
+- Flow: the 1.066 GHz grade draws the straps beside the SRAMs in its grid
+  stage, in place of release 1.1's grid ECO, and repairs hold to 9 ps as the
+  1.2 GHz grade does (run v3). The derivative's move of the AXI output
+  registers walks through the reset gate, up to five cells, and now finds
+  ``axi_awvalid`` (review finding D1). Its hold trim stops at the layout's
+  worst hold, and every GDS depends on the content of its DEF (run v2).
+- The ECO flows of releases 1.1 and 1.4 and their sign-off configurations
+  (``eco/``) leave the build; they run at the commit of release 1.6,
+  ``89c528e``.
+
+Targets
+~~~~~~~
+
+=============================== ============== ============== ============== =================
+Target                          1.066 GHz      1.2 GHz        Compact        Limit
+=============================== ============== ============== ============== =================
+Sign-off                        OPEN (v3)      OPEN (v2)      OPEN (v2)      PASS
+Setup, func SS                  +35.4 ps       +21.0 ps       +28.8 ps       at least 0
+Hold at FF, SS                  +2.4, +14.6 ps +6.0, +17.3 ps +7.8, +24.2 ps at least 0
+Tiler latency, draws and instep 21, 20         21, 20         21, 20         at most 9: missed
+Placed cells                    46,042         43,909         43,979         about 48,000
+Power at TT, workload           56.71 mW       60.55 mW       56.34 mW       none
+Drop, VDD and VSS               1.61%, 1.69%   1.74%, 1.82%   1.26%, 1.40%   3%, 2.0% goal
+=============================== ============== ============== ============== =================
+
+The figures are runs v3 (1.066 GHz) and v2 (1.2 GHz and the derivative). Against release 1.4 the 1.066 GHz grade had
++36.3 ps of setup, +5.5 ps of hold at FF and 46,762 cells (run k5), and the
+1.2 GHz grade +26.6 ps, +7.5 ps and 45,198 (run k4); against release 1.6 the
+derivative had +49.0 ps, +7.6 ps and 43,369 (run n5).
+
 Release 1.6
 -----------
 

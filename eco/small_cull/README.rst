@@ -1,14 +1,16 @@
 Small-triangle cull
 ===================
 
-Release 1.4 adds the ``small`` field of the RASTER packet (bit 3) and its cull
-rule to the released layouts of both grades, as an ECO. The rule is stated in
-the interface page under Cull rules. This folder holds the change: patches of
-the RTL, the model and the case generator, and the logic that the ECO adds to
-each routed database. ``readme.patch`` (release 1.6) changes only the copy's
-case and bench READMEs, so that they describe the patched cases. ``make`` applies the patches to a copy under the build
-folder, so that the checkout's ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/``
-stay as released and still rebuild releases 1.0 to 1.3.
+Release 1.4 added the ``small`` field of the RASTER packet (bit 3) and its
+cull rule to the released layouts of both grades, as an ECO. The rule is
+stated in the interface page under Cull rules. This folder holds that
+change: patches of the RTL, the model and the case generator, and the logic
+that the ECO added to each routed database, with the sign-off
+configurations of the two ECO layouts. From release 1.7 the patches are part
+of ``rtl/``, ``model/`` and ``tests/cases/``, and every layout is built from
+them, so the build no longer applies them. The ECO and its checks run at the
+commit of release 1.6, ``89c528e``, whose ``make`` applies the patches to a
+copy under the build folder.
 
 Function
 --------
