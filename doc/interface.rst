@@ -323,11 +323,12 @@ The bound is missed where two index banks close in quick succession. A bank
 closed by IDX_BASE, FLUSH or filling is free again only when the write
 response of its last burst has come back through the crossing, and a new
 bank opens only when one is free, so with both banks closed the cull
-pipeline stalls. A record then waits for the older bank and is offered at
-most 9 cycles after the later of its two edges and the edge at which that bank
-is freed. With the tiler always ready and the fabric answering at once,
-records of the draws case are offered up to 21 cycles after their last input,
-and streams of short draws that each start with IDX_BASE up to 23.
+pipeline stalls until the older one is freed. Closes that follow each other
+faster than that round trip queue behind it, so no bound in cycles holds
+there: the delay grows with the run of such closes. With the tiler always
+ready and the fabric answering at once, records of the draws case are
+offered up to 25 cycles after their last input, and in a stream of 400 draws
+of 3 to 8 vertices that each open an index stream with IDX_BASE, up to 71.
 
 Back-pressure. A record that waits at the port with ``tri_ready`` = 0 stalls
 the cull pipeline. Until one waits, triangles are taken and culled as usual,

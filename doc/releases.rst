@@ -52,7 +52,7 @@ Target                          1.066 GHz      1.2 GHz        Compact        Lim
 Sign-off                        OPEN (v3)      OPEN (v2)      OPEN (v2)      PASS
 Setup, func SS                  +35.4 ps       +21.0 ps       +28.8 ps       at least 0
 Hold at FF, SS                  +2.4, +14.6 ps +6.0, +17.3 ps +7.8, +24.2 ps at least 0
-Tiler latency, draws and instep 21, 20         21, 20         21, 20         at most 9: missed
+Tiler latency, draws and instep 25, 24         25, 24         25, 24         at most 9: missed
 Placed cells                    46,042         43,909         43,979         about 48,000
 Power at TT, workload           56.71 mW       60.55 mW       56.34 mW       none
 Drop, VDD and VSS               1.61%, 1.69%   1.74%, 1.82%   1.26%, 1.40%   3%, 2.0% goal

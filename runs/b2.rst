@@ -61,7 +61,26 @@ valid gating taken out draws, instep, nocull,       ``valid output in compute re
 On the mended RTL the nocull run ends with ``case nocull passed at clk edge
 11445: 1400 records, 2490 memory lines, 2930 vertices decoded, 592 bursts``.
 Draws and instep miss the latency bound in every copy; they stay in
-``tb/pending`` with that figure.
+``tb/pending``. The bench stops at the first record over the bound, so the
+longest latencies were read from a copy of the bench, kept outside the
+repository, that prints each record over the bound instead of failing:
+
+============================== ============ ============== ==================
+Run and case                   Records      Over 9 cycles  Longest (cycles)
+============================== ============ ============== ==================
+draws, case draws              175          18             25
+instep, case instep            331          0              9
+instep, case draws             175          20             24
+cull, 400 short draws          1,320        1,244          71
+============================== ============ ============== ==================
+
+Every record over the bound started while both index banks may have been
+busy, by the bench's own account. The last row replaced the cull case with a
+stream of 400 draws of 3 to 8 vertices and 1 to 6 triangles, each opening
+its own index stream with IDX_BASE, with the tiler always ready and the
+fabric answering at once. Bank closes there follow each other faster than a
+bank's round trip through the drain, the crossing and the fabric, so the
+delay builds up along the stream.
 
 Sign-off's bench (Verilator) on the mended RTL of commit ``e86205b`` with
 ``--only lock,design,bench`` gave 14 of 16 items passed, the two open items
