@@ -4,8 +4,9 @@ Release notes
 Release 1.7
 -----------
 
-Release 1.7 is not signed off: sign-off ends ``SIGNOFF OPEN`` on
-requirement 6's latency bound alone (see Targets). It takes release 1.4's small-triangle cull into
+Release 1.7 is commit ``d98e9c8``, built and judged by run r18, and is not
+signed off: sign-off ends ``SIGNOFF OPEN`` on requirement 6's latency bound
+alone (see Targets). It takes release 1.4's small-triangle cull into
 ``rtl/``, mends three faults that the ports showed, and lays out the
 1.066 GHz grade, the 1.2 GHz grade and the compact derivative again from one
 synthesized netlist. The LEF and pin order of each are those of release 1.6
@@ -49,7 +50,7 @@ Targets
 =============================== ============== ============== ============== =================
 Target                          1.066 GHz      1.2 GHz        Compact        Limit
 =============================== ============== ============== ============== =================
-Sign-off                        OPEN (v3)      OPEN (v2)      OPEN (v2)      PASS
+Sign-off                        OPEN (r18)     OPEN (r18)     OPEN (r18)     PASS
 Setup, func SS                  +35.4 ps       +21.0 ps       +28.8 ps       at least 0
 Hold at FF, SS                  +2.4, +14.6 ps +6.0, +17.3 ps +7.8, +24.2 ps at least 0
 Tiler latency, draws and instep 25, 24         25, 24         25, 24         at most 9: missed
@@ -58,7 +59,8 @@ Power at TT, workload           56.71 mW       60.55 mW       56.34 mW       non
 Drop, VDD and VSS               1.61%, 1.69%   1.74%, 1.82%   1.26%, 1.40%   3%, 2.0% goal
 =============================== ============== ============== ============== =================
 
-The figures are runs v3 (1.066 GHz) and v2 (1.2 GHz and the derivative). Against release 1.4 the 1.066 GHz grade had
+The figures are runs v3 (1.066 GHz) and v2 (1.2 GHz and the derivative),
+which run r18 built again byte for byte. Against release 1.4 the 1.066 GHz grade had
 +36.3 ps of setup, +5.5 ps of hold at FF and 46,762 cells (run k5), and the
 1.2 GHz grade +26.6 ps, +7.5 ps and 45,198 (run k4); against release 1.6 the
 derivative had +49.0 ps, +7.6 ps and 43,369 (run n5).

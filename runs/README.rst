@@ -64,6 +64,7 @@ v2 1066   ``036ab46``       sign-off, OPEN   32        +35.5      0.0        +0.
 v2 1200   ``036ab46``       sign-off, OPEN   32        +21.0      0.0        +6.0        0        0     43,909    7,620
 v2 comp.  ``036ab46``       sign-off, OPEN   32        +28.8      0.0        +7.8        0        0     43,979    7,655
 v3 1066   ``036ab46``       sign-off, OPEN   32        +35.4      0.0        +2.4        0        0     46,042    7,793
+r18       ``d98e9c8``       sign-off, OPEN   32        +35.4      0.0        +2.4        0        0     46,042    7,793
 ========= ================= ================ ========= ========== ========== =========== ======== ===== ========= ========
 
 t1 timed release 1.1's layout against the 1.2 GHz grade's constraints, with
@@ -136,7 +137,8 @@ apart from the block's; v2 signed off all three with that fixed, and v3 the
 1.066 GHz grade again with a hold margin of 9 ps. Their RTL commit is that
 of the RTL and scripts they ran; v2's compact derivative and v3 ran later
 scripts, which their records give. OPEN marks a sign-off whose only open
-items are the latency miss in ``tb/pending``.
+items are the latency miss in ``tb/pending``. r18 is release 1.7's run, and its row is the
+1.066 GHz grade's; it built all three layouts byte for byte as v3 and v2.
 
 ``signoff.csv`` holds the main figures that ``signoff run ... --record``
 wrote: under ``vpc_top`` those of run v3, under ``vpc_top_1200`` and
