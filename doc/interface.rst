@@ -327,8 +327,7 @@ pipeline stalls until the older one is freed. Closes that follow each other
 faster than that round trip queue behind it, so no bound in cycles holds
 there: the delay grows with the run of such closes. With the tiler always
 ready and the fabric answering at once, records of the draws case are
-offered up to 25 cycles after their last input, and in a stream of 400 draws
-of 3 to 8 vertices that each open an index stream with IDX_BASE, up to 71.
+offered up to 25 cycles after their last input.
 
 Back-pressure. A record that waits at the port with ``tri_ready`` = 0 stalls
 the cull pipeline. Until one waits, triangles are taken and culled as usual,
@@ -435,7 +434,9 @@ Output        Meaning
 stat_idle     1 when no vertex, packet or triangle is in flight, both streams
               are empty, and every write has had its response. It is 0 from
               the cycle after a beat is taken, and rises at most 7 cycles
-              after the last write response is taken
+              after the last write response is taken, or at most 18 where
+              that response is to a burst issued before a compute reset,
+              because the crossing's reset handshake then completes first
 stat_error[0] an index at or above the count of its complete batch
 stat_error[1] a batch of more than ``VRF_DEPTH`` vertices
 stat_error[2] an AXI error response

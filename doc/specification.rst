@@ -272,9 +272,10 @@ and 8-beat index bursts, and a subordinate that is always ready and answers 2
 to 8 ``aclk`` cycles after the last beat, W beats fill 0.82 to 0.84 of the
 ``aclk`` cycles while the W channel sets the rate. Shorter bursts give less:
 6-word blocks with half the triangles surviving (drain 0.875, W channel 0.83
-by the formula) back-pressure the ports to 0.95 to 0.98 of full rate. The sustained workload (P = 40, s = 0.5) needs
-0.81 of the drain and 0.75 of the W channel. Ten-word blocks without culling
-need 1.6 and 1.5, and the ports then back-pressure.
+by the formula) back-pressure the ports to 0.85 to 1.0 of full rate. The
+sustained workload (P = 40, s = 0.5) needs 0.81 of the drain and 0.75 of the
+W channel. Ten-word blocks without culling need 1.6 and 1.5, and the ports
+then back-pressure.
 
 Clocks and resets
 -----------------
