@@ -598,11 +598,12 @@ Reset alone What it does
             file, the batches, the cull pipeline and both streams' banks are
             emptied, the configuration returns to its reset values and the
             error flags are cleared. Data not yet in memory are lost. The
-            fabric side finishes the bursts whose addresses it has issued and
-            drops the rest. ``vtx_ready``, ``idx_ready``, ``tri_valid`` and
-            ``pt_out_valid`` are 0 from the edge at which the reset takes
-            effect until it ends, and both ready outputs are 1 in the first
-            cycle after it.
+            fabric side finishes the bursts whose addresses it issues until
+            the reset reaches it, as the interface page states under Compute
+            reset alone, and drops the rest. ``vtx_ready``, ``idx_ready``,
+            ``tri_valid`` and ``pt_out_valid`` are 0 from the edge at which
+            the reset takes effect until it ends, and both ready outputs are 1
+            in the first cycle after it.
 ``aresetn`` The compute side and the tiler stream keep running. Every AXI
             output, ``axi_bready`` included, is 0 from the edge at which the
             reset takes effect until it ends. Until then, two ``aclk`` edges

@@ -434,9 +434,12 @@ Output        Meaning
 stat_idle     1 when no vertex, packet or triangle is in flight, both streams
               are empty, and every write has had its response. It is 0 from
               the cycle after a beat is taken, and rises at most 7 cycles
-              after the last write response is taken, or at most 18 where
-              that response is to a burst issued before a compute reset,
-              because the crossing's reset handshake then completes first
+              after the last write response is taken. After a compute reset
+              it waits for the crossing's reset handshake: it rises at most
+              18 cycles at the rated clocks, and within four ``aclk`` and
+              twelve ``clk`` periods at others, after the later of the end
+              of the reset and the last response to a burst issued before
+              the reset reached the fabric side
 stat_error[0] an index at or above the count of its complete batch
 stat_error[1] a batch of more than ``VRF_DEPTH`` vertices
 stat_error[2] an AXI error response
@@ -491,19 +494,21 @@ Compute reset alone (``rst_n``)
 Every register on ``clk`` returns to its reset state: the file, the batches,
 the cull pipeline, both fill sides and every bank are empty, configuration is
 back to its reset values, and the error flags are cleared. Data not yet in
-memory are lost. The fabric side finishes every burst whose address it has
-issued, and drops the rest. A FLUSH taken after the reset does not wait for
-the responses of those bursts, and an error response to one of them does not
-set ``stat_error[2]``. ``vtx_ready``, ``idx_ready``, ``tri_valid`` and
-``pt_out_valid`` are 0 from the edge at which the reset takes effect until it
-ends, and both ready outputs are 1 in the first cycle after it ends, so an
-access offered then is taken at once. A triangle taken in that cycle waits
-inside the block for its vertices, not at the port. The stream side holds its
-writes into the crossing until the crossing has been cleared on both sides.
-The pass-through is cleared: the beat taken at the edge before the reset
-takes effect and every beat taken until it ends are lost, so ``pt_out_valid``
-stays 0 for two edges after the reset ends, and the beat taken in the first
-cycle after it comes out two edges later, as any other.
+memory are lost. The fabric side finishes every burst whose address it issues
+before the reset reaches it through its synchronizer, which is at most one
+``clk`` and three ``aclk`` periods after the reset takes effect, even once
+``rst_n`` has risen, and drops the rest. A FLUSH taken after the reset does
+not wait for the responses of those bursts, and an error response to one of
+them does not set ``stat_error[2]``. ``vtx_ready``, ``idx_ready``,
+``tri_valid`` and ``pt_out_valid`` are 0 from the edge at which the reset
+takes effect until it ends, and both ready outputs are 1 in the first cycle
+after it ends, so an access offered then is taken at once. A triangle taken in
+that cycle waits inside the block for its vertices, not at the port. The
+stream side holds its writes into the crossing until the crossing has been
+cleared on both sides. The pass-through is cleared: the beat taken at the edge
+before the reset takes effect and every beat taken until it ends are lost, so
+``pt_out_valid`` stays 0 for two edges after the reset ends, and the beat
+taken in the first cycle after it comes out two edges later, as any other.
 
 Fabric reset alone (``aresetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
